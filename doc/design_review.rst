@@ -1,0 +1,178 @@
+Ronaldsay-FEQ design review
+===========================
+
+The plan was reviewed by reviewers who had no part in it and were given only
+the requirements and the plan. They worked concrete cases through it step by
+step, recomputed its budgets, and reported only faults that they could show
+with a failing case. Rows R1 to R12 come from the review of the plan. Rows
+S1 to S3 come from the same kind of review of the refined design, which
+added the collision and reset rules. The plan and the specification carry
+the fixes, and the table keeps the result with the run or check that covers
+each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - F4 summed four 12 x 10 products an output in one stage (42 partial
+       product rows, 8 adder levels), about 690 ps at SS in LVT against
+       about 505 ps of logic. U4 (add, shift by mu, round) was about 575 ps.
+       The 540 ps stage budget had used a TT clock-to-output of 45 ps where
+       SS gives 77 ps.
+     - High
+     - The butterfly spans F4 to F6 and the gradient U3 to U5, with Booth
+       partial products in F2 and U3 and SLVT on the rotator trees first.
+       Both latencies become 8 cycles against 10.
+     - Sign-off slack, setup in ``func`` at SS. ``+test=workload`` and
+       ``+test=update_latency`` figures on RTL and routed netlist.
+   * - R2
+     - A core reset 0.3 ns after the core raised its acknowledge cleared
+       it within one core cycle, but a ``cfg_clk`` edge could still catch
+       the pulse. ``reg_ack`` then rose during the core reset with cleared
+       read data, and the core ran the request again after the reset.
+     - High
+     - The register port has its own view of ``core_rst_n``, asserted at
+       once. While it is up the port ignores the acknowledge and keeps its
+       request up. The read-data holding register is not reset.
+     - ``+test=resets``, core reset in each cycle of a register transfer.
+   * - R3
+     - With valid-enabled leaf gates, a synchronous reset never clocked the
+       gated flops, because the enable register itself resets to 0.
+       Counters, status and port groups stayed unknown after power-up, and
+       the bin counter resumed mid-block after a reset in traffic.
+     - High
+     - Each clock gate is enabled by its stage enable or by the domain's
+       synchronized reset.
+     - Four-state reset simulation. ``+test=resets`` from a random start.
+   * - R4
+     - Taking the phase as ((slope x k) mod 2^16) >> 7 made one slope LSB
+       worth 1/8 sample and left 16 of 512 phases reachable at the band
+       edge, so each slope step moved the band-edge bins by 22.5 degrees.
+     - Medium
+     - p is bits [28:20] of the 29-bit product, with a slope LSB of 2^-29
+       turn per bin and a full scale of half a sample. The accumulators are
+       29 bits.
+     - ``+test=vectors``. ``+test=extremes``, slope extremes and steps of
+       one LSB.
+   * - R5
+     - The port registers (F0, U0) cannot be gated by a valid from the
+       cycle before. After an idle cycle, bins 0 and 1 of the next block
+       and the first error bins were lost, and stale values went down the
+       pipeline marked valid.
+     - Medium
+     - The port-stage gates take the pin's valid directly.
+     - ``+test=framing``, gaps between blocks and between error blocks.
+   * - R6
+     - A CONTROL write that cleared adapt_en applied from the next error
+       block, so updates in flight for up to 70 cycles overwrote a preset
+       loaded right after the write was acknowledged.
+     - Medium
+     - Clearing adapt_en stops update writes from the next cycle, updates
+       in flight included, and the write is acknowledged after that.
+     - ``+test=modes``, preset load right after the clear, then readback.
+   * - R7
+     - A host tap read waited for a read of its bin. With a misframed
+       stream (a start every 32 cycles) bins 64 to 127 were never read, so
+       ``reg_ack`` never rose and the host could not reach STATUS. After a
+       ``cfg_clk`` reset the stale read acknowledged the next request,
+       which was lost.
+     - Medium
+     - The core side abandons a pending request when its synchronized
+       request falls, and acknowledges only while the request is up. A tap
+       read not served within 128 cycles is acknowledged with 0 and sets
+       STATUS.tap_timeout.
+     - ``+test=registers``, misframed stream. ``+test=resets``, register
+       port reset in a transfer and an access in the first cycle after.
+   * - R8
+     - A block cut after 10 bins kept its slot and its error block was
+       still matched, so 118 bins were updated with that block's errors
+       against the bins of the block four earlier. A fifth short block
+       reused slot 0 early and overwrote data whose errors were still due.
+     - Medium
+     - The slot advances only when a block completes. An error block is
+       matched only to a completed block that started 192 cycles earlier.
+     - ``+test=framing``, error blocks for cut blocks.
+   * - R9
+     - At LANES = 1 the per-lane banking left one tap macro a polarization
+       with 64 words for 128 bins and half the delay buffer, and four of
+       the eight macros unused.
+     - Medium
+     - The memories are banked by bin[0] whatever LANES is, and at
+       LANES = 1 the lane alternates between the banks. The match distance
+       is 3 x 128 / LANES.
+     - The bin[0] banking by ``+test=vectors`` and the full tap readback
+       in ``+test=registers``. LANES = 1 is not built, and elaboration
+       stops on it.
+   * - R10
+     - A SLICE write landing 2 cycles before ``fft_start`` had to apply to
+       that block, but the start phase needs a longer multiply, so the
+       block was rotated with the old base, half a turn off for a change of
+       one slice. Two slopes close together mixed one slope's start phase
+       with the other's step.
+     - Medium
+     - SLICE follows the slope's rule (from the first ``fft_start`` at
+       least 4 cycles after it lands). Start phases are recomputed on
+       either change and taken with the step and SLICE as one set at
+       ``fft_start``.
+     - ``+test=modes``, SLICE and slope changes at each offset around a
+       block start.
+   * - R11
+     - The east budget was derived from the ideal clock edge and a TT
+       clock-to-output, ignoring where the port registers' clocks arrive.
+     - Medium
+     - Budgets count from the mean clock arrival, the port registers sit
+       within 30 ps of it on ordinary leaves, and the margins use the SS
+       clock-to-output.
+     - Sign-off sdc and clocks checks. Port paths in sign-off slack at SS.
+   * - R12
+     - The SRAMs have a typical view only. A 10% derate at SS (240 ps read)
+       is far below the kit's TT-to-SS ratio of about 1.4 (305 ps). At FF
+       each registered macro input missed the view's 50 ps hold by 20 to
+       30 ps, about 540 pins over the four tap macros.
+     - Medium
+     - The macro views are derated by the kit's ratios, 1.4 late at SS and
+       0.75 early at FF, and the figures are marked as estimates. Macro
+       hold is met by clocking the macros slightly early on the transport
+       stages, or by hold buffers at the pin edges.
+     - Sign-off slack, setup at SS and hold at FF. Run records name the
+       derate.
+   * - S1
+     - An update in flight overwrote an acknowledged host tap write. A host
+       write landing between the update's tap read (end of cycle 2) and
+       its write-back (end of cycle 7) was lost without a flag. That is 5
+       edges in 64, about 40 of 512 preset writes made during adaptation.
+     - High
+     - The tap unit compares each host write with the updates in flight,
+       masks the written tap off their write-back and counts a
+       displacement.
+     - ``+test=host_update``
+   * - S2
+     - The asynchronous assertion of the port's core-reset view fed the
+       ``cfg_clk`` handshake as ordinary data, so ``reg_ack`` and the
+       request flop could decide differently or go metastable.
+     - High
+     - The asynchronous clear only catches the pulse. Two plain
+       ``cfg_clk`` flops follow and only their output is used. The
+       synchronized acknowledge is delayed by the same two flops.
+     - ``+test=resets``. Sign-off crossings check.
+   * - S3
+     - A tap read at the same edge as a host write to the same address
+       relied on the macro to resolve a race between its separately gated
+       read and write clocks.
+     - Medium
+     - ``feq_sram_tap`` detects equal addresses on one edge and returns the
+       written bits from a register. A read at the same edge as a write
+       returns the new word.
+     - ``+test=host_update``
+
+The review also moved the idle-power ratio to the typical corner, where
+sign-off measures power. The reviewers found the arithmetic formats, the
+table quadrants, the memory capacities, the slot reuse distance, the shared
+tap read alignment, the register map, the pin counts, the die arithmetic and
+the static IR budget sound.

@@ -1,0 +1,700 @@
+Ronaldsay-FEQ specification
+===========================
+
+Ronaldsay-FEQ is one slice of the adaptive 2x2 frequency-domain equalizer in
+a 75 GBd coherent optical DSP. The DSP places 64 slices per line, and each
+slice owns a 128-bin share of every 8,192-bin overlap-save block. The slice
+takes LANES = 2 bins a cycle from the FFT, rotates both polarizations by the
+timing phase, applies the 2x2 butterfly with taps from SRAM and sends the
+result to the IFFT. Error bins come back three blocks later and adapt the
+taps. A block share takes 128 / LANES = 64 cycles.
+
+We harden the slice as one flat ASAP7 macro. Everything on ``core_clk`` is
+timed at 678 ps (1.475 GHz) at SS, 0.63 V, 100 C. The ports, registers and
+their rules are in the Ronaldsay-FEQ interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top module, sign-off level
+     - ``feq``
+   * - Clocks
+     - ``core_clk`` (678 ps), ``cfg_clk`` (5 ns, asynchronous)
+   * - Resets
+     - ``core_rst_n``, ``cfg_rst_n``, active low
+   * - Modes
+     - ``func``, and ``shift`` (scan shift, both clocks at 10 ns)
+   * - Port prefixes
+     - ``fft_`` west, ``ifft_`` east, ``err_`` and ``slope_`` north,
+       ``reg_`` and ``scan_`` south
+
+LANES is a parameter of the top. Only LANES = 2 is built, and elaboration
+stops on any other value.
+
+Units
+-----
+
+One module a file. The table follows the data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Unit
+     - Instances
+     - Contents
+   * - ``feq_bin_in``
+     - 1
+     - West port registers, block framing, bin counter, slot counter,
+       framing checks
+   * - ``feq_phase``
+     - 1
+     - Slope capture, start phases and step for each lane, one 29-bit phase
+       accumulator a lane
+   * - ``feq_sincos``
+     - 1 a lane
+     - Quadrant fold, quarter-wave table, cos and sin registered
+   * - ``feq_rotator``
+     - 1 a lane
+     - Two complex multiplies (X and Y), rounding and saturation
+   * - ``feq_delay_buf``
+     - 1 a lane
+     - Two delay-buffer macros, write of rotated bins, read for the update
+   * - ``feq_tap_unit``
+     - 4 (bank x polarization)
+     - One tap macro, butterfly (``feq_butterfly``), gradient
+       (``feq_gradient``), saturating add and write-back, host tap access
+   * - ``feq_err_in``
+     - 1
+     - North port registers, matching of error blocks to input blocks,
+       drop counting
+   * - ``feq_bin_out``
+     - 1
+     - East port registers
+   * - ``feq_regs``
+     - 1
+     - Core-domain registers and tap-window decode
+   * - ``feq_reg_port``
+     - 1
+     - ``cfg_clk`` side of the register port and the crossing into
+       ``core_clk``
+   * - Wrappers
+     -
+     - ``feq_sram_tap``, ``feq_sram_delay``, ``feq_clock_gate``,
+       ``feq_sync``, ``feq_reset_sync``
+
+Each lane has ten complex multipliers: two in the rotator and eight in its
+two tap units (four forward, four update). That is 80 real multipliers,
+which are most of the logic. We expect 40,000 to 60,000 synthesized cells and
+about 85,000 placed instances after scan, clock tree and repair. The first
+synthesis replaces these estimates.
+
+Arithmetic
+----------
+
+All arithmetic is in integers and bit-exact. A reference model implements
+this section and produces the test vectors.
+
+Rounding and saturation:
+
+* rnd_n(v) = floor((v + 2^(n-1) - s) / 2^n), with s = 1 for v < 0 and 0
+  otherwise. This is round to nearest with ties away from zero. rnd_0(v) = v.
+* sat10 and sat16 saturate to the two's complement range of 10 and 16 bits.
+
+Phase. The signed bin index k is {SLICE[5:0], j[6:0]} read as a 13-bit two's
+complement number, where j = 2t + l is the bin within the share. The phase p
+is bits [28:20] of the 29-bit product ``slope_value`` x k, a 9-bit two's
+complement fraction of a turn. The product always fits, because
+2^15 x 2^12 = 2^27. One slope LSB is 2^-29 turn per bin, which is a timing
+offset of 2^-16 sample. Full scale is half a sample, a quarter turn at the
+band edge.
+
+In hardware each lane keeps a 29-bit accumulator. At ``fft_start`` it loads
+the start phase slope x (base + l), with base = {SLICE, 7'b0} as a signed
+number, and on each further cycle of the block it adds the step
+LANES x slope. The product fits in 29 bits, so the wrapping sum equals it.
+
+Table. T[i] = round(2047 sin(2 pi i / 512)) for i = 0..127 (no exact ties
+occur), and T[128] = 2047 stands for sin(pi/2), which the table lacks. The
+quadrant q = p[8:7] and index i = p[6:0] select cos and sin:
+
+==  ============  ============
+q   cos           sin
+==  ============  ============
+0   T[128 - i]    T[i]
+1   -T[i]         T[128 - i]
+2   -T[128 - i]   -T[i]
+3   T[i]          -T[128 - i]
+==  ============  ============
+
+Rotation. For X = X.i + j X.q:
+
+* Xr.i = sat10(rnd_11(X.i c - X.q s))
+* Xr.q = sat10(rnd_11(X.i s + X.q c))
+
+and the same for Y. With rotate_en = 0 the phase is forced to 0 (c = 2047,
+s = 0), which returns any 10-bit X unchanged.
+
+Butterfly. Taps are 16-bit I/Q with unity at 2^14. The upper 12 bits
+h = H >>> 4 (unity 2^10) multiply. Complex products are summed at full
+precision before the rounding:
+
+* Xo = sat10(rnd_10(h_xx Xr + h_xy Yr))
+* Yo = sat10(rnd_10(h_yx Xr + h_yy Yr))
+
+Update. For p in {x, y} and Q in {X, Y}:
+
+* H_pQ = sat16(H_pQ + rnd_mu(E_p conj(Q_r)))
+* E conj(Q) = (E.i Q.i + E.q Q.q) + j (E.q Q.i - E.i Q.q)
+
+E is the 8-bit error bin, Q_r the rotated input bin (10 bits) of the matched
+block and the same bin, and mu = 0..15. Real and imaginary parts are rounded
+and saturated separately. The product's LSB is one tap LSB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Step
+     - Operands
+     - Full-width result
+   * - Rotation
+     - 10 x 12 bits, two products
+     - 23 bits, 12 after rnd_11
+   * - Butterfly
+     - 12 x 10 bits, four products
+     - 24 bits, 14 after rnd_10
+   * - Gradient
+     - 8 x 10 bits, two products
+     - 19 bits before rnd_mu
+   * - Tap add
+     - 16 + 19 bits
+     - 20 bits before sat16
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a bin is on the ``fft_`` ports. Each stage
+ends with a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - F0
+     - West port registers, bin counter and framing, phase of each lane's
+       bin
+   * - F1
+     - Table lookup to cos and sin, bins delayed
+   * - F2
+     - Rotation partial products (Booth) compressed to carry-save. Tap
+       read address at the macro, read at the end of the cycle
+   * - F3
+     - Add, round and saturate to Xr and Yr. Tap word registered beside the
+       macro, with the same-edge write bypass
+   * - F4
+     - Butterfly partial products of four products an output (42 rows),
+       compressed to about 6
+   * - F5
+     - Compressed to carry-save with the rounding row
+   * - F6
+     - Add, round, saturate
+   * - F7
+     - East port register
+
+The bin is on the ``ifft_`` ports in cycle 8. Rotated bins are written into
+the delay buffer a few cycles after they arrive.
+
+For the update, cycle 0 is the cycle in which an error bin is on the
+``err_`` ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - U0
+     - North port registers
+   * - U1
+     - Delay-buffer read address from the matched block's slot and the bin,
+       read at the end of the cycle
+   * - U2
+     - Rotated bins registered beside the macro, error bins and mu aligned.
+       The tap read that serves the update is at the end of this cycle
+   * - U3
+     - E conj(Q_r) partial products (Booth) compressed to carry-save
+   * - U4
+     - Add
+   * - U5
+     - Shift by mu, rounded to nearest with ties away from zero
+   * - U6
+     - Saturating add to H, write data, enable and mask registered
+   * - U7
+     - Macro write at the end of the cycle
+
+The forward read of an input bin and the update's tap read fall on the same
+edge (the end of cycle 2) for an input bin and an error bin that are on
+their ports in the same cycle. In steady state error bin j of block n
+arrives with input bin j of block n + 3, so one read serves both. The H that
+U6 adds to is that read, registered in cycle 3 and delayed two more
+registers. When the forward path is idle the update reads by itself, and
+when it reads another bin the error bin is dropped.
+
+Two updates of one bin never overlap. Matched error blocks start at least
+64 cycles apart, and an update spans cycles 2 to 7 from its tap read to its
+write-back, so the next update of a bin always reads the value that the
+previous one wrote. The only writer that can land inside that window is the
+host, which the tap unit handles by masking (interface, section Shared
+resources).
+
+The rotation and the butterfly are two serial complex multiplies with
+rounding, and both latency bounds are fixed by the chip's gradient loop. We
+split each multiply tree over two stages (partial products to carry-save,
+then the final add), and the butterfly sum over three, to fit the stage
+budget below. Both paths take 8 cycles against 10.
+
+Memories
+--------
+
+All eight macros are fakeregfile macros of the platform (1R1W, separate read
+and write clocks, bit write mask). Each sits behind a wrapper. We write the
+macros' simulation models ourselves, because the platform's model has the
+wrong ports. The memories are banked by bin[0], so at LANES = 2 bank b
+serves lane b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 40
+
+   * - Macros
+     - Size (um)
+     - Bank
+     - Word and address
+   * - 4 x ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - bin[0] x polarization p
+     - [63:48] H_px.I, [47:32] H_px.Q, [31:16] H_py.I, [15:0] H_py.Q,
+       address bin[6:1]
+   * - 4 x ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - bin[0] x half bin[6]
+     - [39:30] Xr.i, [29:20] Xr.q, [19:10] Yr.i, [9:0] Yr.q, [63:40]
+       masked off, address {slot[1:0], bin[5:1]}
+
+Tap unit (b, x) holds Hxx and Hxy and produces lane b's Xo. Tap unit (b, y)
+holds Hyx and Hyy and produces Yo. The four tap macros hold 128 bins x 4
+taps x 32 bits, which is exactly their 16 kbit. The delay buffer holds four
+slots of 128 rotated bins at 40 bits, in 20 kbit of the 32 kbit built.
+
+Four slots hold the blocks in flight. Block n is written into its slot as it
+arrives and read when its errors arrive 192 cycles later, while block n + 3
+is being written into another slot. The slot counter advances only when a
+block completes its 64 cycles, so a cut block's slot is reused by the next
+block.
+
+The wrappers clock each macro with ``core_clk`` through a clock gate enabled
+by its read or write enable, so SRAM clocks stop when idle. The tap wrapper
+compares the read and write addresses at each edge and, when they are equal,
+returns the written bits from a register. We do this because the read and
+write clocks are gated separately and the macro would otherwise have to
+resolve the race. The delay buffer does not read and write one address at
+one edge, so its wrapper has no bypass. Memory contents are never reset.
+
+Clocking
+--------
+
+``core_clk`` enters at the centre of the south edge. Leaf-level clock gates
+(ICG cells behind ``feq_clock_gate``, test enable on ``scan_en``) gate each
+pipeline register group by the valid of its stage, computed one cycle early
+in a register beside the gate. The port registers (F0, U0 and the slope
+capture) have no earlier valid, so their gates take the pin's valid
+directly. Each gate's enable is its stage enable OR the domain's
+synchronized reset, so a reset reaches all gated flops.
+
+No gate sits near the clock root. Its insertion delay would land on the
+port paths and on the broadcast registers that feed all multipliers, which
+are the paths with the least room. The SRAM clocks are gated by their
+enables and hang on the register tree, not on a separate tree, so they
+arrive with the registers around them.
+
+The registers that fan out to all multipliers (stage valid, block start,
+mu, adapt_en) are cloned in the RTL, one copy per tap unit and per lane,
+with keep attributes. Placed timing decides where more copies are needed.
+The clones are in the RTL, so equivalence sees them on both sides.
+
+``cfg_clk`` clocks only the register port side and its synchronizers, a few
+hundred flops placed by the south pins.
+
+Resets and crossings
+--------------------
+
+Each domain has a reset synchronizer (``feq_reset_sync``: two flops,
+asynchronous assertion, synchronous release). All other flops have a
+synchronous reset, because the kit's scan flops have no asynchronous reset.
+Control registers are reset and data registers are not. The behaviour of
+each reset and the derivation of the minimum lengths (8 ``core_clk`` and
+4 ``cfg_clk`` cycles) are in the interface, section Resets.
+
+The only data crossing is the register port:
+
+* The request flop on the ``cfg_clk`` side passes a two-flop synchronizer
+  (``feq_sync``) into ``core_clk``. Address, data and direction are held
+  stable while the request is up and are read only after the synchronized
+  request.
+* The core's acknowledge passes a two-flop synchronizer back, then two plain
+  ``cfg_clk`` flops. The read data wait in a core-side holding register,
+  which is not reset, and are taken once the delayed acknowledge is seen.
+* The register port has a separate view of ``core_rst_n``. A synchronizer with
+  asynchronous assertion only catches the pulse. Two plain ``cfg_clk``
+  flops follow it, and only their output feeds the handshake, so the
+  request and acknowledge flops always decide on the same value. The extra
+  two flops on the acknowledge keep it aligned with this view.
+* While the view is asserted the port ignores the acknowledge and keeps its
+  request up. The core side abandons a pending request when its
+  synchronized request falls, and raises its acknowledge only while the
+  request is up.
+
+Crossing paths are bounded by the specification's maximum delay of 678 ps,
+with hold not checked on them.
+
+Scan
+----
+
+The design has 16 mux-D scan chains, stitched by location after the first
+global placement. Chains 0 to 14 hold ``core_clk`` flops. Chain 15 holds the
+``cfg_clk`` flops first, then ``core_clk`` flops behind a lockup latch
+(DLLx1 on ``cfg_clk``), so that all chains can have the same length. The
+longest chain is at most 5% longer than the shortest.
+
+* In ``shift`` both clocks run at 10 ns from one tester source, so the hop
+  from ``cfg_clk`` to ``core_clk`` flops in chain 15 is synchronous. The
+  latch holds the data for half a cycle, which covers the skew between the
+  two trees.
+* The clock gates take ``scan_en`` as test enable, so all flops shift.
+* ``scan_en`` is driven through a buffer tree.
+* The kit's scan flop has only an inverted output, so data invert along a
+  chain. The scan shift simulation accounts for it.
+* The reset synchronizer flops are not scanned, and no chain ends on the
+  first flop of a synchronizer.
+* ``scan_out`` stands in the RTL tied low and is rewired by the stitching.
+
+Floorplan
+---------
+
+The core is a 1.4:1 rectangle with its long side east-west, sized for 63%
+utilization of the synthesized cells and macros. The die adds a uniform
+margin for the pins. The outline is fixed at RTL freeze.
+
+* A_core = (A_cells + A_macros) / 0.63
+* width = sqrt(1.4 A_core), height = sqrt(A_core / 1.4)
+
+The macros take 4 x 8.36 x 28.0 + 4 x 8.36 x 33.6 = 2,060 um2. With an
+estimate of 9,000 um2 of cells this gives A_core = 17,556 um2, about
+157 x 112 um. The cell area is an estimate and the first synthesis replaces
+it. The floorplan script computes the outline from the synthesized area with
+the formula above and rounds it to the placement grid.
+
+::
+
+                  north: err_, slope_ pins and their registers
+   +-----------------------------------------------------------------+
+   | lane 0: in regs, phase, sincos, rotator | tap unit 0x | tap 0y |o|
+   |                     [D0a][D0b]          |   [T0x][T0y]         |u|
+   | W: fft_ pins        [D1a][D1b]          |   [T1x][T1y]         |t| E: ifft_ pins
+   | lane 1: in regs, phase, sincos, rotator | tap unit 1x | tap 1y | |
+   |     register port, crossing, scan, core_clk at the centre        |
+   +-----------------------------------------------------------------+
+                  south: reg_, scan_, clock and reset pins
+
+* Each lane is a horizontal band running west to east, lane 0 north and
+  lane 1 south, mirrored about the centre line.
+* The eight macros sit on the centre line as two 2 x 2 groups, delay
+  buffers west of the tap memories. Lane 0 (bank 0) takes the north row of
+  each group and lane 1 the south row.
+* The macros' pins are all on one edge (west in R0, on M4). Each pair stands
+  back to back, R0 on the west and MY on the east, so its pins face the
+  logic on either side. Tap unit x sits west of its tap macro and unit y
+  east of it.
+* Rows narrower than 14 um beside a macro get no well taps, so we leave no
+  such slivers. The pin edges keep room for about five hold buffers an
+  input.
+* Port registers sit within a few microns of their pins, with no logic
+  between pin and register.
+* The grid has M1 and M2 rails, M5 straps that also cross the macros' M4
+  supply pins, M6 and M7, and M8 and M9 straps that carry the block's
+  supply pins. Signals use M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Side
+     - Pins
+     - Count
+   * - West
+     - ``fft_valid``, ``fft_start``, four 20-bit bin buses
+     - 82
+   * - East
+     - ``ifft_valid``, four 20-bit bin buses
+     - 81
+   * - North
+     - ``err_valid``, ``err_start``, four 16-bit error buses,
+       ``slope_valid``, ``slope_value``
+     - 83
+   * - South
+     - ``reg_`` (79), ``scan_`` (33), ``core_clk`` at the centre,
+       ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
+     - 116
+
+Buses are in lane-major order along their edge. Each edge has more than
+1 um a pin at the estimated outline. Macro placement, pins and the grid are
+scripts that find their objects by query, and we refine this picture at
+placement from the congestion map and the worst paths.
+
+Budgets
+-------
+
+Stage
+^^^^^
+
+The budget of one stage at SS, for a path between two scan flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ps
+     - Left
+   * - Period
+     -
+     - 678
+   * - Setup uncertainty
+     - 20
+     - 658
+   * - Flop setup
+     - 24
+     - 634
+   * - Clock skew
+     - 15
+     - 619
+   * - Clock OCV
+     - 10
+     - 609
+   * - Data OCV (divide by 1.05)
+     -
+     - 580
+   * - Scan flop clock-to-output
+     - 77
+     - 503
+
+That leaves about 503 ps of logic and wire a stage. One 10 x 12 multiply
+fits, but a full multiply followed by an add tree does not. Four 12 x 10
+products summed in one stage would take about 690 ps at SS in LVT, which is
+why the butterfly spans F4 to F6.
+
+Ports
+^^^^^
+
+Port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival`` in the constraints). The port registers sit on
+ordinary leaves of the tree, within 30 ps of that mean, so the insertion
+delay does not eat the budget but the spread does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 30 12 12
+
+   * - Ports
+     - Outside
+     - Inside, derivation
+     - Inside
+     - Worst leaf
+   * - ``fft_`` in, west
+     - 305 ps (45%)
+     - (678 - 305 - 20 - 24) / 1.05
+     - 313 ps
+     - 283 ps
+   * - ``err_``, ``slope_`` in, north
+     - 373 ps (55%)
+     - (678 - 373 - 20 - 24) / 1.05
+     - 249 ps
+     - 219 ps
+   * - ``ifft_`` out, east
+     - 271 ps (40%)
+     - (678 - 271 - 20) / 1.05 - 77
+     - 292 ps
+     - 262 ps
+   * - ``reg_`` in and out, south
+     - 2.5 ns of 5 ns
+     - on ``cfg_clk``
+     - about 2.4 ns
+     -
+   * - ``scan_`` in ``func``
+     - 50% of ``core_clk``
+     - static in functional operation
+     -
+     -
+
+"Inside" is what is left for the pin-to-register or register-to-pin wiring
+and buffers, and "worst leaf" is that less the 30 ps spread. The minimum
+delay outside is 0, so a port register clocked late needs that lateness plus
+the 8 ps hold uncertainty from its input wiring, and repair adds hold
+buffers there where needed. In ``shift`` each port has 40% of the 10 ns
+period outside.
+
+Memories
+^^^^^^^^
+
+The macros have one timing view only, typical (218 ps read, 50 ps setup and
+hold). The constraints derate it by the kit's TT-to-corner ratio of a
+flop's clock-to-output: 1.4 late at SS and 0.75 early at FF. Each figure
+in this table rests on that view and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Path
+     - Derivation
+     - Budget
+   * - Macro read at SS
+     - 218 x 1.4
+     - 305 ps
+   * - Read to the register beside the macro
+     - 609 - 305, for wire and its OCV
+     - 304 ps
+   * - Register to macro input (50 ps setup)
+     - (678 - 20 - 50 - 15 - 10) / 1.05 - 77
+     - 478 ps
+   * - Macro read at FF
+     - 218 x 0.75
+     - 164 ps
+   * - Hold at macro inputs
+     - 50 ps at every corner
+     - met by skew or buffers
+
+With the read register placed beside the macro we expect about 200 ps of
+the 304 ps to remain. At FF a registered macro input misses the 50 ps hold
+by 20 to 30 ps. The transport stages into the macros have setup to spare,
+so we clock the macros slightly early on them, or add hold buffers in the
+room left at the pin edges.
+
+IR drop
+^^^^^^^
+
+The static drop is at most 3% of the supply on each rail, VDD and VSS, at
+the power of the sustained workload. Each SRAM is taken at 1.8 mW, 14.4 mW
+for the eight, which is an estimate. The macros are fed by M5 straps
+crossing their M4 supply pins. The standard-cell power comes from the first
+routed power run. The 3% covers the drop inside the block from its supply
+pins, and the chip's grid budgets its drop to those pins separately.
+
+Vt
+^^
+
+* LVT for flops and the clock tree.
+* SLVT only on critical paths, the rotator trees first, and at most 25% of
+  cells.
+* RVT where slack allows.
+
+The SLVT share is measured on the final netlist.
+
+Power
+^^^^^
+
+Idle standard-cell power, with ``core_clk`` running and all valids low,
+must stay within 15% of the standard-cell power of the sustained workload.
+Both figures are taken at the typical corner, as sign-off's power is, from
+the testbench's activity (the ``idle`` and ``workload`` runs) on the routed
+database.
+
+* Leaf gating covers nearly every datapath flop.
+* SRAM clocks stop with their enables.
+* Counters stop when idle.
+
+What remains in idle is the tree from the root to the leaf gates, the gates
+themselves, the few ungated control flops and leakage. The tree above the
+gates is the term we trade against keeping gates away from the root, so we
+keep it shallow.
+
+Latency
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Cycles
+     - Bound
+   * - Bins in to bins out
+     - 8
+     - 10
+   * - Error bins in to tap written
+     - 8
+     - 10
+
+Both are counted as the interface, section Latency, defines, and asserted
+cycle-exact by the testbench on RTL and on the routed netlist.
+
+Verification
+------------
+
+The reference model implements the Arithmetic section and writes the
+vectors for the ``vectors`` run. The self-checking testbench is written
+from this specification and the interface by an engineer other than the
+RTL author, and computes its expected results itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Checks
+   * - ``+test=workload``
+     - Sustained back-to-back traffic with adaptation. Prints the
+       throughput and bin latency figures and gives the power activity.
+   * - ``+test=idle``
+     - Clock running, valids low. Nothing comes out and registers keep
+       their values.
+   * - ``+test=update_latency``
+     - The exact cycle at which an update becomes visible. Prints the
+       update latency figure.
+   * - ``+test=registers``
+     - Each register bit, preset load and readback, tap reads during
+       traffic and with a misframed stream.
+   * - ``+test=host_update``
+     - Host tap writes inside the update window, host and update writes in
+       one cycle, host write on the edge of a forward read.
+   * - ``+test=framing``
+     - Cut blocks, gaps, unmatched error blocks, dropped error bins and
+       their counts.
+   * - ``+test=resets``
+     - Each reset alone and both together at the minimum lengths, in each
+       cycle of a register transfer, and the first access after each.
+   * - ``+test=modes``
+     - mu, adapt_en, rotate_en, SLICE and slope changes around block
+       starts.
+   * - ``+test=extremes``
+     - Arithmetic extremes, tap saturation, slope steps of one LSB.
+   * - ``+test=vectors``
+     - Each output bin and the final taps against the reference model.
+
+Estimates
+---------
+
+These figures are estimates.
+
+* Cell area, instance count and core size, until the first synthesis.
+* Each macro timing figure, which rests on the typical-only view and its
+  derates. It stays an estimate through sign-off.
+* The 1.8 mW a macro used for IR and power.
+* The standard-cell power and the idle ratio, until the first routed power
+  run.
