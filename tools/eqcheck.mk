@@ -1,12 +1,16 @@
 # EQUIVALENCE (eqcheck)
 BUILD           ?= build
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NETLIST   ?= $(SYNTH_NETLIST)
+EQUIV_SCAN      ?= 0
+EQCHECK_NETLIST ?= $(EQUIV_NETLIST)
 EQCHECK_DIR     ?= $(BUILD)/eqcheck
-EQCHECK_SCAN    ?= 0
+EQCHECK_SCAN    ?= $(EQUIV_SCAN)
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL    ?= 3600
 
-.PHONY: eqcheck
+.PHONY: eqcheck equiv
+
+equiv: eqcheck
 
 # Only exit 0 passes. 2 (no answer) and every other code fail the target.
 eqcheck: $(EQCHECK_NETLIST)
