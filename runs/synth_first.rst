@@ -9,7 +9,7 @@ about a minute.
 ::
 
    make synth
-   make eqcheck
+   make equiv
 
 Results
 -------
