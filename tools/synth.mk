@@ -45,3 +45,7 @@ synth-vt: $(SYNTH_NETLIST)
 	    if (share > limit) { print "synth-vt: SLVT share over the limit"; exit 1 } }' \
 	  $(SYNTH_DIR)/reports/cells.rpt >$(SYNTH_DIR)/reports/vt.rpt; \
 	  status=$$?; cat $(SYNTH_DIR)/reports/vt.rpt; exit $$status
+
+# The flow names the netlist by its absolute path.
+$(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)
+	@test -s $@
