@@ -6,7 +6,11 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(DEF_FILE)
 
 # Cells, macros and pins, without the grid
-save_image -width 1400 \
+set width 1400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

@@ -1,0 +1,11 @@
+Runs
+====
+
+One row a run that decided something. Timing is at SS unless stated. Records are in this folder.
+
+=======  ==================  ==========  ==========  ========  ===========  =====  ========  =====================
+Run      Stage reached       WNS ps      TNS ps      Hold ps   Overflow     DRC    Area um2  Record
+=======  ==================  ==========  ==========  ========  ===========  =====  ========  =====================
+synth-1  synthesis           +3 (est.)   0 (est.)    ..        ..           ..     7,705.6   synth_first.rst
+place-1  detailed placement  -29.9       -699        -14.2     8 edges      ..     ..        place_first.rst
+=======  ==================  ==========  ==========  ========  ===========  =====  ========  =====================
