@@ -6,7 +6,7 @@ CONFIG := signoff/feq.toml
 PYTHON ?= python3
 
 .PHONY: all test model vectors synth floorplan place cts route final views signoff early equiv \
-        check-floorplan ci-signoff tools-present clean
+        check-floorplan check-route equiv-final ci-signoff tools-present clean
 
 all: final
 
@@ -31,11 +31,20 @@ early: place
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(SCAN_CHAINS)
 
+# The CI bars on the routed design: router DRC, setup and hold at the flow's last report, opens.
+check-route: final
+	$(PYTHON) scripts/check_route.py --route-metrics $(FLOW_WORK)/logs/asap7/feq/base/5_2_route.json \
+	  --final-metrics $(FLOW_WORK)/logs/asap7/feq/base/6_report.json --def $(FLOW_RESULTS)/6_final.def
+
+# The routed netlist, scan chains stitched, against the RTL.
+equiv-final: final
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v EQUIV_SCAN=1
+
 signoff: final
 	signoff run $(CONFIG)
 
 # CI ENTRY
-test: model ci-signoff place check-floorplan early equiv
+test: model ci-signoff final check-floorplan check-route early equiv-final
 
 clean:
 	rm -rf $(BUILD)/*
