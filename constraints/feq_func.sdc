@@ -9,8 +9,11 @@ set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Scan shift is a mode of its own, so the functional mode holds the scan enable low.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is a mode of its own, so the functional mode holds the scan enable low. The flow's
+# constraints set feq_scan_enable_free to leave it open, so that shift paths get hold repair.
+if {![info exists ::feq_scan_enable_free] || !$::feq_scan_enable_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -62,7 +65,8 @@ set east_outputs [get_ports ifft_*]
 set_output_delay {*}$core_ref -max [expr {0.40 * $core_period}] $east_outputs
 set_output_delay {*}$core_ref -min 0 $east_outputs
 
-set scan_inputs [get_ports {scan_en scan_in*}]
+# Chain 15 starts on cfg_clk flops, so its scan input is timed on cfg_clk below.
+set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay {*}$core_ref -max [expr {0.50 * $core_period}] $scan_inputs
 set_input_delay {*}$core_ref -min 0 $scan_inputs
 set_output_delay {*}$core_ref -max [expr {0.50 * $core_period}] [get_ports scan_out*]
@@ -74,6 +78,9 @@ set cfg_ref [at_mean_arrival cfg_clk]
 set reg_inputs [get_ports reg_* -filter "direction == input"]
 set_input_delay {*}$cfg_ref -max 2500 $reg_inputs
 set_input_delay {*}$cfg_ref -min 0 $reg_inputs
+
+set_input_delay {*}$cfg_ref -max [expr {0.50 * $cfg_period}] [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_ref -min 0 [get_ports {scan_in[15]}]
 
 set reg_outputs [get_ports reg_* -filter "direction == output"]
 set_output_delay {*}$cfg_ref -max 2500 $reg_outputs
