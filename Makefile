@@ -8,7 +8,7 @@ PYTHON ?= python3
 .PHONY: all test model vectors synth floorplan place cts route final views signoff early equiv \
         check-floorplan check-route equiv-final ci-signoff tools-present clean
 
-all: final
+all: eco
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -32,19 +32,19 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(SCAN_CHAINS)
 
 # The CI bars on the routed design: router DRC, setup and hold at the flow's last report, opens.
-check-route: final
+check-route: eco
 	$(PYTHON) scripts/check_route.py --route-metrics $(FLOW_WORK)/logs/asap7/feq/base/5_2_route.json \
-	  --final-metrics $(FLOW_WORK)/logs/asap7/feq/base/6_report.json --def $(FLOW_RESULTS)/6_final.def
+	  --final-metrics $(FLOW_WORK)/logs/asap7/feq/base/6_report.json --def $(FINAL_DEF)
 
 # The routed netlist, scan chains stitched, against the RTL.
-equiv-final: final
-	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v EQUIV_SCAN=1
+equiv-final: eco
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=1
 
-signoff: final
+signoff: eco
 	signoff run $(CONFIG)
 
 # CI ENTRY
-test: model ci-signoff final check-floorplan check-route early equiv-final
+test: model ci-signoff eco check-floorplan check-route early equiv-final
 
 clean:
 	rm -rf $(BUILD)/*

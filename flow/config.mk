@@ -7,9 +7,18 @@ export DESIGN_NICKNAME = feq
 export PLATFORM = asap7
 
 FLOW_NETLIST ?= $(PROJECT_ROOT)/build/synth/feq.v
-FLOW_SDC ?= $(PROJECT_ROOT)/constraints/feq_func.sdc
+FLOW_SDC ?= $(PROJECT_ROOT)/constraints/feq_flow.sdc
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
+
+# The flow copies its SDC into the results, so the flow constraints find the functional ones here,
+# and the clock tree step reads them again from FLOW_CONSTRAINTS once SDC_FILE is unset.
+export FLOW_CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
+export FLOW_CONSTRAINTS = $(FLOW_SDC)
+
+# RUNS
+export NUM_CORES = 8
+export OR_SEED = 1
 
 # LIBRARIES AND CORNERS
 # LVT comes first, so flops, clock buffers, taps and fillers are LVT.
@@ -64,3 +73,18 @@ export PLACE_DENSITY_LB_ADDON = 0.08
 export SLEW_MARGIN = 50
 # ps, as the SDC
 export HOLD_SLACK_MARGIN = 10
+
+# CLOCK TREE
+# Skew is bounded, because the tree builder otherwise spends it on data paths, and sign-off holds
+# the port registers within 30 ps of the mean arrival. Repair waits for the constraints to be read
+# again against the built tree, in the post-tree hook.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

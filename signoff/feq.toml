@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/feq.v"
-def = "build/flow/results/asap7/feq/base/6_final.def"
-gds = "build/flow/results/asap7/feq/base/6_final.gds"
+def = "build/flow/results/asap7/feq/eco/6_final.def"
+gds = "build/flow/results/asap7/feq/eco/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -30,3 +30,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the 16 chains stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "the lockup latch between the cfg_clk flops and the core_clk flops of scan chain 15"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage", "u_reg_port.u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "core reset pin, asserted at once and released through a two-flop synchronizer in each domain that sees it"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage"]
+modes = ["func"]
+reason = "register-port reset pin, asserted at once and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "four-phase request, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "four-phase acknowledge, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_address", "u_reg_port.core_data", "u_reg_port.core_write"]
+reason = "address, data and direction are held stable while the request is up, and the core reads them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "read data is held stable while the acknowledge is up, and the port captures it only after its synchronized acknowledge rises"

@@ -1,0 +1,33 @@
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+
+# DESIGN AT ONE CORNER
+# Each corner has a session of its own: with several loaded, the fast model took the slow
+# clock-to-output, which hides hold at the top.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $view_dir/feq_$corner.spef
+read_spef $view_dir/feq_$corner.spef
+
+# TIMING MODEL
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name feq_$corner $view_dir/feq_$corner.lib
+if {$corner == "slow"} {
+  write_sdc -no_timestamp $view_dir/feq.sdc
+}

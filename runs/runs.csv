@@ -1,0 +1,13 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+place_flow_sdc,place,-35.2,-208.9,,,,8488,flow constraints with scan_en open and scan_in setup cut; ideal clocks; before post-placement repair
+cts_first,cts,-156.4,-211932.0,1.1,,,9080,scan_en setup timed at 678 ps; x1 SRAM gates with 600 ps slew at the macro clock pins; 5781 hold buffers
+cts_second,cts,-81.1,-94.2,10.0,,,8943,scan_en setup cut; SRAM gates hung above the leaves overloaded a BUFx2 branch; 3763 hold buffers
+cts_third,cts,-5.5,-5.5,10.0,,,8861,scan_in setup cut; SRAM gates balanced as tree sinks and sized to ICGx8DC; 2504 hold buffers; worst end err_valid to the U0 port gate
+route_first,route,-1.3,-1.3,9.7,2,0,8911,scan_in setup cut; stock layer adjustment; detailed routing ran before the overflow check existed
+route_m6_015,grt,,,,1,,,M6 and M7 derated by 0.15; stopped before detailed routing
+route_m6_005,grt,,,,1,,,M6 derated by 0.05; stopped before detailed routing
+route_m6_0,route,-1.3,-1.3,9.5,0,0,8904,M6 not derated; SPEF at SS and FF; scan_in setup still cut; worst end err_valid to the U0 port gate
+place_final,place,-30.9,-557.2,,,,8491,flow constraints with scan_in setup timed again; ideal clocks; before post-placement repair
+cts_final,cts,-84.8,-96.6,10.0,,,8918,2995 hold buffers; worst end scan_in[15] to the first flop of chain 15
+route_final,route,-74.8,-84.2,10.1,0,0,8960,SPEF at SS and FF; ends scan_in[15] to chain 15 (-74.8) and err_valid to the U0 port gate (-9.4)
+eco_final,eco,-74.8,-83.5,10.1,0,0,8960,one cell resized on the err_valid path; 2 nets routed again; nothing else left to repair
