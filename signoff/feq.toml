@@ -70,3 +70,8 @@ reason = "address, data and direction are held stable while the request is up, a
 scheme = "qualified"
 from = ["u_regs.read_data"]
 reason = "read data is held stable while the acknowledge is up, and the port captures it only after its synchronized acknowledge rises"
+
+# RESTRUCTURED REGISTERS
+[[retimed]]
+registers = ["u_phase.*", "u_rotator_l*", "u_tap_b*.u_butterfly.*", "u_tap_b*.u_gradient.*"]
+reason = "synthesis restructures the carry-save rows of the multipliers and drops their constant bits; the equivalence check of the routed netlist against the RTL (make equiv-final) proves every output and register"
