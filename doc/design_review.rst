@@ -6,7 +6,8 @@ the requirements and the plan. They worked concrete cases through it step by
 step, recomputed its budgets, and reported only faults that they could show
 with a failing case. Rows R1 to R12 come from the review of the plan. Rows
 S1 to S3 come from the same kind of review of the refined design, which
-added the collision and reset rules. The plan and the specification carry
+added the collision and reset rules. S4 came from the bench and S5 from the
+routed timing reports. The plan and the specification carry
 the fixes, and the table keeps the result with the run or check that covers
 each row.
 
@@ -170,6 +171,25 @@ each row.
        written bits from a register. A read at the same edge as a write
        returns the new word.
      - ``+test=host_update``
+   * - S4
+     - A register read acknowledged just before a core reset returned 0.
+       The core took the still-raised request in reset and after it,
+       reloading its read-data holding register while the port sampled it
+       (found by ``+test=resets``).
+     - High
+     - The core takes no request in reset, and after a reset only once it
+       has seen the request low. The port withdraws a request that meets
+       the core reset and raises it again after the reset.
+     - ``+test=resets``, 41 seeds
+   * - S5
+     - The north and west port registers shared one clock gate a port,
+       enabled straight from ``err_valid`` or ``fft_valid``. The tree put
+       that gate about 170 ps ahead of the registers, and its gating check
+       failed by 5 to 17 ps in the routed runs.
+     - Medium
+     - One gate for each group of 16 to 20 port registers, so that each
+       gate sits one tree level above its registers. Latency is unchanged.
+     - Routed timing (run table)
 
 The review also moved the idle-power ratio to the typical corner, where
 sign-off measures power. The reviewers found the arithmetic formats, the

@@ -613,6 +613,12 @@ Core reset alone
   ``core_rst_n``. A transfer whose ``reg_ack`` has not risen waits with no
   ``reg_ack`` and is carried out after the reset. A transfer whose
   ``reg_ack`` has risen completes normally.
+* Inside, the port withdraws its request to the core when it sees the core
+  reset, and raises it again once its view of the reset has released and the
+  core's acknowledge is low. After a reset the core takes a request only
+  once it has seen the request low, so no request is run twice after the
+  reset, and the core's read-data holding register does not change while
+  the port may still be sampling a read acknowledged just before the reset.
 * A write whose request was up when the reset fell can take effect twice,
   once before and once after the reset. This is harmless because it writes
   the same value, but a repeated STATUS write clears again the bits it
@@ -705,6 +711,13 @@ falls.
    after the first edge that samples the pin high.
 5. For the view to cover e5, the first edge that samples the pin high must
    be e2 or later, so the pin must still be low at e1.
+
+6. A read acknowledged early enough to be accepted at e1 or e2 samples the
+   holding register then. The core loads that register only when it takes
+   a request, never in reset, and after the reset only once the request has
+   been seen low, which the port's withdrawal or acceptance brings about.
+   The value sampled is therefore the one loaded before the reset, however
+   short the reset.
 
 e1 can come up to one ``cfg_clk`` period (5,000 ps) after the fall, so the
 core reset must last longer than that. Eight ``core_clk`` cycles are

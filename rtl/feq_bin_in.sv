@@ -53,6 +53,21 @@ module feq_bin_in #(
   end
 
   // PORT REGISTERS
+  // One clock gate for each group of about 20 port registers. The enable comes
+  // straight from fft_valid, so each gate must sit one tree level above its
+  // registers: a single gate for all 96 registers was clocked about 170 ps
+  // ahead of the registers and failed its gating check (routed run).
+  logic [3:0] field_clk;
+
+  for (genvar g = 0; g < 4; g++) begin : g_field_gate
+    feq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fft_valid | rst),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk[g])
+    );
+  end
+
   feq_clock_gate u_port_gate (
     .clk         (clk),
     .enable      (fft_valid | rst),
@@ -60,12 +75,10 @@ module feq_bin_in #(
     .gated_clk   (port_clk)
   );
 
-  always_ff @(posedge port_clk) begin
-    x_i <= fft_x_i;
-    x_q <= fft_x_q;
-    y_i <= fft_y_i;
-    y_q <= fft_y_q;
-  end
+  always_ff @(posedge field_clk[0]) x_i <= fft_x_i;
+  always_ff @(posedge field_clk[1]) x_q <= fft_x_q;
+  always_ff @(posedge field_clk[2]) y_i <= fft_y_i;
+  always_ff @(posedge field_clk[3]) y_q <= fft_y_q;
 
   always_ff @(posedge port_clk) begin
     if (rst) begin

@@ -125,16 +125,38 @@ module feq_err_in #(
   end
 
   // PORT REGISTERS
+  // One clock gate for each group of 16 to 20 port registers. The enable comes
+  // straight from err_valid, so each gate must sit one tree level above its
+  // registers: a single gate for all 84 registers was clocked about 170 ps
+  // ahead of the registers and failed its gating check (routed run).
+  logic [3:0]       field_clk;
+  logic [8*LANES-1:0] error_x_i_u0;
+  logic [8*LANES-1:0] error_x_q_u0;
+  logic [8*LANES-1:0] error_y_i_u0;
+  logic [8*LANES-1:0] error_y_q_u0;
+
+  for (genvar g = 0; g < 4; g++) begin : g_field_gate
+    feq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (err_valid | rst),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk[g])
+    );
+  end
+
+  always_ff @(posedge field_clk[0]) error_x_i_u0 <= err_x_i;
+  always_ff @(posedge field_clk[1]) error_x_q_u0 <= err_x_q;
+  always_ff @(posedge field_clk[2]) error_y_i_u0 <= err_y_i;
+  always_ff @(posedge field_clk[3]) error_y_q_u0 <= err_y_q;
+
+  assign error_u0 = {error_x_i_u0, error_x_q_u0, error_y_i_u0, error_y_q_u0};
+
   feq_clock_gate u_port_gate (
     .clk         (clk),
     .enable      (err_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
-
-  always_ff @(posedge port_clk) begin
-    error_u0 <= {err_x_i, err_x_q, err_y_i, err_y_q};
-  end
 
   always_ff @(posedge port_clk) begin
     if (rst) begin

@@ -22,7 +22,8 @@ module feq_reg_port (
   typedef enum logic [1:0] {
     Idle,
     Request,
-    Acked
+    Acked,
+    Retry
   } state_t;
 
   state_t state;
@@ -63,9 +64,13 @@ module feq_reg_port (
   end
 
   // HANDSHAKE
-  // During a core reset the request stays up and the acknowledge is ignored,
-  // so the core runs the request again after its reset.
-  assign load = (state == Idle) & reg_req & ~ack_seen;
+  // A request that meets the core reset view is withdrawn, with its
+  // acknowledge ignored, and raised again once the view has released and the
+  // acknowledge is low. The core takes a request only after it has seen the
+  // request low since its reset, so the transfer then runs once after the
+  // reset, and a request acknowledged just before the reset is never run
+  // again while its read data is being sampled.
+  assign load = (state == Idle) & reg_req & ~ack_seen & ~core_reset_seen;
   assign accept = (state == Request) & ack_seen & ~core_reset_seen;
 
   always_ff @(posedge cfg_clk) begin
@@ -86,13 +91,23 @@ module feq_reg_port (
             state <= Acked;
             request <= 1'b0;
             reg_ack <= 1'b1;
+          end else if (core_reset_seen) begin
+            state <= Retry;
+            request <= 1'b0;
           end
         end
-        default: begin
+        Acked: begin
           // acknowledged, waiting for both requests to fall
           if (!reg_req && !ack_seen) begin
             state <= Idle;
             reg_ack <= 1'b0;
+          end
+        end
+        default: begin
+          // withdrawn by a core reset, waiting for the view and the
+          // acknowledge to fall before the request is raised again
+          if (!core_reset_seen && !ack_seen) begin
+            state <= Idle;
           end
         end
       endcase

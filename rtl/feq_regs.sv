@@ -50,6 +50,7 @@ module feq_regs #(
 
   state_t      state;
   logic        take;
+  logic        armed;
   logic        tap_access;
   logic        take_write;
   logic        take_tap_read;
@@ -77,7 +78,20 @@ module feq_regs #(
   (* keep *) logic [3:0] adapt_copy;    // one a tap unit
 
   // REQUEST DECODE
-  assign take = request & (state == Idle);
+  // After a core reset a request is taken only once the synchronized request
+  // has been seen low. The register port withdraws a request that a core
+  // reset met and raises it again, so a request left up from before the reset
+  // is never run again, and the read-data holding register cannot change
+  // while the port may be sampling it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b0;
+    end else begin
+      armed <= armed | ~request;
+    end
+  end
+
+  assign take = request & armed & (state == Idle);
   assign tap_access = request_address[11:9] == 3'b001;
   assign take_write = take & request_write & ~tap_access;
   assign take_tap_read = take & ~request_write & tap_access;
