@@ -34,7 +34,8 @@ if {[llength $setup_ends] == 0 && [llength $hold_ends] == 0} {
   utl::info FLW 971 "ECO: nothing to repair, the routed database is written unchanged."
   orfs_write_db $eco_dir/6_1_fill.odb
   write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
-  return
+  # The script runs at the top level of the session, where only exit ends it early.
+  exit 0
 }
 
 # REPAIR
