@@ -55,7 +55,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	cp $< $@
 
 # The flow does not track these hooks and settings, so a change clears the stages they feed.
-$(FLOW_RESULTS)/floorplan.hooks: flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl | $(FLOW_RESULTS)/1_2_yosys.v
+$(FLOW_RESULTS)/floorplan.hooks: flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl | $(FLOW_RESULTS)/1_2_yosys.v
 	rm -f $(FLOW_STAGE_FILES)
 	touch $@
 
