@@ -65,7 +65,11 @@ foreach kind {delay tap} {
   set row_pitch [expr {ceil($height / $grid_y - 1e-6) * $grid_y}]
   set group_height [expr {$row_pitch + $height}]
   set group_width [expr {2 * $width}]
-  set llx [expr {round(($core_llx + $group_centre($kind) * $core_width - $width) / $site_x) * $site_x}]
+  # The macro pins are 24 nm M4 stubs at the macro's edge. With the edge on an even number of
+  # sites an M3 track runs over every pin, and the router left 1,197 spacing violations there;
+  # on an odd number of sites no M3 track crosses a pin, and the pins are reached along M4.
+  set sites [expr {($core_llx + $group_centre($kind) * $core_width - $width) / $site_x}]
+  set llx [expr {(2 * round(($sites - 1) / 2.0) + 1) * $site_x}]
   set lly [expr {round(($centre_line - $group_height / 2) / $grid_y) * $grid_y}]
   set group_box($kind) [list $llx $lly [expr {$llx + $group_width}] [expr {$lly + $group_height}]]
 

@@ -181,25 +181,28 @@ while {[llength $remaining] > 0} {
   lassign [centre_of $inst] here_x here_y
 }
 
-# A chain that would end on a flop capturing from the other domain ends instead on the latest
-# flop of the chain that does not.
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set last [expr {[llength $order($chain)] - 1}]
-  if {$last < 0 || ![captures_other_domain [lindex $order($chain) $last]]} {
-    continue
+# A chain, or the cfg_clk part of chain 15 that ends on the lockup latch, that would end on a flop
+# capturing from the other domain ends instead on the latest flop that does not.
+proc end_safely {flops what} {
+  set last [expr {[llength $flops] - 1}]
+  if {$last < 0 || ![captures_other_domain [lindex $flops $last]]} {
+    return $flops
   }
   for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-    if {![captures_other_domain [lindex $order($chain) $index]]} {
-      set end_flop [lindex $order($chain) $last]
-      lset order($chain) $last [lindex $order($chain) $index]
-      lset order($chain) $index $end_flop
-      break
+    if {![captures_other_domain [lindex $flops $index]]} {
+      set end_flop [lindex $flops $last]
+      lset flops $last [lindex $flops $index]
+      lset flops $index $end_flop
+      return $flops
     }
   }
-  if {$index < 0} {
-    utl::error FLW 943 "Chain $chain has no flop that may end it."
-  }
+  utl::error FLW 943 "$what has no flop that may end it."
 }
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order($chain) [end_safely $order($chain) "Chain $chain"]
+}
+set cfg_order [end_safely $cfg_order "The cfg_clk part of chain $lockup_chain"]
 
 # STITCH
 proc port_net {bterm} {
