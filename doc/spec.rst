@@ -394,11 +394,32 @@ margin for the pins. The outline is fixed at RTL freeze.
 * A_core = (A_cells + A_macros) / 0.63
 * width = sqrt(1.4 A_core), height = sqrt(A_core / 1.4)
 
-The macros take 4 x 8.36 x 28.0 + 4 x 8.36 x 33.6 = 2,060 um2. With an
-estimate of 9,000 um2 of cells this gives A_core = 17,556 um2, about
-157 x 112 um. The cell area is an estimate and the first synthesis replaces
-it. The floorplan script computes the outline from the synthesized area with
-the formula above and rounds it to the placement grid.
+The macros take 4 x 8.36 x 28.0 + 4 x 8.36 x 33.6 = 2,060 um2. The plan's
+estimate of 9,000 um2 of cells gave about 157 x 112 um. The synthesis of the
+frozen RTL gives 5,661.1 um2 of cells before scan (39,061 cells), as the
+floorplan step measures them, and fixes the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - A_core
+     - (5,661.1 + 2,059.9) / 0.63 = 12,256 um2
+   * - Core height
+     - sqrt(12,256 / 1.4) = 93.56 um, 347 rows of 0.27 um = 93.69 um
+   * - Core width
+     - 1.4 x 93.56 = 130.99 um, 2,426 sites of 0.054 um = 131.004 um
+   * - Margins
+     - 1.512 um east and west, 1.08 um north and south (ratio 1.4)
+   * - Die
+     - 134.028 x 95.85 um (1.398:1)
+   * - Utilization at the floorplan
+     - 7,721.0 / 12,273.8 = 62.9%
+
+Scan flops, the clock tree and timing repair add area after the floorplan,
+so the routed utilization is higher (run table).
 
 ::
 

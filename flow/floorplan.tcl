@@ -1,14 +1,14 @@
 # OUTLINE
-# Sized once from the first synthesis of the full design and fixed at RTL freeze:
-#   standard cells   5,760.7 um2 (39,937 cells, before scan)
+# Fixed at RTL freeze from the frozen synthesis of the full design:
+#   standard cells   5,661.1 um2 (39,061 cells, before scan)
 #   macros           4 x 8.36 x 28.0 + 4 x 8.36 x 33.6 = 2,059.9 um2
-#   core area        (5,760.7 + 2,059.9) / 0.63 = 12,414 um2
-#   core height      sqrt(12,414 / 1.4) = 94.16 um, rounded to 349 rows of 0.27 um = 94.23 um
-#   core width       1.4 x 94.16 = 131.83 um, rounded to 2,441 sites of 0.054 um = 131.814 um
+#   core area        (5,661.1 + 2,059.9) / 0.63 = 12,256 um2
+#   core height      sqrt(12,256 / 1.4) = 93.56 um, rounded to 347 rows of 0.27 um = 93.69 um
+#   core width       1.4 x 93.56 = 130.99 um, rounded to 2,426 sites of 0.054 um = 131.004 um
 # The margins keep the ratio of the die at 1.4 (1.512 = 1.4 x 1.08), and make the core origin
 # a multiple of the row height and the site width.
-set core_width 131.814
-set core_height 94.23
+set core_width 131.004
+set core_height 93.69
 set margin_x 1.512
 set margin_y 1.08
 set target_utilization 0.63
