@@ -10,8 +10,10 @@ set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Every flop takes its scan input and every clock gate is open while the chains shift.
+# Every flop takes its scan input and every clock gate is open while the chains shift. The
+# tester holds both resets inactive throughout, as the interface specification requires (Scan).
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -751,6 +751,7 @@ Scan
 
 ``scan_en`` must be low in functional operation, and ``scan_in`` is then
 ignored. With ``scan_en`` high the slice is in scan shift, with both clocks
-at 10 ns from one source, and nothing in this note holds. ``scan_out``
+at 10 ns from one source, and nothing in this note holds. ``core_rst_n`` and
+``cfg_rst_n`` must be held high while the chains shift. ``scan_out``
 carries the end of each chain. The chains and their order are part of the
 hand-off.
