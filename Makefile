@@ -6,7 +6,7 @@ CONFIG := signoff/feq.toml
 PYTHON ?= python3
 
 .PHONY: all test model vectors synth floorplan place cts route final views signoff early equiv \
-        check-floorplan check-route equiv-final ci-signoff tools-present clean
+        check-floorplan check-route equiv-final ci-signoff own-checks tools-present clean
 
 all: eco
 
@@ -23,7 +23,7 @@ vectors:
 # SIGN-OFF
 # The functional checks that CI runs on every landing.
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -40,8 +40,19 @@ check-route: eco
 equiv-final: eco
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=1
 
+# The project's own checks of what sign-off does not measure, on the routed design: the X check
+# of the control outputs on the RTL and the routed netlist, a shift through every scan chain, the
+# idle ratio, the SLVT share, and the routed block's slack, skew, insertion delay and utilization.
+own-checks: eco
+	$(MAKE) -k xcheck xcheck-netlist scan-shift idle-ratio vt-share route-report
+
+# The whole sign-off, then the own checks, from whatever the build holds; a clean checkout
+# rebuilds everything first. Both parts always run, and either failing fails the target.
 signoff: eco
-	signoff run $(CONFIG)
+	rm -f $(BUILD)/signoff/feq.failed
+	signoff run $(CONFIG) --out $(BUILD)/signoff/feq || touch $(BUILD)/signoff/feq.failed
+	$(MAKE) own-checks
+	test ! -e $(BUILD)/signoff/feq.failed
 
 # CI ENTRY
 test: model ci-signoff eco check-floorplan check-route early equiv-final

@@ -1,10 +1,20 @@
 include = "signoff/feq.limits.toml"
 design = "design.json"
 
+# The build folder can be named on the command line (-D build=FOLDER) to judge another build.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/feq.v"
-def = "build/flow/results/asap7/feq/eco/6_final.def"
-gds = "build/flow/results/asap7/feq/eco/6_final.gds"
+synth = "$build/synth/feq.v"
+def = "$build/flow/results/asap7/feq/eco/6_final.def"
+gds = "$build/flow/results/asap7/feq/eco/6_final.gds"
+
+# POWER
+# The workload run's steady traffic, between the FIGUREs that it prints.
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 # MACROS
 [[macro]]
