@@ -55,7 +55,7 @@ signoff: eco
 	test ! -e $(BUILD)/signoff/feq.failed
 
 # CI ENTRY
-test: model ci-signoff eco check-floorplan check-route early equiv-final
+test: model ci-signoff eco check-floorplan check-route vt-share early equiv-final
 
 clean:
 	rm -rf $(BUILD)/*
