@@ -7,18 +7,16 @@ equalizer. Each slice sits between the FFT block on its west side and the
 IFFT block on its east side, takes error bins and the phase slope from the
 north and has its register port on the south edge.
 
-The block is not signed off yet, and none of the hand-off views below is
-built yet. This first version says how the chip is expected to use the
-block, so that the chip plan can start from it.
+The block has passed the whole sign-off in both modes (run signoff-2 in the
+run records). The figures below come from that run unless stated.
 
 Outline and layers
 ------------------
 
-The outline is a 1.4:1 rectangle with its long side east-west. Its size is
-derived from the first synthesis and fixed at RTL freeze. The current
-estimate of the core is about 157 x 112 um, and the die adds a small margin
-for the pins. Until the LEF is built, treat that figure as a planning number
-only.
+The outline is a 1.4:1 rectangle with its long side east-west, fixed at RTL
+freeze at 63% utilization of the synthesized cells and macros. The die is
+134.028 x 95.85 um and the core 131.004 x 93.69 um. The derivation is in the
+specification (Floorplan).
 
 The block uses M1 to M7 for signals and M8 and M9 for its supply straps,
 which also carry its supply pins (VDD, VSS). The chip routes no signals
@@ -66,8 +64,27 @@ Clocks
 
 The block's port budgets count from the mean arrival of its clock at the
 port registers. The chip must therefore balance its ``core_clk`` to the
-neighbours against the block's insertion delay, which the Liberty views
-will give.
+neighbours against the block's insertion delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` mean arrival
+     - 301.8 ps
+     - 210.9 ps
+     - 160.0 ps
+   * - ``cfg_clk`` mean arrival
+     - 298.5 ps
+     - 209.9 ps
+     - 159.1 ps
+
+The ``cfg_clk`` tree is delayed at its root to match ``core_clk``, because
+both clocks come from one source in scan shift.
 
 Port timing
 -----------
@@ -142,54 +159,52 @@ Power
 -----
 
 The static IR drop inside the block is held to 3% of the supply on each
-rail, from its supply pins to its cells. The drop of the chip's grid to those
-pins comes on top, so the chip budgets it separately. Each of the eight
-SRAMs is taken at 1.8 mW, which is an estimate. The standard-cell power will
-come from the first routed power run.
+rail, from its supply pins to its cells, and measures 1.34% on VDD and 1.50%
+on VSS, fed over the twelve M9 straps of each net. The drop of the chip's
+grid to those pins comes on top, so the chip budgets it separately. The
+block takes 108 mW at TT on the sustained workload, 61 mW of it in the
+register files, whose power is the kit's Liberty figure plus an estimated
+1.8 mW each. With ``core_clk`` running and no valid input, the standard
+cells take 3.17% of their workload power.
 
 Scan
 ----
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 with ``scan_en`` as shift enable, all on the south edge. ``scan_en`` must
-be held low in functional operation. The chains invert along their length,
+be held low in functional operation, and both resets high while the chains
+shift. The chains invert along their length,
 and chain 15 holds the ``cfg_clk`` flops followed by ``core_clk`` flops. The
 chain order file lists the flops of each chain in order.
 
 Hand-off views
 --------------
 
-The Makefile will build these from the routed database. None is built yet.
+``make views`` builds these from the routed database into ``build/views``.
+Each Liberty corner is written in a session of its own, from constraints
+without a driving cell on the clock port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 50 25
+   :widths: 25 75
 
    * - View
      - Content
-     - State
    * - GDS
      - Layout of the block. The platform has no layout for the SRAMs, so
        their cells stay empty.
-     - Not built yet
    * - LEF
      - Abstract with pins, obstructions and supply pins
-     - Not built yet
    * - Liberty
      - Timing models at SS, TT and FF
-     - Not built yet
    * - Netlist and SPEF
-     - Final netlist with extracted parasitics
-     - Not built yet
+     - Final netlist, and extracted parasitics at each corner
    * - SDC
-     - Constraints for ``func`` and ``shift``
-     - Not built yet
+     - Constraints for ``func``
    * - Pin order
      - Pin positions and order on each edge
-     - Not built yet
    * - Scan chains
-     - Chain order, flop by flop
-     - Not built yet
+     - Chain order, flop by flop (``scan_chains.txt`` of the flow)
 
 The SRAMs inside the block have a typical timing view only, derated for the
 slow and fast corners. Any timing figure in the Liberty views that passes

@@ -11,3 +11,10 @@ place_final,place,-30.9,-557.2,,,,8491,flow constraints with scan_in setup timed
 cts_final,cts,-84.8,-96.6,10.0,,,8918,2995 hold buffers; worst end scan_in[15] to the first flop of chain 15
 route_final,route,-74.8,-84.2,10.1,0,0,8960,SPEF at SS and FF; ends scan_in[15] to chain 15 (-74.8) and err_valid to the U0 port gate (-9.4)
 eco_final,eco,-74.8,-83.5,10.1,0,0,8960,one cell resized on the err_valid path; 2 nets routed again; nothing else left to repair
+rtl_f,eco,13.8,0,9.5,0,0,,frozen RTL on the first outline; ECO stage stopped on a top-level return; whole sign-off failed crossings ir and shift slack
+frz_1,route,,,,0,1197,,outline fixed at 62.9%; delay macros on an even site count; violations at their M4 edge pins
+frz_2,eco,12.8,0,9.5,0,0,,macro edges on odd site counts
+frz_3,eco,13.8,0,7.5,0,0,8883.6,cfg_clk root balanced fully (9 buffers); macro grid M5 1.35 um and M7 pairs; shift hold -5.4 ps at FF; VSS drop 3.43%
+frz_4,eco,10.3,0,7.9,0,0,8871.6,cfg_clk root within 20 ps (8 buffers); sign-off slack passes
+frz_5,eco,21.6,0,8.2,0,0,8966.5,M8 and M9 at 10.8 um; whole sign-off passed; SLVT 27.41% after the global-route repair
+frz_6,eco,8.5,0,9.2,0,0,8957.7,no SLVT at global route; SLVT 11.72%; whole sign-off passed (signoff-2)
