@@ -179,6 +179,7 @@ $(VIEWS)/feq.lef: $(FINAL_ODB) flow/views_abstract.tcl
 
 views: $(VIEWS)/feq.lef $(VIEWS)/feq_slow.lib $(VIEWS)/feq_typical.lib $(VIEWS)/feq_fast.lib
 	cp $(FINAL_GDS) $(VIEWS)/feq.gds
+	cp $(SCAN_CHAINS) $(VIEWS)/feq_scan_chains.txt
 	test -s $(VIEWS)/feq.v -a -s $(VIEWS)/feq_pins.txt -a -s $(VIEWS)/feq.sdc
 	test -s $(VIEWS)/feq_slow.spef -a -s $(VIEWS)/feq_typical.spef -a -s $(VIEWS)/feq_fast.spef
 
