@@ -6,7 +6,7 @@ CONFIG := signoff/feq.toml
 PYTHON ?= python3
 
 .PHONY: all test model vectors synth floorplan place cts route final views signoff early equiv \
-        check-floorplan check-route equiv-final ci-signoff own-checks tools-present clean
+        check-floorplan check-route ci-layout equiv-final ci-signoff own-checks tools-present clean
 
 all: eco
 
@@ -34,7 +34,12 @@ check-floorplan: place
 # The CI bars on the routed design: router DRC, setup and hold at the flow's last report, opens.
 check-route: eco
 	$(PYTHON) scripts/check_route.py --route-metrics $(FLOW_WORK)/logs/asap7/feq/base/5_2_route.json \
-	  --final-metrics $(FLOW_WORK)/logs/asap7/feq/base/6_report.json --def $(FINAL_DEF)
+	  --final-metrics $(FLOW_WORK)/logs/asap7/feq/eco/6_report.json --def $(FINAL_DEF)
+
+# The sign-off command's own layout checks on the routed design: legal placement, legal macros that
+# reach the grid, and every supply pin on a supply net that can be fed.
+ci-layout: eco
+	signoff run $(CONFIG) --only placement,macros,grid --out $(BUILD)/signoff/ci-layout
 
 # The routed netlist, scan chains stitched, against the RTL.
 equiv-final: eco
@@ -55,7 +60,7 @@ signoff: eco
 	test ! -e $(BUILD)/signoff/feq.failed
 
 # CI ENTRY
-test: model ci-signoff eco check-floorplan check-route vt-share early equiv-final
+test: model ci-signoff eco check-floorplan check-route ci-layout vt-share early equiv-final
 
 clean:
 	rm -rf $(BUILD)/*
