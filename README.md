@@ -77,8 +77,8 @@ The test command, which CI runs:
 It runs the model's self-tests, `signoff run signoff/feq.toml --only lock,design,bench,coverage,mutants`, synthesis,
 the flow at full size through detailed routing and the ECO stage, the floorplan and scan check, the routed-design
 check (router DRC, setup and hold at the flow's final report, unrouted nets, each unless `signoff/pending` lists it),
-the SLVT share, `signoff run --early` on the placed design, and the equivalence check of the routed netlist, scan
-chains stitched, against the RTL.
+the sign-off command's placement, macro and grid checks on the routed design, the SLVT share, `signoff run --early`
+on the placed design, and the equivalence check of the routed netlist, scan chains stitched, against the RTL.
 
 `make signoff` rebuilds the design to GDS and runs the whole sign-off and then the own checks (`make own-checks`: X
 check, scan shift, idle ratio, SLVT share, routed slack, skew and utilization report). `make views` writes the hand-off
