@@ -14,7 +14,7 @@ pixels (`make route-picture PICTURE_WIDTH=640`). Delay-buffer macros stand west 
 
 The sign-off command gives **SIGNOFF PASS** on the routed database of run frz-6 (commit 84e3bf2), in both modes
 (`func`, `shift`) at SS, TT and FF: run signoff-2 in `runs/signoff_pass.rst`. The project's own checks pass on the
-same database. `signoff/pending` is empty.
+same database (`runs/own_checks.rst`). `signoff/pending` is empty.
 
 **RTL freeze** is declared at commit f6cee08. The outline was fixed from that RTL's synthesis at commit 2924c51:
 core 131.004 x 93.69 um, die 134.028 x 95.85 um (1.398:1), 62.9% at the floorplan, derived in the specification
