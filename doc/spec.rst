@@ -447,9 +447,11 @@ so the routed utilization is higher (run table).
   input.
 * Port registers sit within a few microns of their pins, with no logic
   between pin and register.
-* The grid has M1 and M2 rails, M5 straps that also cross the macros' M4
-  supply pins, M6 and M7, and M8 and M9 straps that carry the block's
-  supply pins. Signals use M1 to M7.
+* The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at 10.8 um,
+  and M8 and M9 straps at 10.8 um that carry the block's supply pins. Over
+  each macro, M5 straps at 1.35 um cross its M4 supply bars and two M7 pairs
+  join them to M8, because a register file draws several milliwatts through
+  those thin bars. Signals use M1 to M7.
 
 .. list-table::
    :header-rows: 1
