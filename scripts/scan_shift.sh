@@ -60,8 +60,13 @@ plusargs=$(awk '
         }
     }' "$chain_file") || { echo "scan_shift: $chain_file could not be read" >&2; exit 1; }
 
+# POSITIONS
+"${PYTHON:-python3}" "$root/scripts/scan_positions.py" "$chain_file" "$work_dir/scan_positions.svh" \
+    || { echo "scan_shift: $chain_file could not be read" >&2; exit 1; }
+
 # SHIFT
 {
+    echo "+incdir+$(realpath "$work_dir")"
     echo "$(realpath "$verilog")"
     for model in $SCAN_MODELS; do
         realpath "$model"
@@ -73,9 +78,14 @@ log=$work_dir/scan_shift.log
 status=0
 # shellcheck disable=SC2086
 $SCAN_SIM -f "$work_dir/files.f" $plusargs >"$log" 2>&1 || status=$?
-grep -E '^scan:|SCAN|ERROR|rror' "$log" | head -n 40
+grep -E '^scan:|SCAN|ERROR|rror' "$log" | head -n 60
+if ! grep -q '^scan:' "$log"; then
+    echo "scan_shift: failed, the bench stopped before any chain was checked (exit $status), see $log" >&2
+    echo "scan_shift: the bench does not build when $chain_file names an instance that $verilog lacks" >&2
+    exit 1
+fi
 if [ $status -ne 0 ] || ! grep -q '^SCAN PASS' "$log"; then
     echo "scan_shift: failed (exit $status), see $log" >&2
     exit 1
 fi
-echo "scan_shift: 16 chains shifted on $verilog"
+echo "scan_shift: 16 chains shifted on $verilog, every element at its place in $chain_file"

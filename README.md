@@ -81,5 +81,8 @@ the sign-off command's placement, macro and grid checks on the routed design, th
 on the placed design, and the equivalence check of the routed netlist, scan chains stitched, against the RTL.
 
 `make signoff` rebuilds the design to GDS and runs the whole sign-off and then the own checks (`make own-checks`: X
-check, scan shift, idle ratio, SLVT share, routed slack, skew and utilization report). `make views` writes the hand-off
-views. `build/` is a build folder that is never committed.
+check, scan shift, idle ratio, SLVT share, routed slack, skew and utilization report). The scan shift checks each
+chain's length and polarity and reads every flop and lockup latch by name against its place in the chain file.
+`make scan-shift-faults` runs it on copies of the chain file with two flops swapped, the lockup latch moved and a flop
+renamed, and passes only when each of them fails. `make views` writes the hand-off views. `build/` is a build folder
+that is never committed.
