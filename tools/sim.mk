@@ -18,7 +18,7 @@ SYNTH_NETLIST  ?= $(BUILD)/synth/feq.v
 # The routed netlist once it exists, the synthesized one before.
 CHECK_NETLIST  ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(SYNTH_NETLIST))
 
-.PHONY: xcheck xcheck-netlist idle-ratio scan-shift vt-share sim-cells
+.PHONY: xcheck xcheck-netlist idle-ratio scan-shift scan-shift-faults vt-share sim-cells
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT cells behave the same, so each model file
@@ -68,10 +68,15 @@ idle-ratio: sim-cells
 SCAN_DESIGN    ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(PLACED_DEF))
 SCAN_CHAIN_FILE ?= $(SCAN_CHAINS)
 
+SCAN_ENV       := PLATFORM_DIR=$(PLATFORM_DIR) SCAN_SIM="$(POPPY) --top feq_scan_tb -nospecify" \
+                  SCAN_MODELS="$(SIM_CELLS) $(SIM_MACROS)"
+
 scan-shift: sim-cells
-	PLATFORM_DIR=$(PLATFORM_DIR) SCAN_SIM="$(POPPY) --top feq_scan_tb -nospecify" \
-	SCAN_MODELS="$(SIM_CELLS) $(SIM_MACROS)" \
-	  scripts/scan_shift.sh $(SCAN_DESIGN) $(SCAN_CHAIN_FILE) $(CHECKS_DIR)/scan
+	$(SCAN_ENV) scripts/scan_shift.sh $(SCAN_DESIGN) $(SCAN_CHAIN_FILE) $(CHECKS_DIR)/scan
+
+# The same shift on faulty copies of the chain file, made in the build folder, each of which must fail.
+scan-shift-faults: sim-cells
+	$(SCAN_ENV) scripts/scan_faults.sh $(SCAN_DESIGN) $(SCAN_CHAIN_FILE) $(CHECKS_DIR)/scan_faults
 
 # VT SHARE
 VT_DESIGN      ?= $(firstword $(wildcard $(FINAL_DEF)) $(SYNTH_NETLIST))
