@@ -1,39 +1,75 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set eco_dir $::env(ECO_RESULTS_DIR)
 file mkdir $eco_dir
 
+# MODES
+# The functional mode takes the flow's constraints. Shift has a mode of its own, because in it
+# both clocks come from one source, so the crossings from core_clk into the register port are
+# timed for hold there and nowhere else.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FLOW_CONSTRAINTS)
+read_sdc -mode shift $::env(ECO_SHIFT_CONSTRAINTS)
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
 # PARASITICS
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_spef -name routed $spef
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $eco_dir/eco_before.spef
 write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+read_parasitics $spef
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES) -spef routed
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES) -spef routed
+set_mode func
 
 # WHAT IS LEFT
-proc failing_ends {delay} {
+# Paths are searched in every scene of both modes.
+proc failing_ends {delay margin} {
   set ends {}
-  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
     lappend ends [get_property $path_end endpoint]
   }
   return $ends
 }
 
-set setup_ends [failing_ends max]
-set hold_ends [failing_ends min]
-utl::info FLW 970 "ECO: [llength $setup_ends] setup and [llength $hold_ends] hold ends fail with extracted parasitics."
-report_worst_slack -max
-report_worst_slack -min
+proc report_scenes {stage} {
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach delay {max min} {
+      set path_end [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] 0]
+      if {$path_end == ""} {
+        utl::error FLW 975 "ECO: scene $scene has no $delay path."
+      }
+      set slack [get_property $path_end slack]
+      utl::info FLW 976 [format "ECO %s: scene %-10s %s slack %8.2f ps at %s" $stage $scene $delay $slack \
+        [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+}
+
+# Hold is repaired to the flow's margin in both modes. Ends that already meet it are left alone:
+# padding them too resized 774 cells and added 888 buffers on a design that met timing.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_ends [failing_ends max 0]
+set hold_ends [failing_ends min $hold_margin]
+utl::info FLW 970 "ECO: [llength $setup_ends] setup ends fail and [llength $hold_ends] hold ends are under $hold_margin ps with extracted parasitics."
+report_scenes before
 
 if {[llength $setup_ends] == 0 && [llength $hold_ends] == 0} {
   utl::info FLW 971 "ECO: nothing to repair, the routed database is written unchanged."
   orfs_write_db $eco_dir/6_1_fill.odb
-  write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
+  write_sdc -mode func -no_timestamp $eco_dir/6_1_fill.sdc
   # The script runs at the top level of the session, where only exit ends it early.
   exit 0
 }
@@ -46,19 +82,17 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# Only ends that fail are repaired. The flow's hold margin is not chased here: at that margin the
-# hold repair of a met design resized 774 cells and added 888 buffers.
 if {[llength $setup_ends] > 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
 }
 if {[llength $hold_ends] > 0} {
-  repair_timing -hold -hold_margin 0 -hold_missed_only -verbose
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
 }
 
 # Hold repair can leave a few ends behind (RSZ-0064). Each gets one delay cell in front of it.
 set delay_cell [get_lib_cells */HB2xp67_ASAP7_75t_R]
 set count 0
-foreach pin [failing_ends min] {
+foreach pin [failing_ends min 0] {
   if {[get_property $pin direction] != "input"} {
     continue
   }
@@ -114,5 +148,16 @@ if {![design_is_routed]} {
   utl::error FLW 974 "ECO: nets are left unrouted."
 }
 
+# TIMING AFTER
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $eco_dir/eco_after.spef
+write_spef $spef
+read_parasitics $spef
+report_scenes after
+set setup_left [llength [failing_ends max 0]]
+set hold_left [llength [failing_ends min 0]]
+set margin_left [llength [failing_ends min $hold_margin]]
+utl::info FLW 977 "ECO: after routing, $setup_left setup and $hold_left hold ends fail, and $margin_left hold ends are under $hold_margin ps."
+
 orfs_write_db $eco_dir/6_1_fill.odb
-write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
+write_sdc -mode func -no_timestamp $eco_dir/6_1_fill.sdc
