@@ -145,9 +145,11 @@ route-picture: route $(ROUTED_DEF)
 # ECO
 # The ECO round reads the finished database and writes the fill stage of its own variant. The
 # flow's final report and GDS merge then run on that variant.
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl $(FLOW_OBJECTS)/vars.sh
+ECO_SHIFT_SDC := $(abspath constraints/feq_shift.sdc)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl $(ECO_SHIFT_SDC) $(FLOW_OBJECTS)/vars.sh
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	bash -o pipefail -c '$(FLOW_ENV) && export ECO_RESULTS_DIR=$(ECO_RESULTS) \
+	bash -o pipefail -c '$(FLOW_ENV) && export ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_SHIFT_CONSTRAINTS=$(ECO_SHIFT_SDC) \
 	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/eco.tcl) | tee $(ECO_LOGS)/eco.log'
 
 $(FINAL_ODB): $(ECO_RESULTS)/6_1_fill.odb
