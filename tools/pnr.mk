@@ -179,11 +179,82 @@ $(VIEWS)/feq.lef: $(FINAL_ODB) flow/views_abstract.tcl
 	bash -o pipefail -c '$(FLOW_ENV) && export VIEW_DIR=$(VIEWS) VIEW_DB=$(FINAL_ODB) \
 	  && $(LAYPNR) -exit $(abspath flow/views_abstract.tcl) | tee $(VIEWS)/feq_abstract.log'
 
-views: $(VIEWS)/feq.lef $(VIEWS)/feq_slow.lib $(VIEWS)/feq_typical.lib $(VIEWS)/feq_fast.lib
+# The sign-off constraints of both modes go as they are, since they choose their register file
+# derates by corner and count the budgets from the layout's own clock arrival.
+$(VIEWS)/feq_func.sdc $(VIEWS)/feq_shift.sdc: $(VIEWS)/%: constraints/%
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEWS)/feq.lef $(VIEWS)/feq_slow.lib $(VIEWS)/feq_typical.lib $(VIEWS)/feq_fast.lib \
+       $(VIEWS)/feq_func.sdc $(VIEWS)/feq_shift.sdc
 	cp $(FINAL_GDS) $(VIEWS)/feq.gds
 	cp $(SCAN_CHAINS) $(VIEWS)/feq_scan_chains.txt
-	test -s $(VIEWS)/feq.v -a -s $(VIEWS)/feq_pins.txt -a -s $(VIEWS)/feq.sdc
+	rm -f $(VIEWS)/feq.sdc
+	test -s $(VIEWS)/feq.v -a -s $(VIEWS)/feq_pins.txt
 	test -s $(VIEWS)/feq_slow.spef -a -s $(VIEWS)/feq_typical.spef -a -s $(VIEWS)/feq_fast.spef
+	test -s $(VIEWS)/feq_slow_insertion.txt -a -s $(VIEWS)/feq_typical_insertion.txt -a -s $(VIEWS)/feq_fast_insertion.txt
+
+# VIEWS CHECK
+# Each corner's views are timed in a top of their own and set against the flat block, which is
+# timed once as the views see it (no driver on the clock pins, no credit for a clock path shared
+# with the budgets' reference register) and once with the sign-off constraints as they stand.
+VIEWS_CHECK ?= $(abspath $(BUILD))/views_check
+VIEW_CHECK_TOLERANCE ?= 2
+VIEW_MODEL_slow ?= $(VIEWS)/feq_slow.lib
+VIEW_MODEL_typical ?= $(VIEWS)/feq_typical.lib
+VIEW_MODEL_fast ?= $(VIEWS)/feq_fast.lib
+VIEW_CHECK_SDC_views = $(abspath constraints/feq_func.sdc)
+VIEW_CHECK_SDC_block = $(VIEWS_CHECK)/feq_block.sdc
+VIEW_CHECK_SDC_signoff = $(abspath constraints/feq_func.sdc)
+VIEW_CHECK_RUNS := $(foreach corner,slow typical fast,$(foreach run,views block signoff,$(VIEWS_CHECK)/$(corner)_$(run).tsv))
+
+.PHONY: views-check
+
+$(VIEWS_CHECK)/feq_block.sdc: constraints/feq_func.sdc
+	mkdir -p $(@D)
+	sed '/^ *set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $< > $@
+	grep -q 'set_driving_cell.*all_inputs -no_clocks' $@
+
+$(VIEW_CHECK_RUNS): $(VIEWS_CHECK)/%.tsv: views $(VIEWS_CHECK)/feq_block.sdc flow/views_check.tcl tests/cases/feq_top.v
+	rm -f $@
+	bash -o pipefail -c '$(FLOW_ENV) && export VIEW_CORNER=$(firstword $(subst _, ,$*)) \
+	  VIEW_CHECK_RUN=$(lastword $(subst _, ,$*)) VIEW_DIR=$(VIEWS) VIEW_CHECK_OUT=$@ \
+	  VIEW_LIBS="$(VIEW_LIBS_$(firstword $(subst _, ,$*)))" SIGNOFF_ROLE=$(firstword $(subst _, ,$*)) \
+	  VIEW_MODEL=$(VIEW_MODEL_$(firstword $(subst _, ,$*))) VIEW_CHECK_SDC=$(VIEW_CHECK_SDC_$(lastword $(subst _, ,$*))) \
+	  VIEW_CHECK_TOP=$(abspath tests/cases/feq_top.v) \
+	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/views_check.tcl) > $(VIEWS_CHECK)/$*.log 2>&1' \
+	  || { tail -n 5 $(VIEWS_CHECK)/$*.log; exit 1; }
+
+views-check: $(VIEW_CHECK_RUNS)
+	$(PYTHON) scripts/views_check.py --dir $(VIEWS_CHECK) --views $(VIEWS) --tolerance $(VIEW_CHECK_TOLERANCE) \
+	  | tee $(VIEWS_CHECK)/views_check.txt
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(VIEWS)
+
+# CLONE REPORT
+# Placed fanout and slack of the broadcast registers and their copies. The report reads the
+# finished database as it stands and never starts the flow, so a missing one stops it.
+CLONE_DIR ?= $(abspath $(BUILD))/clones
+CLONE_SPEF ?= $(ECO_RESULTS)/6_final.spef
+CLONE_THREADS ?= 4
+STA ?= sta
+
+CLONE_ENV = $(FLOW_ENV) && export CLONE_SPEF=$(CLONE_SPEF) CLONE_SDC=$(abspath constraints/feq_func.sdc)
+
+.PHONY: clone-report clone-report-netlist
+
+clone-report: flow/clone_report.tcl constraints/feq_func.sdc
+	@test -s $(FINAL_ODB) -a -s $(CLONE_SPEF) -a -s $(FLOW_OBJECTS)/vars.sh \
+	  || { echo "No finished database and SPEF under $(FLOW_WORK)."; exit 1; }
+	mkdir -p $(CLONE_DIR)
+	bash -o pipefail -c '$(CLONE_ENV) && export CLONE_DB=$(FINAL_ODB) CLONE_REPORT=$(CLONE_DIR)/clone_report.txt \
+	  && $(LAYPNR) -threads $(CLONE_THREADS) -exit $(abspath flow/clone_report.tcl) | tee $(CLONE_DIR)/clone_report.log'
+
+# The same report from OpenSTA on the routed netlist, as a second timer.
+clone-report-netlist: flow/clone_report.tcl constraints/feq_func.sdc
+	@test -s $(FINAL_NETLIST) -a -s $(CLONE_SPEF) -a -s $(FLOW_OBJECTS)/vars.sh \
+	  || { echo "No routed netlist and SPEF under $(FLOW_WORK)."; exit 1; }
+	mkdir -p $(CLONE_DIR)
+	bash -o pipefail -c '$(CLONE_ENV) && export CLONE_NETLIST=$(FINAL_NETLIST) CLONE_REPORT=$(CLONE_DIR)/clone_report_netlist.txt \
+	  && $(STA) -no_splash -threads $(CLONE_THREADS) -exit $(abspath flow/clone_report.tcl) | tee $(CLONE_DIR)/clone_report_netlist.log'
