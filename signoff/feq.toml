@@ -16,6 +16,18 @@ gds = "$build/flow/results/asap7/feq/eco/6_final.gds"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
+# RESET CHECKS
+# Checkers bound into the clock gates and the register-file models hold two rules of the
+# specification (Resets): a reset reaches every gated flop, and no macro is written during a core
+# reset or before a bin can reach it. The bench itself may not reach inside the design, so the
+# checkers run as a second bench of the same top, on the runs that drive resets in mid-traffic.
+[[extra_bench]]
+top = "feq_tb"
+files = ["tb/feq_reset_checks.sv", "tb/feq_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=resets +seed=7 +reset_checks", "+test=framing +seed=6 +reset_checks"]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"
