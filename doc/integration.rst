@@ -83,6 +83,10 @@ neighbours against the block's insertion delay:
      - 209.9 ps
      - 159.1 ps
 
+These figures count from a BUFx2 driving the clock pin, as the budgets
+assume. From the pin itself, with a sharp edge, the mean arrival of
+``core_clk`` is 263.6 ps at SS. The views give the figure at each corner.
+
 The ``cfg_clk`` tree is delayed at its root to match ``core_clk``, because
 both clocks come from one source in scan shift.
 
@@ -200,7 +204,13 @@ without a driving cell on the clock port.
    * - Netlist and SPEF
      - Final netlist, and extracted parasitics at each corner
    * - SDC
-     - Constraints for ``func``
+     - The sign-off constraints of ``func`` and ``shift`` as they stand. They
+       source the sign-off command's port-budget helper and take the corner
+       from ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``).
+   * - Insertion delay
+     - At each corner, the register that the port budgets count from, with its
+       early and late clock arrival and the mean over all registers, from the
+       clock pin with no driver
    * - Pin order
      - Pin positions and order on each edge
    * - Scan chains
@@ -209,3 +219,12 @@ without a driving cell on the clock port.
 The SRAMs inside the block have a typical timing view only, derated for the
 slow and fast corners. Any timing figure in the Liberty views that passes
 through an SRAM is therefore an estimate.
+
+The Liberty views carry the block's on-chip variation in their setup and
+hold checks but not in their clock-to-output arcs. The chip must apply its
+cell derate to the block's arcs, as the block's own constraints do (0.95 early,
+1.05 late), or the outputs come out about 20 ps optimistic at SS.
+
+``make views-check`` reads the views back in a small top at each corner and
+compares the slack of each port group with the flat block. The method and
+the figures are in the run records (Hand-off views read back).

@@ -24,10 +24,25 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $view_dir/feq_$corner.spef
 read_spef $view_dir/feq_$corner.spef
 
+# INSERTION DELAY
+# The port budgets count from the register nearest the mean clock arrival, late for a launch and
+# early for a capture. The chip needs both as seen from the clock pin, which here has no driver,
+# as at the pin of the timing model.
+set insertion [open $view_dir/feq_${corner}_insertion.txt w]
+puts $insertion "# clock register early_ps late_ps mean_ps"
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  set reference [at_mean_arrival $name]
+  if {[llength $reference] != 4} {
+    utl::error FLW 982 "No reference register for $name."
+  }
+  set pin [lindex $reference end]
+  puts $insertion [format "%s %s %.3f %.3f %.3f" $name [get_full_name $pin] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [mean_clock_arrival $name]]
+}
+close $insertion
+
 # TIMING MODEL
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name feq_$corner $view_dir/feq_$corner.lib
-if {$corner == "slow"} {
-  write_sdc -no_timestamp $view_dir/feq.sdc
-}

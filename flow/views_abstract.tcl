@@ -9,6 +9,38 @@ read_db $::env(VIEW_DB)
 
 # ABSTRACT AND NETLIST
 write_abstract_lef -bloat_occupied_layers $view_dir/feq.lef
+
+# The abstract blocks every occupied layer over the die. Only the signal layers M1 to M7 stay
+# blocked: M8 and M9 hold nothing but the supply straps, which are the block's supply pins, and
+# the implant layers are no routing layers, so the chip's grid may cross and land on the block.
+set lef_file [open $view_dir/feq.lef]
+set lines [split [read $lef_file] "\n"]
+close $lef_file
+set kept {}
+set in_obs 0
+set skip 0
+set dropped 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+    set skip 0
+  } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set skip [expr {![regexp {^M[1-7]$} $layer]}]
+    incr dropped $skip
+  }
+  if {!$skip} {
+    lappend kept $line
+  }
+}
+if {$dropped == 0} {
+  utl::error FLW 983 "The abstract has no obstruction outside M1 to M7 to take out, so its form has changed."
+}
+set lef_file [open $view_dir/feq.lef w]
+puts -nonewline $lef_file [join $kept "\n"]
+close $lef_file
+utl::info FLW 984 "Abstract: obstructions of $dropped layers outside M1 to M7 taken out."
 set physical {}
 foreach master [[ord::get_db] getLibs] {
   foreach cell [$master getMasters] {

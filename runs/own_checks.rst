@@ -26,6 +26,9 @@ SLVT share (``vt-share``)      11.72%, limit 25%                the routed DEF o
                                                                 27.41% is above the limit of 25%", exit 1
 Routed design                  pass                             route metrics with 3 router violations:
 (``check-route``)                                               "FAIL router DRC violations: 3", exit 1
+Hand-off views read back       VIEWS CHECK PASS, largest        the slow Liberty handed in as the fast
+(``views-check``)              difference 0.72 ps, tolerance    model: "FAIL fast ifft_out setup: views
+                               2 ps                             47.93 ps, block 278.12 ps", exit 1
 =============================  ===============================  ==========================================
 
 The floorplan and scan check (``check-floorplan``) passes on frz-6 and fails (exit 1) on its
