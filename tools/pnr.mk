@@ -226,8 +226,8 @@ $(VIEW_CHECK_RUNS): $(VIEWS_CHECK)/%.tsv: views $(VIEWS_CHECK)/feq_block.sdc flo
 	  || { tail -n 5 $(VIEWS_CHECK)/$*.log; exit 1; }
 
 views-check: $(VIEW_CHECK_RUNS)
-	$(PYTHON) scripts/views_check.py --dir $(VIEWS_CHECK) --views $(VIEWS) --tolerance $(VIEW_CHECK_TOLERANCE) \
-	  | tee $(VIEWS_CHECK)/views_check.txt
+	bash -o pipefail -c '$(PYTHON) scripts/views_check.py --dir $(VIEWS_CHECK) --views $(VIEWS) \
+	  --tolerance $(VIEW_CHECK_TOLERANCE) | tee $(VIEWS_CHECK)/views_check.txt'
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(VIEWS)
