@@ -46,18 +46,26 @@ equiv-final: eco
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_SCAN=1
 
 # The project's own checks of what sign-off does not measure, on the routed design: the X check
-# of the control outputs on the RTL and the routed netlist, a shift through every scan chain, the
-# idle ratio, the SLVT share, and the routed block's slack, skew, insertion delay and utilization.
+# of the control outputs on the RTL and the routed netlist, a shift through every scan chain with
+# every flop's place checked, the same shift on faulty chain files, the idle ratio, the SLVT share,
+# and the routed block's slack, skew, insertion delay and utilization.
 own-checks: eco
-	$(MAKE) -k xcheck xcheck-netlist scan-shift idle-ratio vt-share route-report
+	$(MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report
 
-# The whole sign-off, then the own checks, from whatever the build holds; a clean checkout
-# rebuilds everything first. Both parts always run, and either failing fails the target.
+# The whole sign-off, then the own checks, the hand-off views and their read-back, from whatever
+# the build holds; a clean checkout rebuilds everything first. Every part runs, and any failing
+# fails the target. SIGNOFF_ARGS passes --record or --release.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
+
 signoff: eco
-	rm -f $(BUILD)/signoff/feq.failed
-	signoff run $(CONFIG) --out $(BUILD)/signoff/feq || touch $(BUILD)/signoff/feq.failed
-	$(MAKE) own-checks
-	test ! -e $(BUILD)/signoff/feq.failed
+	rm -f $(BUILD)/signoff/feq.failed $(BUILD)/signoff/own.failed $(BUILD)/signoff/views.failed
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/feq || touch $(BUILD)/signoff/feq.failed
+	$(MAKE) own-checks || touch $(BUILD)/signoff/own.failed
+	$(MAKE) views-check || touch $(BUILD)/signoff/views.failed
+	@for part in feq own views; do \
+	  if [ -e $(BUILD)/signoff/$$part.failed ]; then echo "make signoff: the $$part part failed"; fail=1; fi; \
+	done; exit $${fail:-0}
 
 # CI ENTRY
 test: model ci-signoff eco check-floorplan check-route ci-layout vt-share early equiv-final
