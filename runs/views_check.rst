@@ -162,11 +162,15 @@ Not checked
 * The shift mode. Its constraints are copied into the views, but the timing models are of the
   functional mode and nothing reads the shift constraints back.
 * The reset pins (bounded by a maximum delay only) and ``scan_en`` (constant in function).
-* The abstract beyond its pin names against the model's ports. Its obstruction over the M8
-  and M9 supply pins may stop the chip's grid from landing on them, and is left as written.
+* The abstract beyond its pin names against the model's ports. Its obstructions cover M1 to
+  M7 only, so the chip's grid can land on the M8 and M9 supply pins.
 * The three SPEF files, which are one extraction (the kit has one RC corner).
-* The SS model's minimum period for ``core_clk`` is 685.8 ps, above the 678 ps clock, so a
-  chip timer reading it will flag the block. The router finds -7.8 ps inside the block
-  (``u_phase.accumulator[1][0]`` to ``u_phase.accumulator[1][28]``) where the sign-off found
-  +13.2 ps worst. This is a difference of the two timers and extractions, not of the views,
-  and is not resolved here.
+
+The first models, written with ``scan_en`` held by case analysis, gave an SS minimum period
+of 685.8 ps for ``core_clk``, above the 678 ps clock. The router's timer slows the carry arcs
+of the full adders by about 10 ps under any case analysis: the path from
+``u_phase.accumulator[1][0]`` to ``u_phase.accumulator[1][28]`` reads -7.77 ps with the
+functional constraints and +31.47 ps with ``scan_en`` left open, on the same database and
+SPEF. The models are now written with ``scan_en`` open and its setup cut, as in the flow's
+constraints, and the SS minimum period is 669.5 ps on the database of run eco-s1, where the check
+read every figure of the table above within 0.1 ps.
