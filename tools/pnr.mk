@@ -160,10 +160,16 @@ eco: final $(FINAL_ODB)
 
 # HAND-OFF VIEWS
 # Each corner is written in a session of its own, from constraints without set_driving_cell,
-# which would count the clock port's driver into every arc of the model.
+# which would count the clock port's driver into every arc of the model. scan_en is left open
+# with its setup cut, as in the flow's constraints: with scan_en held by case analysis, laypnr
+# 0.25 times the full adders' carry arcs about 10 ps slower than without, and the SS model's
+# minimum period came out at 685.8 ps (u_phase accumulator), where the sign-off timer finds
+# +13.2 ps of setup slack at 678 ps.
 $(VIEWS)/feq_views.sdc: $(FLOW_SDC) constraints/feq_func.sdc
 	mkdir -p $(VIEWS)
-	grep -v '^ *set_driving_cell' constraints/feq_func.sdc > $@
+	{ echo 'set ::feq_scan_enable_free 1'; \
+	  grep -v '^ *set_driving_cell' constraints/feq_func.sdc; \
+	  echo 'set_false_path -setup -from [get_ports scan_en]'; } > $@
 
 VIEW_LIBS_slow = $$SLOW_LIB_FILES
 VIEW_LIBS_typical = $$TC_NLDM_LIB_FILES $$MACRO_LIBS
