@@ -50,7 +50,8 @@ equiv-final: eco
 # every flop's place checked, the same shift on faulty chain files, the idle ratio, the SLVT share,
 # and the routed block's slack, skew, insertion delay and utilization.
 own-checks: eco
-	$(MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report
+	$(MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report \
+	  ROUTE_REPORT_STAGE=6_final ROUTE_REPORT_RESULTS=$(ECO_RESULTS) ROUTE_REPORT_DRC=$(ECO_RESULTS)/eco_drc.rpt
 
 # The whole sign-off, then the own checks, the hand-off views and their read-back, from whatever
 # the build holds; a clean checkout rebuilds everything first. Every part runs, and any failing

@@ -88,9 +88,13 @@ One module a file. The table follows the data.
 
 Each lane has ten complex multipliers: two in the rotator and eight in its
 two tap units (four forward, four update). That is 80 real multipliers,
-which are most of the logic. We expect 40,000 to 60,000 synthesized cells and
-about 85,000 placed instances after scan, clock tree and repair. The first
-synthesis replaces these estimates.
+which are most of the logic. The plan estimated 40,000 to 60,000 synthesized
+cells and about 85,000 placed instances. The frozen RTL synthesizes to 39,053
+cells as the sign-off command counts them (6,088 registers, 116 clock gates), and the routed block holds 46,754
+placed cells of 6,840.3 um2 after scan, clock tree and repair, not counting
+fill, decap and tap cells (run closure-1, as the sign-off command measures
+them). With fill, decap and tap cells the layout has 82,863 instances. LANES is at
+the top of its range, so the size is what the function needs.
 
 Arithmetic
 ----------
@@ -417,6 +421,10 @@ floorplan step measures them, and fixes the outline:
      - 134.028 x 95.85 um (1.398:1)
    * - Utilization at the floorplan
      - 7,721.0 / 12,273.8 = 62.9%
+
+The limits hold this outline as two goals, a die area of 12,846 to 12,847
+um2 and a width to height ratio of 1.39 to 1.41. The die measures 12,846.6
+um2 and 1.398.
 
 Scan flops, the clock tree and timing repair add area after the floorplan,
 so the routed utilization is higher (run table).

@@ -18,3 +18,5 @@ frz_3,eco,13.8,0,7.5,0,0,8883.6,cfg_clk root balanced fully (9 buffers); macro g
 frz_4,eco,10.3,0,7.9,0,0,8871.6,cfg_clk root within 20 ps (8 buffers); sign-off slack passes
 frz_5,eco,21.6,0,8.2,0,0,8966.5,M8 and M9 at 10.8 um; whole sign-off passed; SLVT 27.41% after the global-route repair
 frz_6,eco,8.5,0,9.2,0,0,8957.7,no SLVT at global route; SLVT 11.72%; whole sign-off passed (signoff-2)
+eco_s1,eco,8.0,0,10.0,0,0,8960.0,hold repaired to 10 ps in func and shift together (47 buffers); sign-off shift hold FF +0.14 -> +7.34 ps
+closure_1,eco,8.0,0,10.0,0,0,8960.0,make signoff from a clean clone of 98e2391; SIGNOFF PASS; own checks and views check pass; 38 min

@@ -6,16 +6,17 @@ feq,bench_idle_start_ns,32638.9
 feq,bench_traffic_end_ns,33161.7
 feq,bench_traffic_start_ns,30940.5
 feq,bench_update_latency_cycles,8
-feq,cell_area_um2,6837.51
+feq,cell_area_um2,6840.25
 feq,core_area_um2,12273.8
 feq,die_area_um2,12846.6
+feq,die_aspect,1.39831
 feq,excepted_endpoints,298
 feq,exceptions,9
-feq,hold_slack_ns,0.000142
+feq,hold_slack_ns,0.00734
 feq,max_delays_ns,0.678
 feq,period_ns,0.678
 feq,power_mw,108.412
 feq,setup_slack_ns,0.01324
 feq,synth_cells,39053
 feq,timed_endpoints,25842
-feq,wire_length_um,238434
+feq,wire_length_um,238459
