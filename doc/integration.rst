@@ -7,8 +7,11 @@ equalizer. Each slice sits between the FFT block on its west side and the
 IFFT block on its east side, takes error bins and the phase slope from the
 north and has its register port on the south edge.
 
-The block has passed the whole sign-off in both modes (run signoff-2 in the
-run records). The figures below come from that run unless stated.
+The block has passed the whole sign-off in both modes from a clean checkout
+(run closure-1 in the run records, repeated by the release run). The figures
+below come from that run unless stated. Figures that rest on the register
+files' typical-only timing views or on their estimated power are marked as
+estimates.
 
 Outline and layers
 ------------------
@@ -19,8 +22,12 @@ freeze at 63% utilization of the synthesized cells and macros. The die is
 specification (Floorplan).
 
 The block uses M1 to M7 for signals and M8 and M9 for its supply straps,
-which also carry its supply pins (VDD, VSS). The chip routes no signals
-across the block.
+which also carry its supply pins (VDD, VSS). The abstract blocks M1 to M7
+over the whole die, so the chip routes no signals across the block. M8 and
+M9 hold only the straps. The chip's grid lands on them and must not cross
+them with other nets. The die includes a margin of 1.512 um east and west and
+1.08 um north and south around the core, so no further keep-out is needed
+beyond the kit's spacing rules.
 
 Pins
 ----
@@ -84,11 +91,39 @@ neighbours against the block's insertion delay:
      - 159.1 ps
 
 These figures count from a BUFx2 driving the clock pin, as the budgets
-assume. From the pin itself, with a sharp edge, the mean arrival of
-``core_clk`` is 263.6 ps at SS. The views give the figure at each corner.
+assume. The views give them from the pin itself with no driver, as the
+chip's timer sees the Liberty model, for the register that the budgets count
+from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - From the pin (early / late)
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 240.3 / 287.0 ps
+     - 171.6 / 202.2 ps
+     - 132.6 / 154.8 ps
+   * - ``cfg_clk``
+     - 249.3 / 289.5 ps
+     - 176.9 / 206.9 ps
+     - 136.5 / 157.4 ps
+
+The chip balances its ``core_clk`` to the FFT and IFFT neighbours so that
+their registers see the edge at the block's port registers, that is with the
+block's pin early by the insertion delay above. A neighbour clocked at the
+block's pin would cost the ports that delay.
 
 The ``cfg_clk`` tree is delayed at its root to match ``core_clk``, because
-both clocks come from one source in scan shift.
+both clocks come from one source in scan shift. In shift the chip must bring
+both pins from one tester clock with their arrivals matched. The closest
+shift hold end, from the register port into the core registers, has +7.3 ps
+at FF, so the two pins may differ by a few picoseconds at most, and
+``core_clk`` must not reach its pin later than ``cfg_clk``. In functional
+operation the two clocks are unrelated.
 
 Port timing
 -----------
@@ -159,34 +194,195 @@ signals held, waits for ``reg_ack``, drops ``reg_req`` and waits for
 acknowledged within 16 ``cfg_clk`` cycles, and a tap read can take up to
 130 ``core_clk`` cycles longer. A preset is 512 tap writes.
 
-Power
------
+Supply and power
+----------------
 
-The static IR drop inside the block is held to 3% of the supply on each
-rail, from its supply pins to its cells, and measures 1.34% on VDD and 1.50%
-on VSS, fed over the twelve M9 straps of each net. The drop of the chip's
-grid to those pins comes on top, so the chip budgets it separately. The
-block takes 108 mW at TT on the sustained workload, 61 mW of it in the
-register files, whose power is the kit's Liberty figure plus an estimated
-1.8 mW each. With ``core_clk`` running and no valid input, the standard
-cells take 3.17% of their workload power.
+The supply pins are the straps of each net: VDD on 12 M9 and 8 M8 straps,
+VSS on 12 M9 and 9 M8 straps, across the die at a 10.8 um pitch. The chip's
+grid should feed every M9 strap.
+
+The static IR drop limit is 3% of the supply on each rail, shared between
+the block and the chip. Fed at its M9 straps with ideal supplies, the block
+itself uses 1.34% on VDD and 1.50% on VSS (9.4 mV and 10.5 mV at 0.7 V, TT,
+on the sustained workload). That leaves 1.66% on VDD and 1.50% on VSS for the
+chip's grid down to the straps. The drop counts the register files at the
+kit's Liberty figure plus 1.8 mW each, which is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Power at TT
+     - Value
+     - Note
+   * - Block, sustained workload
+     - 108.4 mW
+     - estimate (register files)
+   * - Register files on the workload
+     - 61.1 mW
+     - estimate
+   * - Clock network
+     - 6.5 mW
+     -
+   * - Leakage
+     - 1.1 mW
+     -
+   * - Standard cells, workload
+     - 48.0 mW
+     - idle ratio run
+   * - Standard cells, idle (``core_clk`` running, no valid input)
+     - 1.53 mW (3.17%)
+     - idle ratio run
 
 Scan
 ----
 
-The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-with ``scan_en`` as shift enable, all on the south edge. ``scan_en`` must
-be held low in functional operation, and both resets high while the chains
-shift. The chains invert along their length,
-and chain 15 holds the ``cfg_clk`` flops followed by ``core_clk`` flops. The
-chain order file lists the flops of each chain in order.
+The block has 16 mux-D scan chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``, all on the south edge, with ``scan_en`` as the shift
+enable. ``scan_en`` must be held low in functional operation. In shift the
+tester drives ``scan_en`` high, both clock pins from one source at 10 ns
+(100 MHz), and both resets high throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Chains
+     - Contents
+   * - 0 to 14
+     - 380 or 381 ``core_clk`` flops each
+   * - 15
+     - 87 ``cfg_clk`` flops, then the lockup latch ``scan_lockup_15``
+       (DLLx1, open while ``cfg_clk`` is low), then 293 ``core_clk``
+       flops
+   * - Total
+     - 6,082 flops and one latch
+
+The scan flop (SDFH) drives the next scan input from its inverting output,
+so each chain inverts once per flop, and a chain of odd length inverts from
+``scan_in`` to ``scan_out``. The latch adds no cycle and no inversion. The
+chain order file lists every element of each chain from ``scan_in`` to
+``scan_out``, and the scan shift check reads each flop by name at its place.
+The clock gates are open while ``scan_en`` is high.
+
+Required results
+----------------
+
+Latency. Both bounds hold cycle-exact on the RTL and on the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Bound
+     - Limit
+     - Measured
+     - Checked by
+   * - Bins in to bins out
+     - 10 cycles
+     - 8 cycles
+     - Every run compares each ``ifft_`` cycle, valid or not, with the
+       reference model's states for that cycle. ``test=workload`` also
+       requires the longest bin latency to be exactly 8 (FIGURE
+       ``bin_latency_cycles``).
+   * - Error bins in to tap written
+     - 10 cycles
+     - 8 cycles
+     - ``test=update_latency`` starts a probe block at each of ten offsets
+       after an error block and checks for each whether its output used
+       the old or the new taps. The first offset that sees the new taps
+       must be the one at 8 cycles (FIGURE ``update_latency_cycles``).
+
+Both runs pass on the RTL in the sign-off's bench check, and on the
+synthesized and the routed netlist in its gate simulation, each from three
+random start states and from all ones (run closure-1, and the release run).
+
+Clones. The registers that fan out to the multipliers are copied per lane
+and per tap unit in the RTL, with keep attributes. Placed timing on the
+routed database shows no group within 10 ps of failing setup, so no more
+copies were made. The run records (Broadcast registers and their copies)
+list every copy, the units it drives and its own slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 14 14 16 16
+
+   * - Signal
+     - Copies
+     - Sinks
+     - Largest tree
+     - Setup SS
+     - Hold FF
+   * - Stage valids F0 to F5
+     - 4 to 7 a stage
+     - 8 to 66
+     - 15
+     - +39.1 ps
+     - +32.2 ps
+   * - Stage valids U0 to U6
+     - 3 to 7 a stage
+     - 8 to 44
+     - 9
+     - +45.9 ps
+     - +28.6 ps
+   * - mu
+     - 1 + 4 (4 bits)
+     - 171
+     - 16
+     - +31.8 ps
+     - +16.4 ps
+   * - adapt_en
+     - 1 + 4
+     - 42
+     - 10
+     - +60.7 ps
+     - +29.2 ps
+   * - slope (sample, step, start phases)
+     - no copy
+     - 353
+     - 9
+     - +36.9 ps
+     - +15.8 ps
+   * - block start (``fft_start``)
+     - decoded at the port
+     - 4
+     - 4
+     - +26.3 ps
+     - +20.2 ps
+
+Every copy is its own RTL register, so equivalence proves each one: the
+routed netlist with its scan chains stitched against the RTL (``make
+equiv-final``, in CI), and the sign-off command's ``equiv`` and ``rtl``
+checks (run closure-1).
+
+Idle ratio. The ratio is the standard-cell power with ``core_clk`` running
+and no valid input, over that on the sustained workload:
+
+* Workload window: the steady traffic of ``test=workload`` (FIGUREs
+  ``traffic_start_ns`` to ``traffic_end_ns``, 2,221 ns), also the window of
+  the sign-off's power check.
+* Idle window: ``test=idle`` after four blocks of traffic have drained, with
+  valid low and random data on the inputs (FIGUREs ``idle_start_ns`` to
+  ``idle_end_ns``, 2,034 ns).
+* Activity: the simulator's SAIF of the routed netlist with the kit's cell
+  models, over each window.
+* Standard-cell power: the total less the register files and pads, so
+  flops, clock gates, the clock tree, logic and leakage count.
+* Corner and parasitics: TT, the functional constraints, the routed SPEF.
+  100% of the 178,971 pins are annotated from the SAIF.
+
+On the release database the standard cells take 48.04 mW on the workload
+and 1.53 mW idle, a ratio of 3.17% against the limit of 15% (run
+closure-1, ``make idle-ratio``).
 
 Hand-off views
 --------------
 
 ``make views`` builds these from the routed database into ``build/views``.
-Each Liberty corner is written in a session of its own, from constraints
-without a driving cell on the clock port.
+Each Liberty corner is written in a session of its own, from the
+functional constraints without driving cells and with ``scan_en`` left open
+and its setup cut. The router's timer slows full-adder arcs under case
+analysis, which gave the SS model a minimum period above 678 ps.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +394,8 @@ without a driving cell on the clock port.
      - Layout of the block. The platform has no layout for the SRAMs, so
        their cells stay empty.
    * - LEF
-     - Abstract with pins, obstructions and supply pins
+     - Abstract with the signal pins on M4 and M5, obstructions on M1 to M7
+       over the die, and the supply pins on M8 and M9
    * - Liberty
      - Timing models at SS, TT and FF
    * - Netlist and SPEF
