@@ -39,7 +39,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_STAGE_FILES = $(FLOW_RESULTS)/[2-6]_* $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/*.def
 
-.PHONY: floorplan place cts route final eco views place-report place-picture route-report route-picture \
+.PHONY: floorplan place cts route final eco views place-report place-picture route-report route-picture final-picture \
         clean-flow
 
 # INPUTS
@@ -141,6 +141,15 @@ $(ROUTED_DEF): $(FLOW_RESULTS)/5_route.odb $(FLOW_OBJECTS)/vars.sh
 route-picture: route $(ROUTED_DEF)
 	bash -c '$(FLOW_ENV) && export DEF_FILE=$(ROUTED_DEF) PICTURE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen \
 	  && $(OPENROAD) -no_splash -exit $(abspath flow/picture.tcl)'
+
+# The final database in outline: cells, macros and the upper straps of the grid.
+FINAL_PICTURE := $(ECO_REPORTS)/overview.png
+
+final-picture: eco
+	mkdir -p $(ECO_REPORTS)
+	bash -c '$(FLOW_ENV) && export DEF_FILE=$(FINAL_DEF) PICTURE=$(FINAL_PICTURE) PICTURE_STYLE=overview \
+	  PICTURE_WIDTH=$(or $(PICTURE_WIDTH),640) QT_QPA_PLATFORM=offscreen && $(OPENROAD) -no_splash -exit $(abspath flow/picture.tcl)'
+
 
 # ECO
 # The ECO round reads the finished database and writes the fill stage of its own variant. The
