@@ -7,9 +7,11 @@ equalizer. Each slice sits between the FFT block on its west side and the
 IFFT block on its east side, takes error bins and the phase slope from the
 north and has its register port on the south edge.
 
-The block has passed the whole sign-off in both modes from a clean checkout
-(run closure-1 in the run records, repeated by the release run). The figures
-below come from that run unless stated. Figures that rest on the register
+Release 1.0 is commit f01e4fb. Its release run (release-1 in the run records:
+``make signoff`` with ``--release`` from a clean checkout) passed the whole
+sign-off in both modes with nothing open, and the own checks, the views and
+their read-back check on the same database. The figures below come from that
+run unless stated; run closure-1 made the same database and the same figures. Figures that rest on the register
 files' typical-only timing views or on their estimated power are marked as
 estimates.
 
@@ -295,7 +297,7 @@ Latency. Both bounds hold cycle-exact on the RTL and on the routed netlist.
 
 Both runs pass on the RTL in the sign-off's bench check, and on the
 synthesized and the routed netlist in its gate simulation, each from three
-random start states and from all ones (run closure-1, and the release run).
+random start states and from all ones (runs closure-1 and release-1).
 
 Clones. The registers that fan out to the multipliers are copied per lane
 and per tap unit in the RTL, with keep attributes. Placed timing on the
@@ -352,8 +354,12 @@ list every copy, the units it drives and its own slack.
 
 Every copy is its own RTL register, so equivalence proves each one: the
 routed netlist with its scan chains stitched against the RTL (``make
-equiv-final``, in CI), and the sign-off command's ``equiv`` and ``rtl``
-checks (run closure-1).
+equiv-final``, in CI and on the release database), and the sign-off command's ``equiv`` and ``rtl``
+checks (runs closure-1 and release-1). In release-1, ``equiv`` proved all
+6,104 registers of the routed netlist equal to the synthesized one, and
+``rtl`` proved 6,414 of the 6,426 register compare points equal to the RTL;
+the other 12 (``u_phase.base_product`` bits 7 to 18, not a broadcast
+register) rest on its 64 random runs of 20,000 cycles, with no difference.
 
 Idle ratio. The ratio is the standard-cell power with ``core_clk`` running
 and no valid input, over that on the sustained workload:
@@ -373,7 +379,7 @@ and no valid input, over that on the sustained workload:
 
 On the release database the standard cells take 48.04 mW on the workload
 and 1.53 mW idle, a ratio of 3.17% against the limit of 15% (run
-closure-1, ``make idle-ratio``).
+release-1, ``make idle-ratio``; closure-1 gave the same).
 
 Hand-off views
 --------------

@@ -92,8 +92,8 @@ which are most of the logic. The plan estimated 40,000 to 60,000 synthesized
 cells and about 85,000 placed instances. The frozen RTL synthesizes to 39,053
 cells as the sign-off command counts them (6,088 registers, 116 clock gates), and the routed block holds 46,754
 placed cells of 6,840.3 um2 after scan, clock tree and repair, not counting
-fill, decap and tap cells (run closure-1, as the sign-off command measures
-them). With fill, decap and tap cells the layout has 82,863 instances. LANES is at
+fill, decap and tap cells (runs closure-1 and release-1, as the sign-off
+command measures them). With fill, decap and tap cells the layout has 82,863 instances. LANES is at
 the top of its range, so the size is what the function needs.
 
 Arithmetic

@@ -157,6 +157,16 @@ reaches valid_u0 and lane_u0 with +17.1 ps, and start_ready of lane 1 is reached
 +30.7 ps. The closest scan hop is adapt_copy[0] to the next flop's scan input, with +9.3 ps of
 hold at FF.
 
+Release database
+----------------
+
+``make clone-report`` on the database of the release run release-1 (the same as closure-1's,
+after the shift hold repair of eco-s1) gave the table above with one change: adapt_en at
++60.7 ps of setup (``adapt_copy[0]``), where frz-6 gave +58.6 ps. Fanout, trees, sinks and
+every other slack are equal, and the report ends "No group is within 10.0 ps of failing
+setup". The closest scan hop is now ``u_tap_b1_x.valid_f1`` to the next flop's scan input at
++10.5 ps of hold at FF; adapt_copy[0]'s hop reads +22.5 ps after the hold repair.
+
 Second timer
 ------------
 
@@ -176,9 +186,15 @@ group stays at +37.1 ps.
 Equivalence
 -----------
 
-Each clone is proven against the RTL by the project's equivalence of the routed netlist with
-the scan chains stitched (``make equiv-final``) and by the sign-off command's equiv and rtl
-checks. None of them was run for this note.
+Each clone is its own RTL register. On the release database:
+
+- ``make equiv-final`` proved the routed netlist, with its scan chains stitched and
+  ``scan_en`` held at 0, equivalent to the RTL.
+- The sign-off command's ``equiv`` check in release-1 proved all 6,104 registers' next states
+  of the routed netlist equal to the synthesized netlist's.
+- Its ``rtl`` check proved 6,414 of 6,426 registers' next states equal to the RTL. The other
+  12 are bits 7 to 18 of ``u_phase.base_product``, which is not a broadcast register; they
+  rest on 64 random runs of 20,000 cycles, with no difference.
 
 Left open
 ---------

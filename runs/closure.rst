@@ -77,6 +77,7 @@ Not covered by this run
 -----------------------
 
 - The views of this run were written with ``scan_en`` held by case analysis. They have since
-  been written with it open (views_check.rst), which the release run covers.
+  been written with it open (views_check.rst), which the release run release-1 covers
+  (release.rst).
 - The reset checks run as a second bench. At a release only the main bench counts, and it
   catches 17 of the 20 control mutants (bar 14).

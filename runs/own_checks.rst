@@ -2,7 +2,8 @@ Own checks
 ==========
 
 The project's own checks cover what the sign-off command does not measure. Each was run on
-the database of run closure-1 (``make signoff`` from a clean checkout) and passed, and each
+the database of run closure-1 (``make signoff`` from a clean checkout) and passed, and again
+with the same results in the release run release-1 (release.rst), and each
 was run once on a bad input and failed. The bad inputs were made in the build folder and are
 not committed. The bad-input runs of the X check, idle ratio, SLVT share and routed design
 were made on frz-6's database.

@@ -56,7 +56,8 @@ Weaknesses
 ----------
 
 - At a release only the main bench counts, and there mutants 92 and 106 survive. The bars (14
-  of 20 control mutants) are met with 17.
+  of 20 control mutants) are met with 17 (closure-1), and with 18 in release-1, where mutant 99
+  was set aside by the sign-off command's rule instead of being caught by the second bench.
 - The sign-off's gate simulation writes the kit's cells out as logic, so no gate is checked
   there. The checkers are not part of that run in any case.
 - A gate's domain and the gates left out are told from the instance path (``u_reg_port.``,

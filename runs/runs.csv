@@ -20,3 +20,4 @@ frz_5,eco,21.6,0,8.2,0,0,8966.5,M8 and M9 at 10.8 um; whole sign-off passed; SLV
 frz_6,eco,8.5,0,9.2,0,0,8957.7,no SLVT at global route; SLVT 11.72%; whole sign-off passed (signoff-2)
 eco_s1,eco,8.0,0,10.0,0,0,8960.0,hold repaired to 10 ps in func and shift together (47 buffers); sign-off shift hold FF +0.14 -> +7.34 ps
 closure_1,eco,8.0,0,10.0,0,0,8960.0,make signoff from a clean clone of 98e2391; SIGNOFF PASS; own checks and views check pass; 38 min
+release_1,eco,8.0,0,10.0,0,0,8960.0,make signoff --release from a clean clone of f01e4fb; SIGNOFF PASS with release true; own checks and views check pass; 28 min

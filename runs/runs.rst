@@ -20,6 +20,7 @@ frz-5    signed off          +22.7 (so)  0           +0.7 (so)    0            0
 frz-6    signed off          +13.2 (so)  0           +0.14 (so)   0            0      8,958     signoff_pass.rst
 eco-s1   ECO, shift hold     +13.2 (so)  0           +7.3 (so)    0            0      8,960     eco_shift_hold.rst
 closure  signed off, clean   +13.2 (so)  0           +7.3 (so)    0            0      8,960     closure.rst
+release  1.0, --release      +13.2 (so)  0           +7.3 (so)    0            0      8,960     release.rst
 =======  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
 
 The flow's own table of every run, deciding or not, is runs.csv.

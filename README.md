@@ -7,16 +7,17 @@ hardened as one flat ASAP7 macro at 1.475 GHz (678 ps, SS, 0.63 V, 100 C) with e
 
 ![feq, routed](doc/images/feq_overview.png)
 
-The routed block of run closure-1, 134.0 x 95.9 um: the eight register files are the dark boxes (delay buffers west
+The routed block of run release-1, 134.0 x 95.9 um: the eight register files are the dark boxes (delay buffers west
 of centre, tap memories east), the standard cells are grey, and the grid's M8 (horizontal) and M9 (vertical) straps
 are drawn over them. Signal wiring is left out. `make final-picture` draws it from the final DEF.
 
 ## Status
 
-**Release 1.0** is not yet declared. The design is signed off from a clean checkout: `make signoff` on commit
-98e2391 gives **SIGNOFF PASS** in both modes (`func`, `shift`) at SS, TT and FF, and the own checks, the hand-off
-views and their read-back check pass on the same database (run closure-1, `runs/closure.rst`). `signoff/pending` is
-empty.
+**Release 1.0** is declared at commit **f01e4fb**. From a clean checkout of that commit, `make signoff
+SIGNOFF_ARGS=--release` gives `SIGNOFF PASS feq: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults` in both modes (`func`, `shift`) at SS, TT and FF, with nothing open, and the own checks, the hand-off views
+and their read-back check pass on the same database. It took 27 min 46 s (run release-1, `runs/release.rst`).
+`signoff/pending` is empty. The commits after f01e4fb add only the run's record and these notes.
 
 **RTL freeze** is declared at commit f6cee08, and the outline was fixed from its synthesis at commit 2924c51: core
 131.004 x 93.69 um, die 134.028 x 95.85 um, derived in the specification (Floorplan).
@@ -24,36 +25,42 @@ empty.
 Open items and weaknesses, none of which fails a check:
 
 - The checkers that catch control mutants 92 and 106 run as a second bench, because the main bench may not reach
-  inside the design. At a release only the main bench counts, and it catches 17 of the 20 control mutants (bar 14).
+  inside the design. At a release only the main bench counts, and it catches 18 of the 20 control mutants (bar 14)
+  in release-1, where both survive.
 - The router's timer slows full-adder arcs by about 10 ps under case analysis (`tools/README.rst`), so the flow,
   the ECO and the timing models use constraints with `scan_en` open.
 - The shift hold margin at FF is +7.3 ps at sign-off, 2.7 ps below what the ECO's own timing reads.
 - The register files' timing, power and drop rest on the kit's typical-only and estimated macro views.
+- The sign-off command's RTL equivalence leaves 12 of its 19,360 compare points (bits of the phase unit's
+  `base_product`, not a cloned register) to 64 random runs of 20,000 cycles; the project's own equivalence of the
+  routed netlist against the RTL (`make equiv-final`) proves them all, with `scan_en` held at 0.
 
 ## Targets and results
 
-All figures are from run closure-1 (commit 98e2391) unless the run column names another.
+All figures are from the release run release-1 (commit f01e4fb). They equal those of run closure-1 (commit 98e2391),
+which made the same database; the run column names closure-1 where only that run gives the figure.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Clock, sign-off, extracted, 5% OCV | 678 ps, slack at least 0 in every mode and corner | setup +13.2 ps (func SS), hold +9.8 ps (func FF), +7.3 ps (shift FF) | closure-1 |
-| Router DRC, opens, kit DRC | 0 | 0, 0, 0 | closure-1 |
-| Outline | rectangle 1.4:1, long side east-west, 63% at RTL freeze | 134.028 x 95.85 um, 12,846.6 um2, 1.398:1, 62.9% at the floorplan, 73.0% routed | closure-1 |
-| Layers | signal M1-M7, M8-M9 power | no signal above M7 | closure-1 |
-| Size | about 85,000 instances planned | 39,053 synthesized cells; 46,754 placed cells, 6,840.3 um2, without fill, decap and tap | closure-1 |
-| Bins in, west | input delay 305 ps (45%) | setup +21.6 ps, hold +34.4 ps at the ports (SS) | closure-1 (views check) |
-| Bins out, east | output delay 271 ps (40%) | setup +164.5 ps, hold +78.4 ps (SS) | closure-1 (views check) |
-| Error bins and slope, north | input delay 373 ps (55%) | setup +10.1 ps, hold +37.6 ps (SS) | closure-1 (views check) |
-| Register port, south | 2.5 ns in and out on cfg_clk | setup +2,007 ps in, +2,284 ps out (SS) | closure-1 (views check) |
-| Port skew | port registers within 30 ps of the mean | 7.8 ps (core_clk), 2.0 ps (cfg_clk) at SS | closure-1 |
-| Static IR | 3% per rail | 1.34% VDD, 1.50% VSS (estimate: register files) | closure-1 |
-| SLVT share | at most 25% of cells | 11.71% | closure-1 |
-| Idle standard-cell power | at most 15% of full load | 3.17% (TT, routed netlist with SPEF) | closure-1 |
-| Bins in to bins out | at most 10 cycles | 8, cycle-exact on RTL and on the synthesized and routed netlists | closure-1 |
-| Error bins in to tap written | at most 10 cycles | 8, as above | closure-1 |
-| Throughput | LANES = 2 bins a cycle | 2.000 | closure-1 |
-| Power, sustained workload | | 108.4 mW at TT, 61.1 mW of it in the register files (estimate) | closure-1 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.65%, 98.52%; 30 of 30, 20 of 20 | closure-1 |
+| Clock, sign-off, extracted, 5% OCV | 678 ps, slack at least 0 in every mode and corner | setup +13.2 ps (func SS), hold +9.8 ps (func FF), +7.3 ps (shift FF) | release-1 |
+| Router DRC, opens, kit DRC | 0 | 0, 0, 0 | release-1 |
+| Outline | rectangle 1.4:1, long side east-west, 63% at RTL freeze | 134.028 x 95.85 um, 12,846.6 um2, 1.398:1, 62.9% at the floorplan, 73.0% routed | release-1 |
+| Layers | signal M1-M7, M8-M9 power | no signal above M7 | release-1 |
+| Size | about 85,000 instances planned | 39,053 synthesized cells; 46,754 placed cells, 6,840.3 um2, without fill, decap and tap | release-1 |
+| Bins in, west | input delay 305 ps (45%) | setup +21.6 ps, hold +34.4 ps at the ports (SS) | release-1 (views check) |
+| Bins out, east | output delay 271 ps (40%) | setup +164.5 ps, hold +78.4 ps (SS) | release-1 (views check) |
+| Error bins and slope, north | input delay 373 ps (55%) | setup +10.1 ps, hold +37.6 ps (SS) | release-1 (views check) |
+| Register port, south | 2.5 ns in and out on cfg_clk | setup +2,007 ps in, +2,284 ps out (SS) | release-1 (views check) |
+| Port skew | port registers within 30 ps of the mean | 7.8 ps (core_clk), 2.0 ps (cfg_clk) at SS | release-1 |
+| Static IR | 3% per rail | 1.34% VDD, 1.50% VSS (estimate: register files) | release-1 |
+| SLVT share | at most 25% of cells | 11.71% | release-1 |
+| Idle standard-cell power | at most 15% of full load | 3.17% (TT, routed netlist with SPEF) | release-1 |
+| Bins in to bins out | at most 10 cycles | 8, cycle-exact on RTL and on the synthesized and routed netlists | release-1 |
+| Error bins in to tap written | at most 10 cycles | 8, as above | release-1 |
+| Throughput | LANES = 2 bins a cycle | 2.000 | release-1 |
+| Power, sustained workload | | 108.4 mW at TT, 61.1 mW of it in the register files (estimate) | release-1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.65%, 98.52%; 30 of 30; control 18 of 20 by the main bench alone, as a release counts them | release-1 |
+| Control mutants with the reset checks | | 20 of 20 | closure-1 |
 
 The port rows give the slack at the ports under the block's own constraints, as `make views-check` times the routed block (`runs/views_check.rst`); the sign-off command checks the same budgets in its slack and clock checks.
 LANES stays at 2, the top of its range: synthesis gives about 39,000 cells, so the sizing parameter was not lowered.
@@ -99,7 +106,7 @@ rebuilds the design to GDS, ECO stage included, runs the whole sign-off and then
 check on RTL and routed netlist, scan shift with every flop checked at its place in the chain file and the same shift
 on faulty chain files, idle ratio, SLVT share, routed slack, skew and utilization report), then writes the hand-off
 views and reads them back (`make views-check`). Every part runs, and any failure fails it. From a clean checkout it
-takes about 40 minutes on 15 cores.
+took 28 to 39 minutes on 15 cores (runs release-1 and closure-1).
 
 `make views` writes the hand-off views into `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF, the netlist
 with SPEF at each corner, the SDC of both modes, the insertion delays, the pin order and the scan chain order. The
