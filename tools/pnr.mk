@@ -126,13 +126,15 @@ place-picture: place $(FLOW_OBJECTS)/vars.sh
 ROUTE_REPORT_STAGE ?= 5_route
 ROUTE_REPORT_RESULTS ?= $(FLOW_RESULTS)
 ROUTE_REPORT_DRC ?= $(FLOW_REPORTS)/5_route_drc.rpt
+ROUTE_REPORT_DIR ?= $(FLOW_REPORTS)/route_report
 
 route-report: route $(FLOW_OBJECTS)/vars.sh
+	mkdir -p $(ROUTE_REPORT_DIR)
 	bash -o pipefail -c '$(FLOW_ENV) && export RESULTS_DIR=$(ROUTE_REPORT_RESULTS) REPORT_STAGE=$(ROUTE_REPORT_STAGE) \
-	  REPORT_DIR=$(FLOW_REPORTS)/route_report DRC_REPORT=$(ROUTE_REPORT_DRC) LOG_DIR=$(FLOW_WORK)/logs/asap7/feq/base \
+	  REPORT_DIR=$(ROUTE_REPORT_DIR) DRC_REPORT=$(ROUTE_REPORT_DRC) LOG_DIR=$(FLOW_WORK)/logs/asap7/feq/base \
 	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/route_report.tcl) \
-	  | tee $(FLOW_REPORTS)/$(ROUTE_REPORT_STAGE)_timing.log'
-	echo "global route overflow: $$($(GRT_OVERFLOW))" | tee -a $(FLOW_REPORTS)/route_report/$(ROUTE_REPORT_STAGE)_summary.txt
+	  | tee $(ROUTE_REPORT_DIR)/$(ROUTE_REPORT_STAGE)_timing.log'
+	echo "global route overflow: $$($(GRT_OVERFLOW))" | tee -a $(ROUTE_REPORT_DIR)/$(ROUTE_REPORT_STAGE)_summary.txt
 
 $(ROUTED_DEF): $(FLOW_RESULTS)/5_route.odb $(FLOW_OBJECTS)/vars.sh
 	bash -c '$(FLOW_ENV) && echo "read_db $<; write_def $@" > $(FLOW_WORK)/write_route_def.tcl \
@@ -168,6 +170,11 @@ $(FINAL_ODB): $(ECO_RESULTS)/6_1_fill.odb
 eco: final $(FINAL_ODB)
 
 # HAND-OFF VIEWS
+# The views are written from VIEW_ODB, the 1.0 database unless release 1.1's targets name the ECO's.
+VIEW_ODB ?= $(FINAL_ODB)
+VIEW_GDS ?= $(FINAL_GDS)
+VIEW_CHAINS ?= $(SCAN_CHAINS)
+
 # Each corner is written in a session of its own, from constraints without set_driving_cell,
 # which would count the clock port's driver into every arc of the model. scan_en is left open
 # with its setup cut, as in the flow's constraints: with scan_en held by case analysis, laypnr
@@ -180,18 +187,29 @@ $(VIEWS)/feq_views.sdc: $(FLOW_SDC) constraints/feq_func.sdc
 	  grep -v '^ *set_driving_cell' constraints/feq_func.sdc; \
 	  echo 'set_false_path -setup -from [get_ports scan_en]'; } > $@
 
+# The shift mode's models hold scan_en at 1, as the shift constraints do, and keep only the
+# chains' arcs that the mode times.
+$(VIEWS)/feq_views_shift.sdc: constraints/feq_shift.sdc
+	mkdir -p $(VIEWS)
+	grep -v '^ *set_driving_cell' $< > $@
+
 VIEW_LIBS_slow = $$SLOW_LIB_FILES
 VIEW_LIBS_typical = $$TC_NLDM_LIB_FILES $$MACRO_LIBS
 VIEW_LIBS_fast = $$FAST_LIB_FILES
 
-$(VIEWS)/feq_%.lib: $(FINAL_ODB) $(VIEWS)/feq_views.sdc flow/views.tcl
-	bash -o pipefail -c '$(FLOW_ENV) && export VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_DB=$(FINAL_ODB) \
+$(VIEWS)/feq_slow.lib $(VIEWS)/feq_typical.lib $(VIEWS)/feq_fast.lib: $(VIEWS)/feq_%.lib: $(VIEW_ODB) $(VIEWS)/feq_views.sdc flow/views.tcl
+	bash -o pipefail -c '$(FLOW_ENV) && export VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_DB=$(VIEW_ODB) \
 	  VIEW_SDC=$(VIEWS)/feq_views.sdc VIEW_LIBS="$(VIEW_LIBS_$*)" SIGNOFF_ROLE=$* \
 	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/views.tcl) | tee $(VIEWS)/feq_$*.log'
 
-$(VIEWS)/feq.lef: $(FINAL_ODB) flow/views_abstract.tcl
+$(VIEWS)/feq_shift_slow.lib $(VIEWS)/feq_shift_typical.lib $(VIEWS)/feq_shift_fast.lib: $(VIEWS)/feq_shift_%.lib: $(VIEWS)/feq_%.lib $(VIEWS)/feq_views_shift.sdc flow/views.tcl
+	bash -o pipefail -c '$(FLOW_ENV) && export VIEW_CORNER=$* VIEW_NAME=shift_$* VIEW_DIR=$(VIEWS) VIEW_DB=$(VIEW_ODB) \
+	  VIEW_SDC=$(VIEWS)/feq_views_shift.sdc VIEW_SPEF=$(VIEWS)/feq_$*.spef VIEW_LIBS="$(VIEW_LIBS_$*)" SIGNOFF_ROLE=$* \
+	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/views.tcl) | tee $(VIEWS)/feq_shift_$*.log'
+
+$(VIEWS)/feq.lef: $(VIEW_ODB) flow/views_abstract.tcl
 	mkdir -p $(VIEWS)
-	bash -o pipefail -c '$(FLOW_ENV) && export VIEW_DIR=$(VIEWS) VIEW_DB=$(FINAL_ODB) \
+	bash -o pipefail -c '$(FLOW_ENV) && export VIEW_DIR=$(VIEWS) VIEW_DB=$(VIEW_ODB) \
 	  && $(LAYPNR) -exit $(abspath flow/views_abstract.tcl) | tee $(VIEWS)/feq_abstract.log'
 
 # The sign-off constraints of both modes go as they are, since they choose their register file
@@ -200,32 +218,47 @@ $(VIEWS)/feq_func.sdc $(VIEWS)/feq_shift.sdc: $(VIEWS)/%: constraints/%
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-views: $(VIEWS)/feq.lef $(VIEWS)/feq_slow.lib $(VIEWS)/feq_typical.lib $(VIEWS)/feq_fast.lib \
-       $(VIEWS)/feq_func.sdc $(VIEWS)/feq_shift.sdc
-	cp $(FINAL_GDS) $(VIEWS)/feq.gds
-	cp $(SCAN_CHAINS) $(VIEWS)/feq_scan_chains.txt
+VIEW_MODELS = $(foreach corner,slow typical fast,$(VIEWS)/feq_$(corner).lib $(VIEWS)/feq_shift_$(corner).lib)
+
+views: $(VIEWS)/feq.lef $(VIEW_MODELS) $(VIEWS)/feq_func.sdc $(VIEWS)/feq_shift.sdc
+	cp $(VIEW_GDS) $(VIEWS)/feq.gds
+	cp $(VIEW_CHAINS) $(VIEWS)/feq_scan_chains.txt
 	rm -f $(VIEWS)/feq.sdc
 	test -s $(VIEWS)/feq.v -a -s $(VIEWS)/feq_pins.txt
 	test -s $(VIEWS)/feq_slow.spef -a -s $(VIEWS)/feq_typical.spef -a -s $(VIEWS)/feq_fast.spef
-	test -s $(VIEWS)/feq_slow_insertion.txt -a -s $(VIEWS)/feq_typical_insertion.txt -a -s $(VIEWS)/feq_fast_insertion.txt
+	for name in slow typical fast shift_slow shift_typical shift_fast; do \
+	  test -s $(VIEWS)/feq_$${name}_insertion.txt || exit 1; done
 
 # VIEWS CHECK
 # Each corner's views are timed in a top of their own and set against the flat block, which is
 # timed once as the views see it (no driver on the clock pins, no credit for a clock path shared
 # with the budgets' reference register) and once with the sign-off constraints as they stand.
+# Both modes are read back: the shift mode on the chains' ports alone.
 VIEWS_CHECK ?= $(abspath $(BUILD))/views_check
 VIEW_CHECK_TOLERANCE ?= 2
 VIEW_MODEL_slow ?= $(VIEWS)/feq_slow.lib
 VIEW_MODEL_typical ?= $(VIEWS)/feq_typical.lib
 VIEW_MODEL_fast ?= $(VIEWS)/feq_fast.lib
+VIEW_MODEL_shift_slow ?= $(VIEWS)/feq_shift_slow.lib
+VIEW_MODEL_shift_typical ?= $(VIEWS)/feq_shift_typical.lib
+VIEW_MODEL_shift_fast ?= $(VIEWS)/feq_shift_fast.lib
 VIEW_CHECK_SDC_views = $(abspath constraints/feq_func.sdc)
 VIEW_CHECK_SDC_block = $(VIEWS_CHECK)/feq_block.sdc
 VIEW_CHECK_SDC_signoff = $(abspath constraints/feq_func.sdc)
+VIEW_CHECK_SDC_shift_views = $(abspath constraints/feq_shift.sdc)
+VIEW_CHECK_SDC_shift_block = $(VIEWS_CHECK)/feq_shift_block.sdc
+VIEW_CHECK_SDC_shift_signoff = $(abspath constraints/feq_shift.sdc)
 VIEW_CHECK_RUNS := $(foreach corner,slow typical fast,$(foreach run,views block signoff,$(VIEWS_CHECK)/$(corner)_$(run).tsv))
+VIEW_CHECK_SHIFT_RUNS := $(foreach corner,slow typical fast,$(foreach run,views block signoff,$(VIEWS_CHECK)/shift_$(corner)_$(run).tsv))
 
 .PHONY: views-check
 
 $(VIEWS_CHECK)/feq_block.sdc: constraints/feq_func.sdc
+	mkdir -p $(@D)
+	sed '/^ *set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $< > $@
+	grep -q 'set_driving_cell.*all_inputs -no_clocks' $@
+
+$(VIEWS_CHECK)/feq_shift_block.sdc: constraints/feq_shift.sdc
 	mkdir -p $(@D)
 	sed '/^ *set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $< > $@
 	grep -q 'set_driving_cell.*all_inputs -no_clocks' $@
@@ -240,9 +273,20 @@ $(VIEW_CHECK_RUNS): $(VIEWS_CHECK)/%.tsv: views $(VIEWS_CHECK)/feq_block.sdc flo
 	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/views_check.tcl) > $(VIEWS_CHECK)/$*.log 2>&1' \
 	  || { tail -n 5 $(VIEWS_CHECK)/$*.log; exit 1; }
 
-views-check: $(VIEW_CHECK_RUNS)
-	bash -o pipefail -c '$(PYTHON) scripts/views_check.py --dir $(VIEWS_CHECK) --views $(VIEWS) \
-	  --tolerance $(VIEW_CHECK_TOLERANCE) | tee $(VIEWS_CHECK)/views_check.txt'
+$(VIEW_CHECK_SHIFT_RUNS): $(VIEWS_CHECK)/shift_%.tsv: views $(VIEWS_CHECK)/feq_shift_block.sdc flow/views_check.tcl tests/cases/feq_top.v
+	rm -f $@
+	bash -o pipefail -c '$(FLOW_ENV) && export VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_NAME=shift_$(firstword $(subst _, ,$*)) \
+	  VIEW_CHECK_RUN=$(lastword $(subst _, ,$*)) VIEW_DIR=$(VIEWS) VIEW_CHECK_OUT=$@ VIEW_CHECK_GROUPS="scan_in scan_out" \
+	  VIEW_LIBS="$(VIEW_LIBS_$(firstword $(subst _, ,$*)))" SIGNOFF_ROLE=$(firstword $(subst _, ,$*)) \
+	  VIEW_MODEL=$(VIEW_MODEL_shift_$(firstword $(subst _, ,$*))) VIEW_CHECK_SDC=$(VIEW_CHECK_SDC_shift_$(lastword $(subst _, ,$*))) \
+	  VIEW_CHECK_TOP=$(abspath tests/cases/feq_top.v) \
+	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/views_check.tcl) > $(VIEWS_CHECK)/shift_$*.log 2>&1' \
+	  || { tail -n 5 $(VIEWS_CHECK)/shift_$*.log; exit 1; }
+
+views-check: $(VIEW_CHECK_RUNS) $(VIEW_CHECK_SHIFT_RUNS)
+	bash -o pipefail -c '{ $(PYTHON) scripts/views_check.py --dir $(VIEWS_CHECK) --views $(VIEWS) --tolerance $(VIEW_CHECK_TOLERANCE) \
+	  && $(PYTHON) scripts/views_check.py --mode shift --dir $(VIEWS_CHECK) --views $(VIEWS) --tolerance $(VIEW_CHECK_TOLERANCE); } \
+	  | tee $(VIEWS_CHECK)/views_check.txt'
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(VIEWS)
@@ -273,3 +317,33 @@ clone-report-netlist: flow/clone_report.tcl constraints/feq_func.sdc
 	mkdir -p $(CLONE_DIR)
 	bash -o pipefail -c '$(CLONE_ENV) && export CLONE_NETLIST=$(FINAL_NETLIST) CLONE_REPORT=$(CLONE_DIR)/clone_report_netlist.txt \
 	  && $(STA) -no_splash -threads $(CLONE_THREADS) -exit $(abspath flow/clone_report.tcl) | tee $(CLONE_DIR)/clone_report_netlist.log'
+
+# RELEASE 1.1 ECO
+# The ECO reads the finished 1.0 database once its fingerprint equals release-1's, and writes the
+# fill stage of its own variant, eco1. The flow's final report and GDS merge then run on it.
+ECO1_RESULTS := $(FLOW_WORK)/results/asap7/feq/eco1
+ECO1_REPORTS := $(FLOW_WORK)/reports/asap7/feq/eco1
+ECO1_LOGS := $(FLOW_WORK)/logs/asap7/feq/eco1
+ECO1_FINAL_ODB := $(ECO1_RESULTS)/6_final.odb
+ECO1_FINAL_DEF := $(ECO1_RESULTS)/6_final.def
+ECO1_FINAL_GDS := $(ECO1_RESULTS)/6_final.gds
+ECO1_FINAL_NETLIST := $(ECO1_RESULTS)/6_final.v
+ECO1_SCAN_CHAINS := $(ECO1_RESULTS)/scan_chains.txt
+
+$(FINGERPRINT_1_0): $(FINAL_ODB) flow/fingerprint.tcl $(FLOW_OBJECTS)/vars.sh
+	mkdir -p $(@D)
+	bash -o pipefail -c '$(FLOW_ENV) && export FINGERPRINT_DB=$(FINAL_ODB) FINGERPRINT_OUT=$@ \
+	  && $(LAYPNR) -exit $(abspath flow/fingerprint.tcl)' || { rm -f $@; exit 1; }
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(FINGERPRINT_OK) flow/eco1.tcl $(ECO_SHIFT_SDC) $(ECO1_SYNTH_DONE) $(FLOW_OBJECTS)/vars.sh
+	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
+	bash -o pipefail -c '$(FLOW_ENV) && export RESULTS_DIR=$(ECO_RESULTS) ECO1_RESULTS_DIR=$(ECO1_RESULTS) \
+	  ECO1_SHIFT_CONSTRAINTS=$(ECO_SHIFT_SDC) ECO1_CHAINS_IN=$(SCAN_CHAINS) \
+	  ECO1_REGISTERS_BEFORE=$(abspath $(SYNTH_DIR))/registers.txt ECO1_REGISTERS_AFTER=$(abspath $(ECO1_SYNTH_DIR))/registers.txt \
+	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/eco1.tcl) | tee $(ECO1_LOGS)/eco1.log'
+
+$(ECO1_FINAL_ODB): $(ECO1_RESULTS)/6_1_fill.odb
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=eco1 do-6_report do-gds
+
+eco1: eco $(ECO1_FINAL_ODB)

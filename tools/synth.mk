@@ -11,9 +11,11 @@ SYNTH_HINTS    ?= $(SYNTH_DIR)/hints
 SYNTH_THREADS  ?= 4
 SYNTH_SLVT_MAX ?= 25
 
-.PHONY: synth synth-vt
+.PHONY: synth synth-vt synth-netlist
 
 synth: $(SYNTH_NETLIST) synth-vt
+
+synth-netlist: $(SYNTH_NETLIST)
 
 # An SDC command that fails (SDC-002) is only a warning to gatesyn. The run record turns it
 # into a non-zero exit and the log is searched as well, and a failed run leaves no netlist
