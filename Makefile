@@ -8,7 +8,18 @@ PYTHON ?= python3
 .PHONY: all test model vectors synth floorplan place cts route final views signoff early equiv \
         check-floorplan check-route ci-layout equiv-final ci-signoff own-checks tools-present clean
 
-all: eco
+all: eco eco1
+
+# Release 1.1's build folder, which the layout's make include also names.
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_CONFIG := signoff/feq_eco1.toml
+ECO1_SYNTH_DIR := $(ECO1)/synth
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/feq.v
+ECO1_SYNTH_DONE := $(ECO1_SYNTH_DIR)/done
+FINGERPRINT_1_0 := $(abspath $(ECO1))/feq_1_0_fingerprint.txt
+FINGERPRINT_OK := $(abspath $(ECO1))/fingerprint.ok
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -67,6 +78,70 @@ signoff: eco
 	@for part in feq own views; do \
 	  if [ -e $(BUILD)/signoff/$$part.failed ]; then echo "make signoff: the $$part part failed"; fail=1; fi; \
 	done; exit $${fail:-0}
+
+# RELEASE 1.1
+# The 1.0 RTL, bench and model stay as they are, so that make rebuilds the 1.0 database. The
+# changes of release 1.1 are patches in eco/, applied to a copy in the build folder. The copy's
+# synthesis, by the 1.0 synthesis script, is what the ECO is derived from and checked against.
+
+.PHONY: eco1-src eco1-model eco1-synth fingerprint eco1-ci-signoff eco1-equiv signoff-1.0
+
+$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model tests $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+eco1-src: $(ECO1_SRC)/patched
+
+eco1-model: $(ECO1_SRC)/patched
+	$(PYTHON) $(ECO1_SRC)/model/test_feq_model.py
+	$(PYTHON) $(ECO1_SRC)/model/make_vectors.py --check
+
+# The patched synthesis is a reference for the ECO and for equivalence, and is never placed, so its
+# own SLVT share is not held to the limit: the ECO database's share is (vt-share).
+$(ECO1_SYNTH_DONE): $(ECO1_SRC)/patched $(SYNTH_SDC) tools/synth.tcl
+	$(MAKE) synth-netlist SYNTH_RTL="$$(ls $(ECO1_SRC)/rtl/*.sv | tr '\n' ' ')" \
+	  SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST)
+	touch $@
+
+eco1-synth: $(ECO1_SYNTH_DONE)
+
+# The rebuilt 1.0 database must be release-1's before the ECO starts.
+$(FINGERPRINT_OK): $(FINGERPRINT_1_0) eco/feq_1_0.fingerprint
+	@expected=$$(awk '$$1 == "sha256" { print $$2 }' eco/feq_1_0.fingerprint); \
+	  found=$$(sha256sum $(FINGERPRINT_1_0) | cut -d ' ' -f 1); \
+	  echo "1.0 database fingerprint $$found, release-1 $$expected"; \
+	  if [ -z "$$expected" ] || [ "$$found" != "$$expected" ]; then \
+	    rm -f $@; echo "The rebuilt 1.0 database differs from release-1's, so the ECO does not start."; exit 1; fi
+	touch $@
+
+fingerprint: $(FINGERPRINT_OK)
+
+# The ECO database's netlist, scan chains stitched, against the patched RTL.
+eco1-equiv: eco1
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(ECO1_FINAL_NETLIST) EQCHECK_SCAN=1 EQCHECK_DIR=$(ECO1)/eqcheck \
+	  SYNTH_RTL="$$(ls $(ECO1_SRC)/rtl/*.sv | tr '\n' ' ')" SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_STAGES=$(ECO1_SYNTH_DIR)/stages
+
+# Own checks, hand-off views and their read-back on the ECO database.
+ECO1_CHECK_ARGS = SIM_RTL="$$(ls $(ECO1_SRC)/rtl/*.sv | tr '\n' ' ')" CHECKS_DIR=$(ECO1)/checks \
+  FINAL_NETLIST=$(ECO1_FINAL_NETLIST) FINAL_DEF=$(ECO1_FINAL_DEF) SCAN_CHAINS=$(ECO1_SCAN_CHAINS) \
+  ROUTE_REPORT_STAGE=6_final ROUTE_REPORT_RESULTS=$(ECO1_RESULTS) ROUTE_REPORT_DRC=$(ECO1_RESULTS)/eco1_drc.rpt \
+  ROUTE_REPORT_DIR=$(ECO1_REPORTS)/route_report
+ECO1_VIEW_ARGS = VIEW_ODB=$(ECO1_FINAL_ODB) VIEW_GDS=$(ECO1_FINAL_GDS) VIEW_CHAINS=$(ECO1_SCAN_CHAINS) \
+  VIEWS=$(abspath $(ECO1))/views VIEWS_CHECK=$(abspath $(ECO1))/views_check
+
+.PHONY: eco1-own-checks eco1-views eco1-views-check
+
+eco1-own-checks: eco1
+	$(MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report $(ECO1_CHECK_ARGS)
+
+eco1-views: eco1
+	$(MAKE) views $(ECO1_VIEW_ARGS)
+
+eco1-views-check: eco1
+	$(MAKE) views-check $(ECO1_VIEW_ARGS)
 
 # CI ENTRY
 test: model ci-signoff eco check-floorplan check-route ci-layout vt-share early equiv-final

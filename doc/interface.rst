@@ -8,6 +8,11 @@ butterfly and sends the result east to the IFFT. Error bins and the
 per-block phase slope come in from the north. A register port on the south
 side, clocked by ``cfg_clk``, carries the taps and the control registers.
 
+This note describes release 1.1, which adds a hold of each output row's
+tap updates (CONTROL.hold_x and CONTROL.hold_y) and raises the release
+number in ID. Release 1.0 differs only there, as sections Registers and Row
+holds mark.
+
 This note says what is seen at the ports and registers. The arithmetic that
 turns input bins into output bins and updates the taps is given bit-exact in
 the Ronaldsay-FEQ specification, section Arithmetic. Port timing budgets are
@@ -282,6 +287,48 @@ If adapt_en is cleared while an error block is open, the rest of that block
 writes nothing and drops nothing, even if adapt_en is set again before it
 ends.
 
+Row holds
+~~~~~~~~~
+
+Blind 2x2 adaptation can let both output rows converge onto the same
+polarization. Firmware avoids that by converging one row before it lets the
+other adapt, so release 1.1 can hold each row's updates on its own.
+CONTROL.hold_x masks the update writes of the X output row (Hxx and Hxy,
+TAP t = 0 and 1) and CONTROL.hold_y those of the Y row (Hyx and Hyy, t = 2
+and 3). The other row adapts as before. Release 1.0 has no holds and
+ignores CONTROL[3:2].
+
+Whether an update writes is decided over a window of cycles. For error bin
+j on the ``err_`` ports in cycle e, of an error block whose ``err_start``
+was in cycle s, the window runs from cycle s to cycle e + 7, whose closing
+edge writes the tap. The update writes a row's taps only if that row's
+hold is 0 in every cycle of the window, and otherwise its write to that row
+is masked. A hold is 1 in a cycle when the core register holds 1, which is
+from the cycle after the core takes the CONTROL write. This means that:
+
+- No update writes a held row's taps from the core cycle after the
+  register changes, updates in flight included. ``reg_ack`` rises after
+  that, so no update of the row follows an acknowledged hold.
+- A row held at any time during an error block has every later update of
+  that block masked, including the block's last updates, which are written
+  after the next error block has started.
+- Clearing a hold lets the row adapt from the first error block that starts
+  after ``reg_ack`` rises.
+
+A hold masks writes only. Tap reads, error-bin drops, host tap readback and
+the read-port rules follow adapt_en alone, as in release 1.0. A masked
+write is no write. It takes no part in the same-edge read rule, is never
+displaced by a host tap write and counts nothing. An update in flight that
+a host tap write meets is counted as displaced (STATUS.displaced,
+DROPS[31:16]) only if its row's hold has been 0 in every cycle from s up to
+the cycle of the host write. With both rows held the updates still read the
+taps, and drops are still counted.
+
+With both holds at 0, every port and register except ID behaves as in
+release 1.0, cycle for cycle, and both latencies stay at 8 cycles. A host
+written for release 1.0 that writes ones into CONTROL[3:2] holds rows in
+release 1.1.
+
 Latency
 -------
 
@@ -384,8 +431,9 @@ by the core reset. The register port reset leaves them unchanged.
      - ID
      - RO
      - [31:0]
-     - 0x4645_0102
-     - Constant. Bits [7:0] give LANES.
+     - 0x4645_0202
+     - Constant. Bits [15:8] give the release (2; 1 in release 1.0),
+       bits [7:0] LANES.
    * - 0x001
      - CONTROL
      - RW
@@ -398,6 +446,18 @@ by the core reset. The register port reset leaves them unchanged.
      - [1] rotate_en
      - 0
      - Timing-phase rotation enable
+   * -
+     -
+     -
+     - [2] hold_x
+     - 0
+     - Hold the X row's tap updates (release 1.1; ignored in 1.0)
+   * -
+     -
+     -
+     - [3] hold_y
+     - 0
+     - Hold the Y row's tap updates (release 1.1; ignored in 1.0)
    * - 0x002
      - MU
      - RW
@@ -487,6 +547,16 @@ The control registers take effect as follows.
      - No update writes a tap from the core cycle after the register
        changes, updates in flight included. ``reg_ack`` rises after that,
        so no update follows an acknowledged clear.
+   * - CONTROL.hold_x or hold_y set
+     - No update writes that row's taps from the core cycle after the
+       register changes, updates in flight included. ``reg_ack`` rises
+       after that.
+   * - CONTROL.hold_x or hold_y clear
+     - From the first error block that starts after ``reg_ack`` rises.
+       Updates of an error block during which the row was held stay
+       masked (section Row holds).
+   * - CONTROL bits changed together
+     - Each bit as its own row says, from the same core register edge.
    * - SLICE
      - As section Phase slope and SLICE.
    * - TAP
@@ -538,10 +608,17 @@ resource, and the outcome of each.
    * - Host tap write and an update whose tap read is at or after the host
        write
      - The update adds to the host value.
+   * - Host tap write and an update of the same tap memory whose row is
+       held (release 1.1)
+     - The update's write is masked, so nothing is dropped or masked off
+       and nothing is counted. The host write takes the port. An update of
+       the other row, in the other tap memory of the bank, is displaced
+       and counted as above.
    * - Any tap read at the same edge as a write to the same word
      - The read returns the new value for the bits that the write changes
        (a whole word for an update, one tap for a host write) and the old
-       value for the rest.
+       value for the rest. A masked update write changes nothing, so a
+       read at its edge returns the stored word.
    * - Forward reads around a host tap write
      - A bin whose tap read is at or after the host write edge uses the new
        tap. The write edge lies after ``reg_req`` rises and before
@@ -559,7 +636,9 @@ resource, and the outcome of each.
        cycles after the error block has read it. A cut block's slot is
        reused by the next block, and a cut block is never matched.
    * - Two host requests
-     - Cannot overlap. The four-phase handshake admits one at a time.
+     - Cannot overlap. The four-phase handshake admits one at a time, so a
+       CONTROL write and a host tap write never take effect in one core
+       cycle.
    * - Hardware setting a STATUS bit and a write-1-to-clear of it in the
        same core cycle
      - The bit is set. Writing 0 leaves a bit unchanged.

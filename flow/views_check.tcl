@@ -1,6 +1,10 @@
 set corner $::env(VIEW_CORNER)
 set run $::env(VIEW_CHECK_RUN)
 set view_dir $::env(VIEW_DIR)
+set view_name $corner
+if {[info exists ::env(VIEW_NAME)]} {
+  set view_name $::env(VIEW_NAME)
+}
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -51,7 +55,7 @@ if {$run eq "views"} {
   # The port clocks reach no register, so their latency moves only the port budgets. It is the
   # arrival at the block's reference register, late for a launch and early for a capture.
   set given {}
-  set insertion [open $view_dir/feq_${corner}_insertion.txt]
+  set insertion [open $view_dir/feq_${view_name}_insertion.txt]
   foreach line [split [read $insertion] \n] {
     if {$line eq "" || [string match #* $line]} continue
     lassign $line clock register early late
@@ -80,6 +84,7 @@ if {$run eq "views"} {
 }
 
 # PORT GROUPS
+# In the shift mode only the chains' ports carry paths.
 set groups {
   fft_in   {input  fft_*}
   err_in   {input  {err_* slope_*}}
@@ -88,6 +93,9 @@ set groups {
   reg_out  {output reg_*}
   scan_in  {input  scan_in*}
   scan_out {output scan_out*}
+}
+if {[info exists ::env(VIEW_CHECK_GROUPS)]} {
+  set groups [dict filter $groups key {*}$::env(VIEW_CHECK_GROUPS)]
 }
 
 set out $::env(VIEW_CHECK_OUT)

@@ -6,7 +6,11 @@ from pathlib import Path
 
 CORNERS = ("slow", "typical", "fast")
 RUNS = ("views", "block", "signoff")
-GROUPS = ("fft_in", "err_in", "ifft_out", "reg_in", "reg_out", "scan_in", "scan_out")
+GROUPS = {
+    "func": ("fft_in", "err_in", "ifft_out", "reg_in", "reg_out", "scan_in", "scan_out"),
+    "shift": ("scan_in", "scan_out"),
+}
+PREFIX = {"func": "", "shift": "shift_"}
 CHECKS = ("setup", "hold")
 
 
@@ -14,7 +18,7 @@ class CheckError(Exception):
     pass
 
 
-def read_run(path):
+def read_run(path, groups):
     if not path.is_file():
         raise CheckError(f"{path.name} is missing: its session failed or did not run")
     slacks = {}
@@ -30,7 +34,7 @@ def read_run(path):
                 raise ValueError
         except ValueError:
             raise CheckError(f"{path.name} line {number} is not understood: {line!r}")
-    missing = [f"{group} {check}" for group in GROUPS for check in CHECKS if (group, check) not in slacks]
+    missing = [f"{group} {check}" for group in groups for check in CHECKS if (group, check) not in slacks]
     if missing:
         raise CheckError(f"{path.name} has no slack for {', '.join(missing)}")
     return slacks, insertion
@@ -55,18 +59,21 @@ def main():
     parser.add_argument("--dir", required=True, type=Path, help="folder of the timing sessions' results")
     parser.add_argument("--views", required=True, type=Path, help="hand-off views folder")
     parser.add_argument("--tolerance", type=float, default=2.0, help="largest difference allowed, ps")
+    parser.add_argument("--mode", choices=sorted(GROUPS), default="func", help="constraint mode of the sessions")
     args = parser.parse_args()
+    groups = GROUPS[args.mode]
+    prefix = PREFIX[args.mode]
 
     failures = []
     rows = []
     for corner in CORNERS:
         try:
-            results = {run: read_run(args.dir / f"{corner}_{run}.tsv") for run in RUNS}
-            given = read_insertion(args.views / f"feq_{corner}_insertion.txt")
+            results = {run: read_run(args.dir / f"{prefix}{corner}_{run}.tsv", groups) for run in RUNS}
+            given = read_insertion(args.views / f"feq_{prefix}{corner}_insertion.txt")
         except CheckError as error:
             failures.append(f"{corner}: {error}")
             continue
-        for group in GROUPS:
+        for group in groups:
             for check in CHECKS:
                 views, block, signoff = (results[run][0][group, check] for run in RUNS)
                 difference = views - block
@@ -97,7 +104,7 @@ def main():
 
     print(f"{'corner':<8} {'group':<9} {'check':<6} {'views':>9} {'block':>9} {'diff':>7} {'sign-off SDC':>12}")
     print("\n".join(rows))
-    print(f"Slack and insertion delay in ps. Tolerance {args.tolerance:.1f} ps on views - block.")
+    print(f"Mode {args.mode}. Slack and insertion delay in ps. Tolerance {args.tolerance:.1f} ps on views - block.")
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")
