@@ -54,10 +54,11 @@ xcheck-netlist: sim-cells
 # netlist with the kit's models sent no bin out and failed the bench, and the bench's main block
 # took over an hour to compile optimized.
 POWER_NETLIST  ?= $(CHECK_NETLIST)
+POWER_BENCH    ?= tb/feq_tb.sv
 POWER_SPEF     ?= $(if $(filter $(FINAL_NETLIST),$(POWER_NETLIST)),$(wildcard $(FINAL_SPEF)))
 
 idle-ratio: sim-cells
-	PLATFORM_DIR=$(PLATFORM_DIR) STA=sta \
+	PLATFORM_DIR=$(PLATFORM_DIR) STA=sta POWER_BENCH=$(POWER_BENCH) \
 	POWER_SIM="$(POPPY) --top feq_power_top -nospecify" \
 	POWER_SIM_ACTIVITY="--activity {saif} --activity-scope feq_power_top.tb.dut --activity-from {from_ps}" \
 	POWER_MODELS="$(SIM_CELLS) $(SIM_MACROS)" \
