@@ -64,18 +64,37 @@ own-checks: eco
 	$(MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report \
 	  ROUTE_REPORT_STAGE=6_final ROUTE_REPORT_RESULTS=$(ECO_RESULTS) ROUTE_REPORT_DRC=$(ECO_RESULTS)/eco_drc.rpt
 
-# The whole sign-off, then the own checks, the hand-off views and their read-back, from whatever
-# the build holds; a clean checkout rebuilds everything first. Every part runs, and any failing
-# fails the target. SIGNOFF_ARGS passes --record or --release.
+# The whole sign-off of release 1.0, then the own checks, the hand-off views and their read-back,
+# from whatever the build holds; a clean checkout rebuilds everything first. Every part runs, and
+# any failing fails the target. SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 
-signoff: eco
+signoff-1.0: eco
 	rm -f $(BUILD)/signoff/feq.failed $(BUILD)/signoff/own.failed $(BUILD)/signoff/views.failed
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/feq || touch $(BUILD)/signoff/feq.failed
 	$(MAKE) own-checks || touch $(BUILD)/signoff/own.failed
 	$(MAKE) views-check || touch $(BUILD)/signoff/views.failed
 	@for part in feq own views; do \
+	  if [ -e $(BUILD)/signoff/$$part.failed ]; then echo "make signoff-1.0: the $$part part failed"; fail=1; fi; \
+	done; exit $${fail:-0}
+
+# Release 1.1: the 1.0 database is rebuilt and signed off, its fingerprint checked, the ECO
+# applied and signed off as feq_eco1, and the own checks, views and read-back run on the ECO
+# database. SIGNOFF_ARGS goes to both sign-offs and ECO1_SIGNOFF_ARGS to feq_eco1's alone, so that
+# feq_eco1 can be recorded without recording 1.0 again.
+ECO1_SIGNOFF_ARGS ?=
+
+signoff: eco
+	mkdir -p $(BUILD)/signoff
+	rm -f $(BUILD)/signoff/*.failed
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/feq || touch $(BUILD)/signoff/feq.failed
+	$(MAKE) eco1 || touch $(BUILD)/signoff/eco1.failed
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) --out $(BUILD)/signoff/feq_eco1 \
+	  || touch $(BUILD)/signoff/feq_eco1.failed
+	$(MAKE) eco1-own-checks || touch $(BUILD)/signoff/own.failed
+	$(MAKE) eco1-views-check || touch $(BUILD)/signoff/views.failed
+	@for part in feq eco1 feq_eco1 own views; do \
 	  if [ -e $(BUILD)/signoff/$$part.failed ]; then echo "make signoff: the $$part part failed"; fail=1; fi; \
 	done; exit $${fail:-0}
 
@@ -84,7 +103,7 @@ signoff: eco
 # changes of release 1.1 are patches in eco/, applied to a copy in the build folder. The copy's
 # synthesis, by the 1.0 synthesis script, is what the ECO is derived from and checked against.
 
-.PHONY: eco1-src eco1-model eco1-synth fingerprint eco1-ci-signoff eco1-equiv signoff-1.0
+.PHONY: eco1-src eco1-model eco1-synth fingerprint eco1-ci-signoff eco1-check-route eco1-equiv signoff-1.0
 
 $(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py)
 	rm -rf $(ECO1_SRC)
@@ -125,7 +144,7 @@ eco1-equiv: eco1
 	  SYNTH_RTL="$$(ls $(ECO1_SRC)/rtl/*.sv | tr '\n' ' ')" SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_STAGES=$(ECO1_SYNTH_DIR)/stages
 
 # Own checks, hand-off views and their read-back on the ECO database.
-ECO1_CHECK_ARGS = SIM_RTL="$$(ls $(ECO1_SRC)/rtl/*.sv | tr '\n' ' ')" CHECKS_DIR=$(ECO1)/checks \
+ECO1_CHECK_ARGS = SIM_RTL="$$(ls $(ECO1_SRC)/rtl/*.sv | tr '\n' ' ')" CHECKS_DIR=$(ECO1)/checks POWER_BENCH=$(ECO1_SRC)/tb/feq_tb.sv \
   FINAL_NETLIST=$(ECO1_FINAL_NETLIST) FINAL_DEF=$(ECO1_FINAL_DEF) SCAN_CHAINS=$(ECO1_SCAN_CHAINS) \
   ROUTE_REPORT_STAGE=6_final ROUTE_REPORT_RESULTS=$(ECO1_RESULTS) ROUTE_REPORT_DRC=$(ECO1_RESULTS)/eco1_drc.rpt \
   ROUTE_REPORT_DIR=$(ECO1_REPORTS)/route_report
@@ -143,8 +162,17 @@ eco1-views: eco1
 eco1-views-check: eco1
 	$(MAKE) views-check $(ECO1_VIEW_ARGS)
 
+# The CI bars of release 1.1: its bench, the ECO stage and the routed ECO database.
+eco1-ci-signoff: $(ECO1_SRC)/patched
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco1
+
+eco1-check-route: eco1
+	$(PYTHON) scripts/check_route.py --route-metrics $(FLOW_WORK)/logs/asap7/feq/base/5_2_route.json \
+	  --final-metrics $(ECO1_LOGS)/6_report.json --def $(ECO1_FINAL_DEF) --drc-report $(ECO1_RESULTS)/eco1_drc.rpt
+
 # CI ENTRY
-test: model ci-signoff eco check-floorplan check-route ci-layout vt-share early equiv-final
+test: model ci-signoff eco check-floorplan check-route ci-layout vt-share early equiv-final \
+      eco1-model eco1-ci-signoff eco1 eco1-check-route eco1-equiv
 
 clean:
 	rm -rf $(BUILD)/*

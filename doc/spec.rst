@@ -242,6 +242,14 @@ For the update, cycle 0 is the cycle in which an error bin is on the
    * - U7
      - Macro write at the end of the cycle
 
+Release 1.1 adds a hold of each output row's updates (interface, section
+Row holds). The error unit keeps, for each row, whether the row has been
+held since the open error block started. It marks each update with that at
+U0 and with the hold of U1, and a marked update loses its tap valid at U2
+for that row's tap units, so it reads but never writes or counts. From U3
+on, each tap unit ends its row's updates in flight while the row is held,
+as it does for adapt_en.
+
 The forward read of an input bin and the update's tap read fall on the same
 edge (the end of cycle 2) for an input bin and an error bin that are on
 their ports in the same cycle. In steady state error bin j of block n
@@ -328,8 +336,8 @@ enables and hang on the register tree, not on a separate tree, so they
 arrive with the registers around them.
 
 The registers that fan out to all multipliers (stage valid, block start,
-mu, adapt_en) are cloned in the RTL, one copy per tap unit and per lane,
-with keep attributes. Placed timing decides where more copies are needed.
+mu, adapt_en, and in release 1.1 the row holds) are cloned in the RTL, one
+copy per tap unit and per lane, with keep attributes. Placed timing decides where more copies are needed.
 The clones are in the RTL, so equivalence sees them on both sides.
 
 ``cfg_clk`` clocks only the register port side and its synchronizers, a few
@@ -717,6 +725,54 @@ RTL author, and computes its expected results itself.
      - Arithmetic extremes, tap saturation, slope steps of one LSB.
    * - ``+test=vectors``
      - Each output bin and the final taps against the reference model.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made as a functional ECO on the routed 1.0 database, with
+the least disturbance of a layout that is already signed off. The 1.0 RTL,
+bench, model and scripts stay as they are, so that the build still makes
+the 1.0 database. The RTL, model and bench changes are patches that the
+build applies to a copy, and the ECO stage is a script on the 1.0 database
+that applies the same logic change. Its sign-off configuration,
+``feq_eco1``, takes the same locked limits.
+
+The change needs ten flops. CONTROL.hold_x and hold_y are two, and each
+tap unit takes its hold from a copy of its row's bit (four), clocked and
+placed beside that unit's adapt_en copy. The error unit adds the held mark
+of each row (two, on the north port gate's clock) and its U1 copy (two, on
+the U1 gate's clock). Their load logic, the masking of the U2 tap valids,
+the gating of the four adapt_en copies and the read-back of CONTROL and ID
+take 36 gates, and a buffer beside the ``err_start`` input buffer keeps the
+new load off that pin's critical net. That is 47 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ECO target
+     - Bound
+     - Reason
+   * - Cells added
+     - at most 60
+     - 47 for the logic, and room for hold repair
+   * - Cells removed, moved or resized
+     - 0
+     - Every 1.0 cell keeps its master and place. Fill around the new
+       cells is taken out and placed again.
+   * - Start database
+     - release-1's
+     - Its fingerprint must equal the committed one before the ECO runs.
+   * - Ports, pins, pin order, outline, placement, clock tree
+     - unchanged
+     - The ten new flops are the only added sinks of the clock tree.
+
+New flops are scan flops on the leaf of their gated clock that is nearest to
+the flop they sit beside, and each joins that flop's scan chain just ahead
+of it. After the edit and again after routing, all four scenes (``func``
+and ``shift`` at SS and FF) are timed with extracted parasitics, and every
+end under the flow's 10 ps hold margin is repaired, as in the 1.0 ECO
+stage.
 
 Estimates
 ---------

@@ -61,12 +61,16 @@ def main():
     parser.add_argument("--final-metrics", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--drc-report", help="router DRC report of a later routing round, which then gives the count")
     args = parser.parse_args()
 
     figures = {}
     for path in (args.route_metrics, args.final_metrics):
         with open(path) as metrics:
             figures.update(json.load(metrics))
+    if args.drc_report:
+        with open(args.drc_report) as report:
+            figures["detailedroute__route__drc_errors"] = sum(1 for line in report if line.startswith("violation type"))
     listed = pending_keys(args.pending)
 
     failed = False

@@ -11,6 +11,7 @@ spef=${3:+$(realpath "$3")}
 root=$(cd "$(dirname "$0")/.." && pwd)
 limit_pct=${IDLE_LIMIT_PCT:-15}
 sta=${STA:-sta}
+bench=$(realpath "${POWER_BENCH:-$root/tb/feq_tb.sv}")
 
 # POWER_SIM compiles and runs a file list with plusargs. POWER_SIM_ACTIVITY adds the options
 # that record the activity of tb.dut as SAIF, with {saif} and {from_ps} filled in here.
@@ -20,7 +21,7 @@ for variable in POWER_SIM POWER_SIM_ACTIVITY POWER_MODELS PLATFORM_DIR; do
         exit 1
     fi
 done
-for file in "$netlist" ${spef:+"$spef"} $POWER_MODELS "$root/tb/feq_tb.sv" "$root/tests/power/feq_power_top.sv"; do
+for file in "$netlist" ${spef:+"$spef"} $POWER_MODELS "$bench" "$root/tests/power/feq_power_top.sv"; do
     if [ ! -s "$file" ]; then
         echo "idle_ratio: no $file" >&2
         exit 1
@@ -43,7 +44,7 @@ fi
     for model in $POWER_MODELS; do
         realpath "$model"
     done
-    echo "$root/tb/feq_tb.sv"
+    echo "$bench"
     echo "$root/tests/power/feq_power_top.sv"
 } >"$work_dir/files.f"
 
