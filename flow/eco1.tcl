@@ -301,8 +301,10 @@ for {set unit 0} {$unit < 4} {incr unit} {
 
 # Held marks of the error unit. err_start comes through a buffer of its own beside the pin, because
 # the input buffer's net is on the error block's critical path (a load there took 7 ps of setup).
+# The buffer is a delay cell: with a plain buffer the two held flops, a few gates from the pin,
+# read 9.1 ps of hold at FF in the sign-off timer.
 set start_pin [[$block findBTerm err_start] getNet]
-set start_seen [gate BUFx2_ASAP7_75t_L eco1_err_start [list A $start_pin]]
+set start_seen [gate HB1xp67_ASAP7_75t_R eco1_err_start [list A $start_pin]]
 foreach iterm [$start_pin getITerms] {
   if {[$iterm getInst] != [driver $start_seen]} {
     dict set beside [driver $start_seen] [$iterm getInst]
@@ -606,6 +608,36 @@ set margin_left [dict keys [failing_ends min $hold_margin]]
 utl::info FLW 987 "ECO1: after routing, $setup_left setup and $hold_left hold ends fail, and [llength $margin_left] hold ends are under $hold_margin ps."
 foreach end $margin_left {
   utl::info FLW 988 "ECO1: hold end under the margin $end"
+}
+
+# NEW ENDS
+# The new flops' data and scan inputs, and the scan inputs of the flops that they were put ahead
+# of, with their worst slack over the four scenes.
+set new_ends {}
+dict for {register gate} $added_registers {
+  set inst [flop $register]
+  lappend new_ends "[$inst getName]/D" "[$inst getName]/SI"
+}
+foreach {neighbour inst} $chain_inserts {
+  lappend new_ends "$neighbour/SI"
+}
+foreach end $new_ends {
+  set pin [get_pins [string map {\\ ""} $end]]
+  set line [format "%-45s" [string map {\\ ""} $end]]
+  foreach delay {max min} {
+    set worst ""
+    foreach scene {slow fast shift_slow shift_fast} {
+      set path_end [lindex [find_timing_paths -to $pin -path_delay $delay -scenes $scene -group_path_count 1] 0]
+      if {$path_end != ""} {
+        set slack [get_property $path_end slack]
+        if {$worst == "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack $scene]
+        }
+      }
+    }
+    append line [format " %s %8.2f ps (%s)" [expr {$delay == "max" ? "setup" : "hold"}] {*}$worst]
+  }
+  utl::info FLW 994 "ECO1 new end $line"
 }
 
 # CHANGES
