@@ -105,12 +105,21 @@ signoff: eco
 
 .PHONY: eco1-src eco1-model eco1-synth fingerprint eco1-ci-signoff eco1-check-route eco1-equiv signoff-1.0
 
-$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py)
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model tests $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+# The copy is patched in a scratch folder, and only files whose content changed are copied over,
+# so that a bench patch does not start synthesis and the ECO again.
+$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
+	rm -rf $(ECO1)/patching
+	mkdir -p $(ECO1)/patching $(ECO1_SRC)
+	cp -r rtl tb model tests $(ECO1)/patching/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1)/patching -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO1)/patching && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "$(abspath $(ECO1_SRC))/$$file" || { mkdir -p "$(abspath $(ECO1_SRC))/$${file%/*}"; \
+	    cp "$$file" "$(abspath $(ECO1_SRC))/$$file"; }; done
+	rm -rf $(ECO1)/patching
 	touch $@
+
+ECO1_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(wildcard rtl/*.sv))
+$(ECO1_RTL): $(ECO1_SRC)/patched ;
 
 eco1-src: $(ECO1_SRC)/patched
 
@@ -120,7 +129,7 @@ eco1-model: $(ECO1_SRC)/patched
 
 # The patched synthesis is a reference for the ECO and for equivalence, and is never placed, so its
 # own SLVT share is not held to the limit: the ECO database's share is (vt-share).
-$(ECO1_SYNTH_DONE): $(ECO1_SRC)/patched $(SYNTH_SDC) tools/synth.tcl
+$(ECO1_SYNTH_DONE): $(ECO1_RTL) $(SYNTH_SDC) tools/synth.tcl
 	$(MAKE) synth-netlist SYNTH_RTL="$$(ls $(ECO1_SRC)/rtl/*.sv | tr '\n' ' ')" \
 	  SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST)
 	touch $@

@@ -7,7 +7,9 @@ step, recomputed its budgets, and reported only faults that they could show
 with a failing case. Rows R1 to R12 come from the review of the plan. Rows
 S1 to S3 come from the same kind of review of the refined design, which
 added the collision and reset rules. S4 came from the bench and S5 from the
-routed timing reports. The plan and the specification carry
+routed timing reports. Rows E1 to E5 come from the same kind of review of
+the release 1.1 change, the row holds made as an ECO on the routed 1.0
+layout. The plan and the specification carry
 the fixes, and the table keeps the result with the run or check that covers
 each row.
 
@@ -190,6 +192,57 @@ each row.
      - One gate for each group of 16 to 20 port registers, so that each
        gate sits one tree level above its registers. Latency is unchanged.
      - Routed timing (run table)
+   * - E1
+     - A hold cleared in the middle of an error block had two outcomes for
+       the block's last updates, which are written after the next error
+       block has started: masked if the hold was looked up at the write,
+       written if it was looked up when the next block opened.
+     - Medium
+     - A held mark travels with each update from its error bin to its
+       write. Every update of an error block during which its row was
+       held at any time is masked (interface, section Row holds).
+     - ``+test=holds``: a hold set and cleared in mid-block with updates
+       in flight, and block n's bins 114 to 127 kept while block n + 1's
+       bins 0 to 13 are written
+   * - E2
+     - "Every 1.0 run passes unchanged" was false. ``+test=registers``
+       expects the 1.0 ID and writes random ones into CONTROL[3:2], which
+       now hold rows.
+     - Low
+     - The bench patch changes only those two expectations, each with its
+       reason in a comment. The 1.0 configuration still runs the 1.0
+       bench on the 1.0 RTL.
+     - The ten 1.0 runs on the 1.1 RTL, and both configurations' bench
+       checks
+   * - E3
+     - A hold and a host tap write cannot meet in one cycle, because the
+       handshake admits one request at a time, but the cases that can
+       meet were untested: a host write or read of a held row with an
+       update of that bin in flight or at its masked write.
+     - Medium
+     - Tests of each case, with the other row's update displaced and
+       counted as in 1.0.
+     - ``+test=hold_host``
+   * - E4
+     - Repairing only the changed cones misses shift-mode hold on the new
+       paths from ``core_data`` to the hold registers (the 1.0 block's
+       worst hold family), and ends moved by new clock-leaf load or by
+       rerouting.
+     - Medium
+     - The ECO stage times all four scenes with extracted parasitics after
+       the edit and again after routing, repairs every end under the
+       10 ps margin, and reports each new data and scan end.
+     - ECO stage log (run eco1-1), sign-off slack of ``feq_eco1``
+   * - E5
+     - Nothing proved that the rebuilt start database was release-1's.
+       The record check allows 2%, and recording the ECO under the name
+       ``feq`` would overwrite the 1.0 figures.
+     - Medium
+     - A committed fingerprint of release-1's final database is compared
+       with the rebuilt one before the ECO runs, and the ECO is signed
+       off and recorded under its own name, ``feq_eco1``.
+     - The fingerprint comparison (seen to fail on a database with one
+       cell moved), ``feq_eco1`` rows of the sign-off record
 
 The review also moved the idle-power ratio to the typical corner, where
 sign-off measures power. The reviewers found the arithmetic formats, the

@@ -68,7 +68,9 @@
       "+test=resets +seed=7",
       "+test=modes +seed=8",
       "+test=extremes +seed=9",
-      "+test=vectors +seed=10"
+      "+test=vectors +seed=10",
+      "+test=holds +seed=11",
+      "+test=hold_host +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
