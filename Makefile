@@ -160,7 +160,7 @@ ECO1_CHECK_ARGS = SIM_RTL="$$(ls $(ECO1_SRC)/rtl/*.sv | tr '\n' ' ')" CHECKS_DIR
 ECO1_VIEW_ARGS = VIEW_ODB=$(ECO1_FINAL_ODB) VIEW_GDS=$(ECO1_FINAL_GDS) VIEW_CHAINS=$(ECO1_SCAN_CHAINS) \
   VIEWS=$(abspath $(ECO1))/views VIEWS_CHECK=$(abspath $(ECO1))/views_check
 
-.PHONY: eco1-own-checks eco1-views eco1-views-check
+.PHONY: eco1-own-checks eco1-views eco1-views-check eco1-picture
 
 eco1-own-checks: eco1
 	$(MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report $(ECO1_CHECK_ARGS)
@@ -170,6 +170,9 @@ eco1-views: eco1
 
 eco1-views-check: eco1
 	$(MAKE) views-check $(ECO1_VIEW_ARGS)
+
+eco1-picture: eco1
+	$(MAKE) final-picture FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_PICTURE=$(ECO1_REPORTS)/overview.png
 
 # The CI bars of release 1.1: its bench, the ECO stage and the routed ECO database.
 eco1-ci-signoff: $(ECO1_SRC)/patched

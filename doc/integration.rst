@@ -7,13 +7,45 @@ equalizer. Each slice sits between the FFT block on its west side and the
 IFFT block on its east side, takes error bins and the phase slope from the
 north and has its register port on the south edge.
 
-Release 1.0 is commit f01e4fb. Its release run (release-1 in the run records:
+Release 1.0 is commit f01e4fb, and release 1.1 follows it. Release
+1.1 adds a hold of each output row's tap updates, made as an ECO on the
+routed 1.0 layout, and its release run (release-1.1 in the run records:
 ``make signoff`` with ``--release`` from a clean checkout) passed the whole
-sign-off in both modes with nothing open, and the own checks, the views and
-their read-back check on the same database. The figures below come from that
-run unless stated; run closure-1 made the same database and the same figures. Figures that rest on the register
-files' typical-only timing views or on their estimated power are marked as
-estimates.
+sign-off of both releases with nothing open, and the own checks, the views
+and their read-back check on the 1.1 database. Section Changes in release
+1.1 gives what changed for integration. The other sections give release
+1.1's figures where they moved (runs eco1-rec and release-1.1) and release
+1.0's (run release-1, which closure-1 repeated) elsewhere. Figures that rest
+on the register files' typical-only timing views or on their estimated power
+are marked as estimates.
+
+Changes in release 1.1
+----------------------
+
+What changed for the chip:
+
+- CONTROL bits 2 and 3 are now hold_x and hold_y (interface, section Row
+  holds). Release 1.0 ignored them. A host written for release 1.0 that
+  writes ones there now holds a row's tap updates, so it must write zeros.
+- ID reads 0x4645_0202 (release 2 in bits [15:8]) instead of 0x4645_0102.
+- The views add a Liberty model of the shift mode at each corner
+  (``feq_shift_slow.lib``, ``feq_shift_typical.lib``,
+  ``feq_shift_fast.lib``), written with the shift constraints, and the
+  read-back check times both modes.
+- Ten flops joined the scan chains: chain 4 has 381 flops, chain 5 386 and
+  chain 15 296 ``core_clk`` flops after its latch (6,092 flops and one
+  latch in all). The chain order file gives each place.
+- The insertion delays and margins moved by fractions of a picosecond to a
+  few picoseconds, as the tables below give. The reference register that
+  the ``core_clk`` budgets count from at SS is now
+  ``u_delay_l0.qx_q[9]`` (release 1.0: the register nearest the mean
+  arrival of that database).
+
+What did not change: the pins, their shapes and order, the outline, the
+layers, the supply pins and grid, the port budgets, the clock and reset
+rules, the register port protocol, both latencies, and every other
+register. With both holds at 0 the block behaves as release 1.0 cycle for
+cycle, except ID.
 
 Outline and layers
 ------------------
@@ -106,13 +138,18 @@ from:
      - TT
      - FF
    * - ``core_clk``
-     - 240.3 / 287.0 ps
-     - 171.6 / 202.2 ps
-     - 132.6 / 154.8 ps
+     - 242.7 / 284.7 ps
+     - 171.7 / 202.2 ps
+     - 132.2 / 155.3 ps
    * - ``cfg_clk``
      - 249.3 / 289.5 ps
      - 176.9 / 206.9 ps
      - 136.5 / 157.4 ps
+
+These are release 1.1's (``make eco1-views``). Release 1.0's ``core_clk``
+figures were 240.3 / 287.0, 171.6 / 202.2 and 132.6 / 154.8 ps, and its
+``cfg_clk`` figures were the same. The mean arrivals above are unchanged to
+0.1 ps.
 
 The chip balances its ``core_clk`` to the FFT and IFFT neighbours so that
 their registers see the edge at the block's port registers, that is with the
@@ -252,13 +289,14 @@ tester drives ``scan_en`` high, both clock pins from one source at 10 ns
    * - Chains
      - Contents
    * - 0 to 14
-     - 380 or 381 ``core_clk`` flops each
+     - 380 or 381 ``core_clk`` flops each, and 386 in chain 5
    * - 15
      - 87 ``cfg_clk`` flops, then the lockup latch ``scan_lockup_15``
-       (DLLx1, open while ``cfg_clk`` is low), then 293 ``core_clk``
+       (DLLx1, open while ``cfg_clk`` is low), then 296 ``core_clk``
        flops
    * - Total
-     - 6,082 flops and one latch
+     - 6,092 flops and one latch (release 1.0: 6,082, chain 5 of 380 and
+       293 ``core_clk`` flops in chain 15)
 
 The scan flop (SDFH) drives the next scan input from its inverting output,
 so each chain inverts once per flop, and a chain of odd length inverts from
@@ -297,7 +335,8 @@ Latency. Both bounds hold cycle-exact on the RTL and on the routed netlist.
 
 Both runs pass on the RTL in the sign-off's bench check, and on the
 synthesized and the routed netlist in its gate simulation, each from three
-random start states and from all ones (runs closure-1 and release-1).
+random start states and from all ones (runs closure-1 and release-1, and
+for release 1.1 eco1-rec and release-1.1).
 
 Clones. The registers that fan out to the multipliers are copied per lane
 and per tap unit in the RTL, with keep attributes. Placed timing on the
@@ -360,6 +399,12 @@ checks (runs closure-1 and release-1). In release-1, ``equiv`` proved all
 ``rtl`` proved 6,414 of the 6,426 register compare points equal to the RTL;
 the other 12 (``u_phase.base_product`` bits 7 to 18, not a broadcast
 register) rest on its 64 random runs of 20,000 cycles, with no difference.
+On the release 1.1 database (eco1-rec), ``equiv`` proved all 6,114
+registers equal to the patched RTL's synthesis and ``rtl`` 6,424 of 6,436
+equal to the patched RTL, the same 12 resting on random runs, and ``make
+eco1-equiv`` proves the routed ECO netlist equal to the patched RTL. The
+table above is release 1.0's. Release 1.1 adds one copy of each row's hold
+for each tap unit, placed beside that unit's adapt_en copy.
 
 Idle ratio. The ratio is the standard-cell power with ``core_clk`` running
 and no valid input, over that on the sustained workload:
@@ -379,7 +424,9 @@ and no valid input, over that on the sustained workload:
 
 On the release database the standard cells take 48.04 mW on the workload
 and 1.53 mW idle, a ratio of 3.17% against the limit of 15% (run
-release-1, ``make idle-ratio``; closure-1 gave the same).
+release-1, ``make idle-ratio``; closure-1 gave the same). On the release 1.1
+database they take 48.05 mW and 1.53 mW, again 3.17% (eco1-own, ``make
+eco1-own-checks``).
 
 Hand-off views
 --------------
@@ -403,7 +450,8 @@ analysis, which gave the SS model a minimum period above 678 ps.
      - Abstract with the signal pins on M4 and M5, obstructions on M1 to M7
        over the die, and the supply pins on M8 and M9
    * - Liberty
-     - Timing models at SS, TT and FF
+     - Timing models at SS, TT and FF of the functional mode, and of the
+       shift mode (release 1.1)
    * - Netlist and SPEF
      - Final netlist, and extracted parasitics at each corner
    * - SDC
@@ -430,4 +478,7 @@ cell derate to the block's arcs, as the block's own constraints do (0.95 early,
 
 ``make views-check`` reads the views back in a small top at each corner and
 compares the slack of each port group with the flat block. The method and
-the figures are in the run records (Hand-off views read back).
+the figures are in the run records (Hand-off views read back). For release
+1.1, ``make eco1-views`` and ``make eco1-views-check`` do the same on the
+ECO database, and the check reads the shift mode's models back too, on
+the scan ports (run records, Release 1.1 ECO).

@@ -288,7 +288,7 @@ writes nothing and drops nothing, even if adapt_en is set again before it
 ends.
 
 Row holds
-~~~~~~~~~
+^^^^^^^^^
 
 Blind 2x2 adaptation can let both output rows converge onto the same
 polarization. Firmware avoids that by converging one row before it lets the

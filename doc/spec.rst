@@ -725,6 +725,22 @@ RTL author, and computes its expected results itself.
      - Arithmetic extremes, tap saturation, slope steps of one LSB.
    * - ``+test=vectors``
      - Each output bin and the final taps against the reference model.
+   * - ``+test=holds``
+     - Release 1.1. Each row held while the other adapts, holds set and
+       cleared in mid-block with updates in flight, holds set and cleared
+       at the edge before a block start and at the start, block n's last
+       updates straddling block n + 1's start, one CONTROL write changing
+       adapt_en and a hold together, both rows held with drops, and holds
+       across each reset.
+   * - ``+test=hold_host``
+     - Release 1.1. Host tap writes to a held row with an update of the bin
+       in flight and at the edge of the masked write, the other row's
+       update displaced and counted, and host tap reads of a held row
+       served by an update read and at the edge of a masked write.
+
+Release 1.1's bench is the 1.0 bench with the two hold runs, and with two
+1.0 expectations changed: ID, and the CONTROL read-back of the registers
+run, which writes random ones into CONTROL[3:2] and now reads them back.
 
 Release 1.1 ECO
 ---------------

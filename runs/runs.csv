@@ -21,3 +21,5 @@ frz_6,eco,8.5,0,9.2,0,0,8957.7,no SLVT at global route; SLVT 11.72%; whole sign-
 eco_s1,eco,8.0,0,10.0,0,0,8960.0,hold repaired to 10 ps in func and shift together (47 buffers); sign-off shift hold FF +0.14 -> +7.34 ps
 closure_1,eco,8.0,0,10.0,0,0,8960.0,make signoff from a clean clone of 98e2391; SIGNOFF PASS; own checks and views check pass; 38 min
 release_1,eco,8.0,0,10.0,0,0,8960.0,make signoff --release from a clean clone of f01e4fb; SIGNOFF PASS with release true; own checks and views check pass; 28 min
+eco1_1,eco1,8.1,0,10.0,0,0,8967.0,release 1.1 row holds as ECO on the 1.0 database: 47 cells added; none moved removed or resized; 92 nets routed again; no end under the 10 ps hold margin
+eco1_rec,eco1,8.1,0,10.0,0,0,8967.0,signoff feq_eco1 --record on the ECO database; SIGNOFF PASS; setup +13.24 ps; hold +7.26 ps shift FF; frozen passes with the ten new sinks named

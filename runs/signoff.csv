@@ -20,3 +20,24 @@ feq,setup_slack_ns,0.01324
 feq,synth_cells,39053
 feq,timed_endpoints,25842
 feq,wire_length_um,238459
+feq_eco1,bench_bin_latency_cycles,8
+feq_eco1,bench_bins_per_cycle,2
+feq_eco1,bench_idle_end_ns,34672.9
+feq_eco1,bench_idle_start_ns,32638.9
+feq_eco1,bench_traffic_end_ns,33161.7
+feq_eco1,bench_traffic_start_ns,30940.5
+feq_eco1,bench_update_latency_cycles,8
+feq_eco1,cell_area_um2,6847.16
+feq_eco1,core_area_um2,12273.8
+feq_eco1,die_area_um2,12846.6
+feq_eco1,die_aspect,1.39831
+feq_eco1,excepted_endpoints,310
+feq_eco1,exceptions,9
+feq_eco1,hold_slack_ns,0.007261
+feq_eco1,max_delays_ns,0.678
+feq_eco1,period_ns,0.678
+feq_eco1,power_mw,108.426
+feq_eco1,setup_slack_ns,0.013236
+feq_eco1,synth_cells,38976
+feq_eco1,timed_endpoints,25882
+feq_eco1,wire_length_um,239121

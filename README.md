@@ -7,62 +7,74 @@ hardened as one flat ASAP7 macro at 1.475 GHz (678 ps, SS, 0.63 V, 100 C) with e
 
 ![feq, routed](doc/images/feq_overview.png)
 
-The routed block of run release-1, 134.0 x 95.9 um: the eight register files are the dark boxes (delay buffers west
-of centre, tap memories east), the standard cells are grey, and the grid's M8 (horizontal) and M9 (vertical) straps
-are drawn over them. Signal wiring is left out. `make final-picture` draws it from the final DEF.
+The routed block of release 1.1 (run eco1-rec), 134.0 x 95.9 um: the eight register files are the dark boxes (delay
+buffers west of centre, tap memories east), the standard cells are grey, and the grid's M8 (horizontal) and M9
+(vertical) straps are drawn over them. Signal wiring is left out. `make eco1-picture` draws it from the ECO's final
+DEF, and `make final-picture` the 1.0 block, which looks the same at this scale.
 
 ## Status
 
-**Release 1.0** is declared at commit **f01e4fb**. From a clean checkout of that commit, `make signoff
-SIGNOFF_ARGS=--release` gives `SIGNOFF PASS feq: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults` in both modes (`func`, `shift`) at SS, TT and FF, with nothing open, and the own checks, the hand-off views
-and their read-back check pass on the same database. It took 27 min 46 s (run release-1, `runs/release.rst`).
-`signoff/pending` is empty. The commits after f01e4fb add only the run's record and these notes.
+**Release 1.1** awaits its release run. It adds a hold of each output row's tap updates (CONTROL.hold_x
+and hold_y, interface section Row holds) and reads release 2 in ID. It is made as a functional ECO on the routed 1.0
+database: 47 cells added, none removed, moved or resized, and only the touched nets routed again. From a clean
+checkout, `make signoff SIGNOFF_ARGS=--release` rebuilds 1.0 and signs it off, checks that its database is
+release-1's by fingerprint, applies the ECO and signs it off, then runs the own checks, the hand-off views and their
+read-back on the ECO database. Both sign-offs give SIGNOFF PASS with nothing open, `feq_eco1` with its frozen table
+passing and every exception named, in run eco1-rec (`runs/eco1.rst`). `signoff/pending` is empty.
+
+**Release 1.0** is declared at commit **f01e4fb** (run release-1, `runs/release.rst`). The 1.0 RTL, bench, model
+and scripts are unchanged since, so `make eco` still builds its database, and `make signoff-1.0
+SIGNOFF_ARGS=--release` signs it off alone with its own checks and views.
 
 **RTL freeze** is declared at commit f6cee08, and the outline was fixed from its synthesis at commit 2924c51: core
 131.004 x 93.69 um, die 134.028 x 95.85 um, derived in the specification (Floorplan).
 
 Open items and weaknesses, none of which fails a check:
 
-- The checkers that catch control mutants 92 and 106 run as a second bench, because the main bench may not reach
-  inside the design. At a release only the main bench counts, and it catches 18 of the 20 control mutants (bar 14)
-  in release-1, where both survive.
+- Release 1.1's patched synthesis is a reference for the ECO and for equivalence and is never placed. Its own SLVT
+  share is 26.8%, over the 25% limit; the ECO database's share is 11.70%.
 - The router's timer slows full-adder arcs by about 10 ps under case analysis (`tools/README.rst`), so the flow,
-  the ECO and the timing models use constraints with `scan_en` open.
-- The shift hold margin at FF is +7.3 ps at sign-off, 2.7 ps below what the ECO's own timing reads.
+  the ECOs and the functional timing models use constraints with `scan_en` open.
+- The shift hold margin at FF is +7.26 ps at sign-off (`u_reg_port.core_data[31]` to
+  `u_regs.host_write_data[31]`, a 1.0 path), about 2.7 ps below what the ECO stages' own timing reads.
 - The register files' timing, power and drop rest on the kit's typical-only and estimated macro views.
-- The sign-off command's RTL equivalence leaves 12 of its 19,360 compare points (bits of the phase unit's
-  `base_product`, not a cloned register) to 64 random runs of 20,000 cycles; the project's own equivalence of the
-  routed netlist against the RTL (`make equiv-final`) proves them all, with `scan_en` held at 0.
+- The sign-off command's RTL equivalence leaves 12 compare points (bits 7 to 18 of the phase unit's
+  `base_product`, not a cloned register) to 64 random runs of 20,000 cycles, in both releases; the project's own
+  equivalence of the routed netlists (`make equiv-final`, `make eco1-equiv`) proves them, with `scan_en` held at 0.
+- By the main bench alone, as a release counts them, 17 of 20 control mutants are caught in release 1.1 (bar 14);
+  the reset checks of the second bench catch the other three. Release 1.0's main bench caught 18 of its 20.
+- Scan chain 5 grew to 386 flops in the ECO, so a shift takes 5 cycles more than with 1.0's 381.
 
 ## Targets and results
 
-All figures are from the release run release-1 (commit f01e4fb). They equal those of run closure-1 (commit 98e2391),
-which made the same database; the run column names closure-1 where only that run gives the figure.
+The figures are from the sign-off of the ECO database, run eco1-rec (runs/eco1.rst). Release 1.0's are in
+runs/release.rst.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Clock, sign-off, extracted, 5% OCV | 678 ps, slack at least 0 in every mode and corner | setup +13.2 ps (func SS), hold +9.8 ps (func FF), +7.3 ps (shift FF) | release-1 |
-| Router DRC, opens, kit DRC | 0 | 0, 0, 0 | release-1 |
-| Outline | rectangle 1.4:1, long side east-west, 63% at RTL freeze | 134.028 x 95.85 um, 12,846.6 um2, 1.398:1, 62.9% at the floorplan, 73.0% routed | release-1 |
-| Layers | signal M1-M7, M8-M9 power | no signal above M7 | release-1 |
-| Size | about 85,000 instances planned | 39,053 synthesized cells; 46,754 placed cells, 6,840.3 um2, without fill, decap and tap | release-1 |
-| Bins in, west | input delay 305 ps (45%) | setup +21.6 ps, hold +34.4 ps at the ports (SS) | release-1 (views check) |
-| Bins out, east | output delay 271 ps (40%) | setup +164.5 ps, hold +78.4 ps (SS) | release-1 (views check) |
-| Error bins and slope, north | input delay 373 ps (55%) | setup +10.1 ps, hold +37.6 ps (SS) | release-1 (views check) |
-| Register port, south | 2.5 ns in and out on cfg_clk | setup +2,007 ps in, +2,284 ps out (SS) | release-1 (views check) |
-| Port skew | port registers within 30 ps of the mean | 7.8 ps (core_clk), 2.0 ps (cfg_clk) at SS | release-1 |
-| Static IR | 3% per rail | 1.34% VDD, 1.50% VSS (estimate: register files) | release-1 |
-| SLVT share | at most 25% of cells | 11.71% | release-1 |
-| Idle standard-cell power | at most 15% of full load | 3.17% (TT, routed netlist with SPEF) | release-1 |
-| Bins in to bins out | at most 10 cycles | 8, cycle-exact on RTL and on the synthesized and routed netlists | release-1 |
-| Error bins in to tap written | at most 10 cycles | 8, as above | release-1 |
-| Throughput | LANES = 2 bins a cycle | 2.000 | release-1 |
-| Power, sustained workload | | 108.4 mW at TT, 61.1 mW of it in the register files (estimate) | release-1 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.65%, 98.52%; 30 of 30; control 18 of 20 by the main bench alone, as a release counts them | release-1 |
-| Control mutants with the reset checks | | 20 of 20 | closure-1 |
+| Clock, sign-off, extracted, 5% OCV | 678 ps, slack at least 0 in every mode and corner | setup +13.2 ps (func SS), hold +9.8 ps (func FF), +7.3 ps (shift FF) | eco1-rec |
+| Router DRC, opens, kit DRC | 0 | 0, 0, 0 | eco1-rec |
+| Outline | rectangle 1.4:1, long side east-west, 63% at RTL freeze | 134.028 x 95.85 um, 12,846.6 um2, 1.398:1, unchanged from 1.0, 73.1% routed | eco1-rec |
+| Layers | signal M1-M7, M8-M9 power | no signal above M7 | eco1-rec |
+| Size | about 85,000 instances planned | 46,801 placed cells, 6,847.2 um2, without fill, decap and tap (1.0: 46,754); the patched RTL synthesizes to 38,976 cells | eco1-rec |
+| ECO (project's targets) | at most 60 cells added; none removed, moved or resized | 47 added, 0 removed, 0 moved, 0 resized, 98 nets rerouted | eco1-rec |
+| Bins in, west | input delay 305 ps (45%) | setup +24.0 ps, hold +36.8 ps at the ports (SS) | eco1-views |
+| Bins out, east | output delay 271 ps (40%) | setup +166.9 ps, hold +80.7 ps (SS) | eco1-views |
+| Error bins and slope, north | input delay 373 ps (55%) | setup +12.5 ps, hold +37.8 ps (SS) | eco1-views |
+| Register port, south | 2.5 ns in and out on cfg_clk | setup +2,007 ps in, +2,284 ps out (SS) | eco1-views |
+| Port skew | port registers within 30 ps of the mean | 7.9 ps (core_clk) at SS | eco1-rec |
+| Static IR | 3% per rail | 1.34% VDD, 1.50% VSS (estimate: register files) | eco1-rec |
+| SLVT share | at most 25% of cells | 11.70% | eco1-own |
+| Idle standard-cell power | at most 15% of full load | 3.17% (TT, routed netlist with SPEF) | eco1-own |
+| Bins in to bins out | at most 10 cycles | 8, cycle-exact on RTL and on the synthesized and routed netlists | eco1-rec |
+| Error bins in to tap written | at most 10 cycles | 8, as above | eco1-rec |
+| Throughput | LANES = 2 bins a cycle | 2.000 | eco1-rec |
+| Power, sustained workload | | 108.4 mW at TT, 61.1 mW of it in the register files (estimate) | eco1-rec |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.66%, 98.52%; 30 of 30; control 17 of 20 by the main bench alone, as a release counts them | eco1-rec |
+| Control mutants with the reset checks | | 20 of 20 | eco1-rec |
 
-The port rows give the slack at the ports under the block's own constraints, as `make views-check` times the routed block (`runs/views_check.rst`); the sign-off command checks the same budgets in its slack and clock checks.
+The port rows give the slack at the ports under the block's own constraints, as `make eco1-views-check` times the
+routed ECO block (runs/eco1.rst); the sign-off command checks the same budgets in its slack and clock checks.
 LANES stays at 2, the top of its range: synthesis gives about 39,000 cells, so the sizing parameter was not lowered.
 The required results (latency, clones, idle ratio) are described with their runs in the integration notes.
 
@@ -81,6 +93,7 @@ The required results (latency, clones, idle ratio) are described with their runs
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs, the run records and the sign-off record (`signoff.csv`, written by `signoff --record`) |
+| `eco/` | release 1.1: the patches of the RTL, model and bench, the ECO's design description and the fingerprint of release-1's database |
 | `tools/` | everything that names the synthesis, router, simulator and equivalence tools, with their versions |
 
 ## Building, testing and signing off
@@ -94,21 +107,32 @@ The test command, which CI runs:
     make test
 
 It runs the model's self-tests, `signoff run signoff/feq.toml --only lock,design,bench,coverage,mutants`, synthesis,
-the flow at full size through detailed routing and the ECO stage, the floorplan and scan check, the routed-design
-check (router DRC, setup and hold at the flow's final report, unrouted nets, each unless `signoff/pending` lists it),
-the sign-off command's placement, macro and grid checks on the routed design, the SLVT share, `signoff run --early`
-on the placed design, and the equivalence check of the routed netlist, scan chains stitched, against the RTL. It takes
-about 12 minutes.
+the flow at full size through detailed routing and the 1.0 ECO stage, the floorplan and scan check, the
+routed-design check (router DRC, setup and hold at the flow's final report, unrouted nets, each unless
+`signoff/pending` lists it), the sign-off command's placement, macro and grid checks on the routed design, the SLVT
+share, `signoff run --early` on the placed design, and the equivalence check of the routed netlist, scan chains
+stitched, against the RTL. For release 1.1 it then runs the patched model's self-tests, `signoff run
+signoff/feq_eco1.toml --only lock,design,bench,coverage,mutants` (the patched bench on the patched RTL), the
+synthesis of the patched RTL, the fingerprint check and the ECO stage, the routed-design check of the ECO database
+and its equivalence against the patched RTL.
 
-    make signoff                         # or SIGNOFF_ARGS=--record, SIGNOFF_ARGS=--release
+    make signoff                         # or SIGNOFF_ARGS=--release, ECO1_SIGNOFF_ARGS=--record
 
-rebuilds the design to GDS, ECO stage included, runs the whole sign-off and then the own checks (`make own-checks`: X
-check on RTL and routed netlist, scan shift with every flop checked at its place in the chain file and the same shift
-on faulty chain files, idle ratio, SLVT share, routed slack, skew and utilization report), then writes the hand-off
-views and reads them back (`make views-check`). Every part runs, and any failure fails it. From a clean checkout it
-took 28 to 39 minutes on 15 cores (runs release-1 and closure-1).
+rebuilds the 1.0 design to GDS and runs its whole sign-off, then checks the 1.0 database's fingerprint, applies the
+release 1.1 ECO and runs the whole sign-off of `feq_eco1`, then the own checks on the ECO database (`make
+eco1-own-checks`: X check on RTL and routed netlist, scan shift with every flop checked at its place in the chain
+file and the same shift on faulty chain files, idle ratio, SLVT share, routed slack, skew and utilization report),
+then writes its hand-off views and reads them back in both modes (`make eco1-views-check`). Every part runs, and
+any failure fails it. `SIGNOFF_ARGS` goes to both sign-offs, and `ECO1_SIGNOFF_ARGS` to `feq_eco1`'s alone, so that
+recording release 1.1 leaves 1.0's figures as they are. `make signoff-1.0` is the same for release 1.0 alone.
 
-`make views` writes the hand-off views into `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF, the netlist
-with SPEF at each corner, the SDC of both modes, the insertion delays, the pin order and the scan chain order. The
-integration notes describe them. `make clone-report` gives the placed fanout and slack of the cloned registers.
+Release 1.1 is kept as an ECO: `rtl/`, `tb/`, `model/`, `flow/` and the 1.0 configuration are as release 1.0
+left them, and the build applies `eco/*.patch` to a copy in `build/eco1/src`. The ECO stage (`flow/eco1.tcl`, layout
+variant `eco1`) runs only when the rebuilt 1.0 database's fingerprint equals the committed one
+(`eco/feq_1_0.fingerprint`, written by `flow/fingerprint.tcl` through `make fingerprint`).
+
+`make views` writes the 1.0 hand-off views into `build/views`, and `make eco1-views` release 1.1's into
+`build/eco1/views`: GDS, abstract LEF, Liberty at SS, TT and FF for each mode, the netlist with SPEF at each corner,
+the SDC of both modes, the insertion delays, the pin order and the scan chain order. The integration notes describe
+them. `make clone-report` gives the placed fanout and slack of the cloned registers.
 `build/` is a build folder that is never committed.
