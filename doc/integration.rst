@@ -9,13 +9,12 @@ north and has its register port on the south edge.
 
 Release 1.0 is commit f01e4fb, and release 1.1 follows it. Release
 1.1 adds a hold of each output row's tap updates, made as an ECO on the
-routed 1.0 layout, and its release run (release-1.1 in the run records:
-``make signoff`` with ``--release`` from a clean checkout) passed the whole
-sign-off of both releases with nothing open, and the own checks, the views
-and their read-back check on the 1.1 database. Section Changes in release
-1.1 gives what changed for integration. The other sections give release
-1.1's figures where they moved (runs eco1-rec and release-1.1) and release
-1.0's (run release-1, which closure-1 repeated) elsewhere. Figures that rest
+routed 1.0 layout. Its sign-off (run eco1-rec) passed with nothing open,
+and the own checks, the views and their read-back check passed on its
+database. Section Changes in release 1.1 gives what changed for
+integration. The other sections give release 1.1's figures where they moved
+(runs eco1-rec, eco1-own and eco1-views) and release 1.0's (run release-1,
+which closure-1 repeated) elsewhere. Figures that rest
 on the register files' typical-only timing views or on their estimated power
 are marked as estimates.
 
@@ -336,7 +335,7 @@ Latency. Both bounds hold cycle-exact on the RTL and on the routed netlist.
 Both runs pass on the RTL in the sign-off's bench check, and on the
 synthesized and the routed netlist in its gate simulation, each from three
 random start states and from all ones (runs closure-1 and release-1, and
-for release 1.1 eco1-rec and release-1.1).
+for release 1.1 eco1-rec).
 
 Clones. The registers that fan out to the multipliers are copied per lane
 and per tap unit in the RTL, with keep attributes. Placed timing on the
