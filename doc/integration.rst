@@ -7,11 +7,12 @@ equalizer. Each slice sits between the FFT block on its west side and the
 IFFT block on its east side, takes error bins and the phase slope from the
 north and has its register port on the south edge.
 
-Release 1.0 is commit f01e4fb, and release 1.1 follows it. Release
+Release 1.1 is commit b9935de, and release 1.0 is commit f01e4fb. Release
 1.1 adds a hold of each output row's tap updates, made as an ECO on the
-routed 1.0 layout. Its sign-off (run eco1-rec) passed with nothing open,
-and the own checks, the views and their read-back check passed on its
-database. Section Changes in release 1.1 gives what changed for
+routed 1.0 layout. Its release run (release-1.1 in the run records: ``make
+signoff`` with ``--release`` from a clean checkout) passed the whole
+sign-off of both releases with nothing open, and the own checks, the views
+and their read-back check on the 1.1 database, which is run eco1-rec's. Section Changes in release 1.1 gives what changed for
 integration. The other sections give release 1.1's figures where they moved
 (runs eco1-rec, eco1-own and eco1-views) and release 1.0's (run release-1,
 which closure-1 repeated) elsewhere. Figures that rest
@@ -335,7 +336,7 @@ Latency. Both bounds hold cycle-exact on the RTL and on the routed netlist.
 Both runs pass on the RTL in the sign-off's bench check, and on the
 synthesized and the routed netlist in its gate simulation, each from three
 random start states and from all ones (runs closure-1 and release-1, and
-for release 1.1 eco1-rec).
+for release 1.1 eco1-rec and release-1.1).
 
 Clones. The registers that fan out to the multipliers are copied per lane
 and per tap unit in the RTL, with keep attributes. Placed timing on the

@@ -140,6 +140,10 @@ Checks of the ECO database
   these are 2 to 3 ps above release 1.0's.
 - The shift mode's check was seen to fail with the slow shift model given
   as the fast one (scan_in hold -74.75 ps against +15.85 ps on the block).
+- The same read-back of both modes on the 1.0 database (``make
+  views-check``, which ``make signoff-1.0`` runs) passed too, largest
+  difference 0.72 ps, with the 1.0 figures of the functional mode
+  (``core_clk`` from the pin 240.26 / 287.02 ps at SS).
 
 Sign-off (eco1-rec)
 -------------------
@@ -159,12 +163,12 @@ Sign-off (eco1-rec)
            note: control: 85.0% by the design's own bench alone, which is what binds at a release
    PASS  rtl          7 of 7 items passed, 1048 s
            note: not a full proof: 12 of 19390 compare points rest on 20000 random cycles (u_phase.base_product[10], u_phase.base_product[11], u_phase.base_product[12] and 9 more)
+   SIGNOFF PASS feq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The report lists 30 of 30 mutants and 20 of 20 control mutants caught with
 both benches, and 6,424 of 6,436 registers' next states proved equal to the
 patched RTL. Control mutants 92, 99 and 107 are caught only by the reset
 checks of the second bench, which a release does not count.
-   SIGNOFF PASS feq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 ==========================  ===============  ===============
 Figure                      1.0 (release-1)  1.1 (eco1-rec)

@@ -23,3 +23,4 @@ closure_1,eco,8.0,0,10.0,0,0,8960.0,make signoff from a clean clone of 98e2391; 
 release_1,eco,8.0,0,10.0,0,0,8960.0,make signoff --release from a clean clone of f01e4fb; SIGNOFF PASS with release true; own checks and views check pass; 28 min
 eco1_1,eco1,8.1,0,10.0,0,0,8967.0,release 1.1 row holds as ECO on the 1.0 database: 47 cells added; none moved removed or resized; 92 nets routed again; no end under the 10 ps hold margin
 eco1_rec,eco1,8.1,0,10.0,0,0,8967.0,signoff feq_eco1 --record on the ECO database; SIGNOFF PASS; setup +13.24 ps; hold +7.26 ps shift FF; frozen passes with the ten new sinks named
+release_1_1,eco1,8.1,0,10.0,0,0,8967.0,make signoff --release from a clean clone of b9935de; SIGNOFF PASS for feq and feq_eco1 with release true; fingerprint equal; own checks and views check in both modes pass; 62 min

@@ -1,28 +1,29 @@
 Runs
 ====
 
-One row  a run that decided something. Timing is at SS unless stated; (so) marks the sign-off figure
+One row     a run that decided something. Timing is at SS unless stated; (so) marks the sign-off figure
 over both modes and all corners, the others are the flow's final report. Records are in this folder.
 
-========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
-Run       Stage reached       WNS ps      TNS ps      Hold ps      Overflow     DRC    Area um2  Record
-========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
-synth-1   synthesis           +3 (est.)   0 (est.)    ..           ..           ..     7,705.6   synth_first.rst
-place-1   detailed placement  -29.9       -699        -14.2        8 edges      ..     ..        place_first.rst
-route-0   routed, stock tree  -80.4       -1683       -1.2         6 edges      0      9,145     signoff_first.rst
-route-f   routed and ECO      -74.8       -83.5       +10.1        0            0      8,960     route_first.rst
-rtl-f     routed, frozen RTL  +11.1 (so)  0           -107.4 (so)  0            0      ..        route_freeze.rst
-frz-1     routed              ..          ..          ..           0            1197   ..        route_freeze.rst
-frz-2     routed              +12.8       0           +9.5         0            0      ..        route_freeze.rst
-frz-3     routed              +13.8       0           -5.4 (so)    0            0      8,884     route_freeze.rst
-frz-4     routed              +16.0 (so)  0           +1.0 (so)    0            0      8,872     route_freeze.rst
-frz-5     signed off          +22.7 (so)  0           +0.7 (so)    0            0      8,966     signoff_pass.rst
-frz-6     signed off          +13.2 (so)  0           +0.14 (so)   0            0      8,958     signoff_pass.rst
-eco-s1    ECO, shift hold     +13.2 (so)  0           +7.3 (so)    0            0      8,960     eco_shift_hold.rst
-closure   signed off, clean   +13.2 (so)  0           +7.3 (so)    0            0      8,960     closure.rst
-release   1.0, --release      +13.2 (so)  0           +7.3 (so)    0            0      8,960     release.rst
-eco1-1    1.1 ECO stage       +8.1        0           +10.0        0            0      8,967     eco1.rst
-eco1-rec  1.1, --record       +13.2 (so)  0           +7.3 (so)    0            0      8,967     eco1.rst
-========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
+===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
+Run          Stage reached       WNS ps      TNS ps      Hold ps      Overflow     DRC    Area um2  Record
+===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
+synth-1      synthesis           +3 (est.)   0 (est.)    ..           ..           ..     7,705.6   synth_first.rst
+place-1      detailed placement  -29.9       -699        -14.2        8 edges      ..     ..        place_first.rst
+route-0      routed, stock tree  -80.4       -1683       -1.2         6 edges      0      9,145     signoff_first.rst
+route-f      routed and ECO      -74.8       -83.5       +10.1        0            0      8,960     route_first.rst
+rtl-f        routed, frozen RTL  +11.1 (so)  0           -107.4 (so)  0            0      ..        route_freeze.rst
+frz-1        routed              ..          ..          ..           0            1197   ..        route_freeze.rst
+frz-2        routed              +12.8       0           +9.5         0            0      ..        route_freeze.rst
+frz-3        routed              +13.8       0           -5.4 (so)    0            0      8,884     route_freeze.rst
+frz-4        routed              +16.0 (so)  0           +1.0 (so)    0            0      8,872     route_freeze.rst
+frz-5        signed off          +22.7 (so)  0           +0.7 (so)    0            0      8,966     signoff_pass.rst
+frz-6        signed off          +13.2 (so)  0           +0.14 (so)   0            0      8,958     signoff_pass.rst
+eco-s1       ECO, shift hold     +13.2 (so)  0           +7.3 (so)    0            0      8,960     eco_shift_hold.rst
+closure      signed off, clean   +13.2 (so)  0           +7.3 (so)    0            0      8,960     closure.rst
+release      1.0, --release      +13.2 (so)  0           +7.3 (so)    0            0      8,960     release.rst
+eco1-1       1.1 ECO stage       +8.1        0           +10.0        0            0      8,967     eco1.rst
+eco1-rec     1.1, --record       +13.2 (so)  0           +7.3 (so)    0            0      8,967     eco1.rst
+release-1.1  1.1, --release      +13.2 (so)  0           +7.3 (so)    0            0      8,967     release_1_1.rst
+===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
 
 The flow's own table of every run, deciding or not, is runs.csv.

@@ -14,13 +14,15 @@ DEF, and `make final-picture` the 1.0 block, which looks the same at this scale.
 
 ## Status
 
-**Release 1.1** awaits its release run. It adds a hold of each output row's tap updates (CONTROL.hold_x
+**Release 1.1** is declared at commit **b9935de**. It adds a hold of each output row's tap updates (CONTROL.hold_x
 and hold_y, interface section Row holds) and reads release 2 in ID. It is made as a functional ECO on the routed 1.0
 database: 47 cells added, none removed, moved or resized, and only the touched nets routed again. From a clean
-checkout, `make signoff SIGNOFF_ARGS=--release` rebuilds 1.0 and signs it off, checks that its database is
-release-1's by fingerprint, applies the ECO and signs it off, then runs the own checks, the hand-off views and their
-read-back on the ECO database. Both sign-offs give SIGNOFF PASS with nothing open, `feq_eco1` with its frozen table
-passing and every exception named, in run eco1-rec (`runs/eco1.rst`). `signoff/pending` is empty.
+checkout of that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt 1.0 and signed it off (`SIGNOFF PASS feq: 29
+passed`), found its database's fingerprint equal to release-1's, applied the ECO and signed it off (`SIGNOFF PASS
+feq_eco1: 30 passed`, frozen table passing with every exception named), then passed the own checks, the hand-off
+views and their read-back in both modes on the ECO database. It took 62 min 20 s (run release-1.1,
+`runs/release_1_1.rst`). `signoff/pending` is empty. The commits after b9935de add only the run's record, these
+notes, the tools' notes and a package in CI's install list.
 
 **Release 1.0** is declared at commit **f01e4fb** (run release-1, `runs/release.rst`). The 1.0 RTL, bench, model
 and scripts are unchanged since, so `make eco` still builds its database, and `make signoff-1.0
@@ -41,14 +43,15 @@ Open items and weaknesses, none of which fails a check:
 - The sign-off command's RTL equivalence leaves 12 compare points (bits 7 to 18 of the phase unit's
   `base_product`, not a cloned register) to 64 random runs of 20,000 cycles, in both releases; the project's own
   equivalence of the routed netlists (`make equiv-final`, `make eco1-equiv`) proves them, with `scan_en` held at 0.
-- By the main bench alone, as a release counts them, 17 of 20 control mutants are caught in release 1.1 (bar 14);
-  the reset checks of the second bench catch the other three. Release 1.0's main bench caught 18 of its 20.
+- At a release only the main bench counts for mutants. There control mutants 92 and 107 (reset terms of a clock
+  gate's and a delay-buffer write enable) survive in release 1.1, and the reset checks of the second bench catch
+  them; 18 of 20 are counted as caught (bar 14), as in release 1.0.
 - Scan chain 5 grew to 386 flops in the ECO, so a shift takes 5 cycles more than with 1.0's 381.
 
 ## Targets and results
 
-The figures are from the sign-off of the ECO database, run eco1-rec (runs/eco1.rst). Release 1.0's are in
-runs/release.rst.
+The figures are from the sign-off of the ECO database, run eco1-rec (runs/eco1.rst), which release-1.1 repeated
+(runs/release_1_1.rst). Release 1.0's are in runs/release.rst.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -70,7 +73,7 @@ runs/release.rst.
 | Error bins in to tap written | at most 10 cycles | 8, as above | eco1-rec |
 | Throughput | LANES = 2 bins a cycle | 2.000 | eco1-rec |
 | Power, sustained workload | | 108.4 mW at TT, 61.1 mW of it in the register files (estimate) | eco1-rec |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.66%, 98.52%; 30 of 30; control 17 of 20 by the main bench alone, as a release counts them | eco1-rec |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.66%, 98.52%; 30 of 30; control 18 of 20 by the main bench alone, as a release counts them | release-1.1 |
 | Control mutants with the reset checks | | 20 of 20 | eco1-rec |
 
 The port rows give the slack at the ports under the block's own constraints, as `make eco1-views-check` times the
@@ -114,7 +117,8 @@ share, `signoff run --early` on the placed design, and the equivalence check of 
 stitched, against the RTL. For release 1.1 it then runs the patched model's self-tests, `signoff run
 signoff/feq_eco1.toml --only lock,design,bench,coverage,mutants` (the patched bench on the patched RTL), the
 synthesis of the patched RTL, the fingerprint check and the ECO stage, the routed-design check of the ECO database
-and its equivalence against the patched RTL.
+and its equivalence against the patched RTL. It took 23 minutes in a clean clone of b9935de, sharing the machine
+with the release run.
 
     make signoff                         # or SIGNOFF_ARGS=--release, ECO1_SIGNOFF_ARGS=--record
 
