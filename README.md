@@ -117,8 +117,8 @@ share, `signoff run --early` on the placed design, and the equivalence check of 
 stitched, against the RTL. For release 1.1 it then runs the patched model's self-tests, `signoff run
 signoff/feq_eco1.toml --only lock,design,bench,coverage,mutants` (the patched bench on the patched RTL), the
 synthesis of the patched RTL, the fingerprint check and the ECO stage, the routed-design check of the ECO database
-and its equivalence against the patched RTL. It took 23 minutes in a clean clone of b9935de, sharing the machine
-with the release run.
+and its equivalence against the patched RTL. It took 18 minutes in a clean clone of main with an empty HOME, and 23
+minutes in a clean clone of b9935de while the release run shared the machine.
 
     make signoff                         # or SIGNOFF_ARGS=--release, ECO1_SIGNOFF_ARGS=--record
 
