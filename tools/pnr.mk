@@ -6,9 +6,14 @@ FLOW_THREADS := 8
 
 FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_WORK := $(abspath $(BUILD))/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/feq/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/feq/base
-FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/feq/base
+# Layout variants: the routed build and the variant that its ECO round writes. 1.0 keeps the
+# flow's default names; a speed grade names its own.
+FLOW_BASE_VARIANT := base
+FLOW_ECO_VARIANT := eco
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/feq/$(FLOW_BASE_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/feq/$(FLOW_BASE_VARIANT)
+FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/feq/$(FLOW_BASE_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/feq/$(FLOW_BASE_VARIANT)
 FLOW_NETLIST ?= $(abspath $(or $(SYNTH_NETLIST),$(BUILD)/synth/feq.v))
 FLOW_SDC ?= $(abspath constraints/feq_flow.sdc)
 
@@ -19,9 +24,9 @@ ROUTED_DEF := $(FLOW_RESULTS)/5_route.def
 ROUTED_PICTURE := $(FLOW_REPORTS)/route.png
 
 # The ECO is a variant of the flow, so its final report and GDS come from the flow's own steps.
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/feq/eco
-ECO_REPORTS := $(FLOW_WORK)/reports/asap7/feq/eco
-ECO_LOGS := $(FLOW_WORK)/logs/asap7/feq/eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/feq/$(FLOW_ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/feq/$(FLOW_ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/feq/$(FLOW_ECO_VARIANT)
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 FINAL_DEF := $(ECO_RESULTS)/6_final.def
 FINAL_GDS := $(ECO_RESULTS)/6_final.gds
@@ -29,17 +34,19 @@ FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
 
 VIEWS := $(abspath $(BUILD))/views
 
+FLOW_VARIANT_ARG = $(if $(filter-out base,$(FLOW_BASE_VARIANT)),FLOW_VARIANT=$(FLOW_BASE_VARIANT))
+
 # The flow's own synthesis step is never run: the netlist and SDC are copied in, and -o keeps
 # make from redoing every stage on each call.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-  FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+  FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) $(FLOW_VARIANT_ARG) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOW_STAGE_FILES = $(FLOW_RESULTS)/[2-6]_* $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/*.def
 
-.PHONY: floorplan place cts route final eco views place-report place-picture route-report route-picture final-picture \
+.PHONY: floorplan place cts global-route route final stage-report eco views place-report place-picture route-report route-picture final-picture \
         clean-flow
 
 # INPUTS
@@ -91,11 +98,15 @@ cts: place $(FLOW_RESULTS)/cts.hooks
 # The last overflow that global routing reports, after its incremental updates. An incremental
 # update that leaves overflow (GRT-0752) reroutes around it and reports GRT-9010 only if some
 # remains. Detailed routing starts only from a global route without overflow.
-GRT_LOG := $(FLOW_WORK)/logs/asap7/feq/base/5_1_grt.log
+GRT_LOG := $(FLOW_LOGS)/5_1_grt.log
 GRT_OVERFLOW = awk '/^Total +[0-9]+ +[0-9]+ +[0-9.]+%/ { n = split($$0, f, "/"); v = f[n] + 0 } \
   /GRT-9010/ { match($$0, /by [0-9]+ tracks/); v = substr($$0, RSTART + 3, RLENGTH - 10) + 0 } \
   /GRT-0752/ { v = 0 } \
   END { if (v == "") { print "none"; exit 1 } print v }' $(GRT_LOG)
+
+global-route: cts $(FLOW_RESULTS)/route.hooks
+	$(FLOW_MAKE) grt
+	echo "Global route overflow: $$($(GRT_OVERFLOW))"
 
 route: cts $(FLOW_RESULTS)/route.hooks
 	$(FLOW_MAKE) grt
@@ -118,6 +129,19 @@ place-report: place $(FLOW_OBJECTS)/vars.sh
 	bash -o pipefail -c '$(FLOW_ENV) && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/report_place.tcl) \
 	  | tee $(FLOW_REPORTS)/place_timing.log'
 
+# Ends under a margin at a saved stage, grouped by register, with their time split by kind.
+STAGE_REPORT_DB ?= 3_place
+STAGE_REPORT_MARGIN ?= 30
+STAGE_REPORT_SPEF ?=
+STAGE_REPORT_RESULTS ?= $(FLOW_RESULTS)
+STAGE_REPORT_SDC ?=
+
+stage-report: $(FLOW_OBJECTS)/vars.sh
+	bash -o pipefail -c '$(FLOW_ENV) && export RESULTS_DIR=$(STAGE_REPORT_RESULTS) \
+	  STAGE_REPORT_DB=$(STAGE_REPORT_DB) STAGE_REPORT_MARGIN=$(STAGE_REPORT_MARGIN) \
+	  STAGE_REPORT_SPEF=$(STAGE_REPORT_SPEF) STAGE_REPORT_SDC=$(STAGE_REPORT_SDC) STAGE_REPORT_STAGES=$(abspath flow/stages.txt) \
+	  && $(LAYPNR) -threads 4 -exit $(abspath flow/stage_report.tcl) | tee $(subst /results/,/reports/,$(STAGE_REPORT_RESULTS))/stages_$(STAGE_REPORT_DB)$(STAGE_REPORT_TAG).txt'
+
 place-picture: place $(FLOW_OBJECTS)/vars.sh
 	bash -c '$(FLOW_ENV) && export DEF_FILE=$(PLACED_DEF) PICTURE=$(PLACED_PICTURE) QT_QPA_PLATFORM=offscreen \
 	  && $(OPENROAD) -no_splash -exit $(abspath flow/picture.tcl)'
@@ -131,7 +155,7 @@ ROUTE_REPORT_DIR ?= $(FLOW_REPORTS)/route_report
 route-report: route $(FLOW_OBJECTS)/vars.sh
 	mkdir -p $(ROUTE_REPORT_DIR)
 	bash -o pipefail -c '$(FLOW_ENV) && export RESULTS_DIR=$(ROUTE_REPORT_RESULTS) REPORT_STAGE=$(ROUTE_REPORT_STAGE) \
-	  REPORT_DIR=$(ROUTE_REPORT_DIR) DRC_REPORT=$(ROUTE_REPORT_DRC) LOG_DIR=$(FLOW_WORK)/logs/asap7/feq/base \
+	  REPORT_DIR=$(ROUTE_REPORT_DIR) DRC_REPORT=$(ROUTE_REPORT_DRC) LOG_DIR=$(FLOW_LOGS) \
 	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/route_report.tcl) \
 	  | tee $(ROUTE_REPORT_DIR)/$(ROUTE_REPORT_STAGE)_timing.log'
 	echo "global route overflow: $$($(GRT_OVERFLOW))" | tee -a $(ROUTE_REPORT_DIR)/$(ROUTE_REPORT_STAGE)_summary.txt
@@ -156,7 +180,10 @@ final-picture: eco
 # ECO
 # The ECO round reads the finished database and writes the fill stage of its own variant. The
 # flow's final report and GDS merge then run on that variant.
-ECO_SHIFT_SDC := $(abspath constraints/feq_shift.sdc)
+# The sign-off constraints of each mode, which a speed grade names as its own.
+FUNC_SDC := constraints/feq_func.sdc
+SHIFT_SDC := constraints/feq_shift.sdc
+ECO_SHIFT_SDC = $(abspath $(SHIFT_SDC))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl $(ECO_SHIFT_SDC) $(FLOW_OBJECTS)/vars.sh
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
@@ -165,7 +192,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl $(ECO_SHIF
 
 $(FINAL_ODB): $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	$(FLOW_MAKE) FLOW_VARIANT=$(FLOW_ECO_VARIANT) do-6_report do-gds
 
 eco: final $(FINAL_ODB)
 
@@ -181,15 +208,15 @@ VIEW_CHAINS ?= $(SCAN_CHAINS)
 # 0.25 times the full adders' carry arcs about 10 ps slower than without, and the SS model's
 # minimum period came out at 685.8 ps (u_phase accumulator), where the sign-off timer finds
 # +13.2 ps of setup slack at 678 ps.
-$(VIEWS)/feq_views.sdc: $(FLOW_SDC) constraints/feq_func.sdc
+$(VIEWS)/feq_views.sdc: $(FLOW_SDC) $(FUNC_SDC)
 	mkdir -p $(VIEWS)
 	{ echo 'set ::feq_scan_enable_free 1'; \
-	  grep -v '^ *set_driving_cell' constraints/feq_func.sdc; \
+	  grep -v '^ *set_driving_cell' $(FUNC_SDC); \
 	  echo 'set_false_path -setup -from [get_ports scan_en]'; } > $@
 
 # The shift mode's models hold scan_en at 1, as the shift constraints do, and keep only the
 # chains' arcs that the mode times.
-$(VIEWS)/feq_views_shift.sdc: constraints/feq_shift.sdc
+$(VIEWS)/feq_views_shift.sdc: $(SHIFT_SDC)
 	mkdir -p $(VIEWS)
 	grep -v '^ *set_driving_cell' $< > $@
 
@@ -242,23 +269,23 @@ VIEW_MODEL_fast ?= $(VIEWS)/feq_fast.lib
 VIEW_MODEL_shift_slow ?= $(VIEWS)/feq_shift_slow.lib
 VIEW_MODEL_shift_typical ?= $(VIEWS)/feq_shift_typical.lib
 VIEW_MODEL_shift_fast ?= $(VIEWS)/feq_shift_fast.lib
-VIEW_CHECK_SDC_views = $(abspath constraints/feq_func.sdc)
+VIEW_CHECK_SDC_views = $(abspath $(FUNC_SDC))
 VIEW_CHECK_SDC_block = $(VIEWS_CHECK)/feq_block.sdc
-VIEW_CHECK_SDC_signoff = $(abspath constraints/feq_func.sdc)
-VIEW_CHECK_SDC_shift_views = $(abspath constraints/feq_shift.sdc)
+VIEW_CHECK_SDC_signoff = $(abspath $(FUNC_SDC))
+VIEW_CHECK_SDC_shift_views = $(abspath $(SHIFT_SDC))
 VIEW_CHECK_SDC_shift_block = $(VIEWS_CHECK)/feq_shift_block.sdc
-VIEW_CHECK_SDC_shift_signoff = $(abspath constraints/feq_shift.sdc)
+VIEW_CHECK_SDC_shift_signoff = $(abspath $(SHIFT_SDC))
 VIEW_CHECK_RUNS := $(foreach corner,slow typical fast,$(foreach run,views block signoff,$(VIEWS_CHECK)/$(corner)_$(run).tsv))
 VIEW_CHECK_SHIFT_RUNS := $(foreach corner,slow typical fast,$(foreach run,views block signoff,$(VIEWS_CHECK)/shift_$(corner)_$(run).tsv))
 
 .PHONY: views-check
 
-$(VIEWS_CHECK)/feq_block.sdc: constraints/feq_func.sdc
+$(VIEWS_CHECK)/feq_block.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
 	sed '/^ *set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $< > $@
 	grep -q 'set_driving_cell.*all_inputs -no_clocks' $@
 
-$(VIEWS_CHECK)/feq_shift_block.sdc: constraints/feq_shift.sdc
+$(VIEWS_CHECK)/feq_shift_block.sdc: $(SHIFT_SDC)
 	mkdir -p $(@D)
 	sed '/^ *set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $< > $@
 	grep -q 'set_driving_cell.*all_inputs -no_clocks' $@
@@ -299,11 +326,11 @@ CLONE_SPEF ?= $(ECO_RESULTS)/6_final.spef
 CLONE_THREADS ?= 4
 STA ?= sta
 
-CLONE_ENV = $(FLOW_ENV) && export CLONE_SPEF=$(CLONE_SPEF) CLONE_SDC=$(abspath constraints/feq_func.sdc)
+CLONE_ENV = $(FLOW_ENV) && export CLONE_SPEF=$(CLONE_SPEF) CLONE_SDC=$(abspath $(FUNC_SDC))
 
 .PHONY: clone-report clone-report-netlist
 
-clone-report: flow/clone_report.tcl constraints/feq_func.sdc
+clone-report: flow/clone_report.tcl $(FUNC_SDC)
 	@test -s $(FINAL_ODB) -a -s $(CLONE_SPEF) -a -s $(FLOW_OBJECTS)/vars.sh \
 	  || { echo "No finished database and SPEF under $(FLOW_WORK)."; exit 1; }
 	mkdir -p $(CLONE_DIR)
@@ -311,7 +338,7 @@ clone-report: flow/clone_report.tcl constraints/feq_func.sdc
 	  && $(LAYPNR) -threads $(CLONE_THREADS) -exit $(abspath flow/clone_report.tcl) | tee $(CLONE_DIR)/clone_report.log'
 
 # The same report from OpenSTA on the routed netlist, as a second timer.
-clone-report-netlist: flow/clone_report.tcl constraints/feq_func.sdc
+clone-report-netlist: flow/clone_report.tcl $(FUNC_SDC)
 	@test -s $(FINAL_NETLIST) -a -s $(CLONE_SPEF) -a -s $(FLOW_OBJECTS)/vars.sh \
 	  || { echo "No routed netlist and SPEF under $(FLOW_WORK)."; exit 1; }
 	mkdir -p $(CLONE_DIR)

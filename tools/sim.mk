@@ -55,10 +55,13 @@ xcheck-netlist: sim-cells
 # took over an hour to compile optimized.
 POWER_NETLIST  ?= $(CHECK_NETLIST)
 POWER_BENCH    ?= tb/feq_tb.sv
+POWER_DESIGN   ?= design.json
+POWER_CONSTRAINTS ?= constraints/feq_func.sdc
 POWER_SPEF     ?= $(if $(filter $(FINAL_NETLIST),$(POWER_NETLIST)),$(wildcard $(FINAL_SPEF)))
 
 idle-ratio: sim-cells
-	PLATFORM_DIR=$(PLATFORM_DIR) STA=sta POWER_BENCH=$(POWER_BENCH) \
+	PLATFORM_DIR=$(PLATFORM_DIR) STA=sta POWER_BENCH=$(POWER_BENCH) POWER_DESIGN=$(abspath $(POWER_DESIGN)) \
+	POWER_CONSTRAINTS=$(abspath $(POWER_CONSTRAINTS)) \
 	POWER_SIM="$(POPPY) --top feq_power_top -nospecify" \
 	POWER_SIM_ACTIVITY="--activity {saif} --activity-scope feq_power_top.tb.dut --activity-from {from_ps}" \
 	POWER_MODELS="$(SIM_CELLS) $(SIM_MACROS)" \
@@ -84,3 +87,14 @@ VT_DESIGN      ?= $(firstword $(wildcard $(FINAL_DEF)) $(SYNTH_NETLIST))
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(VT_DESIGN)
+
+# BENCH RUN
+# One run of the testbench on the RTL, outside the sign-off configurations, for runs that they
+# do not hold (BENCH_ARGS gives the plusargs).
+BENCH_DIR      ?= tb
+BENCH_ARGS     ?= +test=workload +seed=1
+
+.PHONY: bench-run
+
+bench-run: sim-cells
+	$(POPPY) --top feq_tb -I $(BENCH_DIR) $(SIM_RTL) $(SIM_MACROS) $(KIT_SEQ_MODEL) $(BENCH_DIR)/feq_tb.sv $(BENCH_ARGS)
