@@ -5,7 +5,7 @@ BUILD := build
 CONFIG := signoff/feq.toml
 PYTHON ?= python3
 
-.PHONY: all test model vectors synth floorplan place cts route final views signoff early equiv \
+.PHONY: power-breakdown all test model vectors synth floorplan place cts route final views signoff early equiv \
         check-floorplan check-route ci-layout equiv-final ci-signoff own-checks tools-present clean
 
 all: eco eco1
@@ -44,8 +44,8 @@ check-floorplan: place
 
 # The CI bars on the routed design: router DRC, setup and hold at the flow's last report, opens.
 check-route: eco
-	$(PYTHON) scripts/check_route.py --route-metrics $(FLOW_WORK)/logs/asap7/feq/base/5_2_route.json \
-	  --final-metrics $(FLOW_WORK)/logs/asap7/feq/eco/6_report.json --def $(FINAL_DEF)
+	$(PYTHON) scripts/check_route.py --route-metrics $(FLOW_LOGS)/5_2_route.json \
+	  --final-metrics $(ECO_LOGS)/6_report.json --def $(FINAL_DEF)
 
 # The sign-off command's own layout checks on the routed design: legal placement, legal macros that
 # reach the grid, and every supply pin on a supply net that can be fed.
@@ -64,39 +64,59 @@ own-checks: eco
 	$(MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report \
 	  ROUTE_REPORT_STAGE=6_final ROUTE_REPORT_RESULTS=$(ECO_RESULTS) ROUTE_REPORT_DRC=$(ECO_RESULTS)/eco_drc.rpt
 
-# The whole sign-off of release 1.0, then the own checks, the hand-off views and their read-back,
-# from whatever the build holds; a clean checkout rebuilds everything first. Every part runs, and
-# any failing fails the target. SIGNOFF_ARGS passes --record or --release.
+# SIGN-OFF OF EACH RELEASE
+# Each release is signed off with its own checks, hand-off views and their read-back, from whatever
+# the build holds; a clean checkout rebuilds everything first. Every part runs, and any failing
+# fails the target. SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS,
+# SIGNOFF_1_1_ARGS and SIGNOFF_1_2_ARGS (--record) to one alone, so that recording one release
+# leaves the others' rows as they are.
 SIGNOFF_ARGS ?=
+SIGNOFF_1_0_ARGS ?=
+SIGNOFF_1_1_ARGS ?=
+SIGNOFF_1_2_ARGS ?=
 SIGNOFF_JOBS ?= 8
+SIGNOFF_MARKS := $(BUILD)/signoff/marks
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-1.0: eco
-	rm -f $(BUILD)/signoff/feq.failed $(BUILD)/signoff/own.failed $(BUILD)/signoff/views.failed
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/feq || touch $(BUILD)/signoff/feq.failed
-	$(MAKE) own-checks || touch $(BUILD)/signoff/own.failed
-	$(MAKE) views-check || touch $(BUILD)/signoff/views.failed
-	@for part in feq own views; do \
-	  if [ -e $(BUILD)/signoff/$$part.failed ]; then echo "make signoff-1.0: the $$part part failed"; fail=1; fi; \
-	done; exit $${fail:-0}
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.0-*
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_0_ARGS) --out $(BUILD)/signoff/feq \
+	  || touch $(SIGNOFF_MARKS)/1.0-signoff
+	$(MAKE) own-checks || touch $(SIGNOFF_MARKS)/1.0-own-checks
+	$(MAKE) views-check || touch $(SIGNOFF_MARKS)/1.0-views
+	@$(call report_parts,1.0)
 
-# Release 1.1: the 1.0 database is rebuilt and signed off, its fingerprint checked, the ECO
-# applied and signed off as feq_eco1, and the own checks, views and read-back run on the ECO
-# database. SIGNOFF_ARGS goes to both sign-offs and ECO1_SIGNOFF_ARGS to feq_eco1's alone, so that
-# feq_eco1 can be recorded without recording 1.0 again.
-ECO1_SIGNOFF_ARGS ?=
+# Release 1.1: the 1.0 database is rebuilt, its fingerprint checked, and the ECO applied.
+signoff-1.1: eco
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.1-*
+	$(MAKE) eco1 || touch $(SIGNOFF_MARKS)/1.1-eco
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_1_ARGS) --out $(BUILD)/signoff/feq_eco1 \
+	  || touch $(SIGNOFF_MARKS)/1.1-signoff
+	$(MAKE) eco1-own-checks || touch $(SIGNOFF_MARKS)/1.1-own-checks
+	$(MAKE) eco1-views-check || touch $(SIGNOFF_MARKS)/1.1-views
+	@$(call report_parts,1.1)
 
-signoff: eco
-	mkdir -p $(BUILD)/signoff
-	rm -f $(BUILD)/signoff/*.failed
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/feq || touch $(BUILD)/signoff/feq.failed
-	$(MAKE) eco1 || touch $(BUILD)/signoff/eco1.failed
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) --out $(BUILD)/signoff/feq_eco1 \
-	  || touch $(BUILD)/signoff/feq_eco1.failed
-	$(MAKE) eco1-own-checks || touch $(BUILD)/signoff/own.failed
-	$(MAKE) eco1-views-check || touch $(BUILD)/signoff/views.failed
-	@for part in feq eco1 feq_eco1 own views; do \
-	  if [ -e $(BUILD)/signoff/$$part.failed ]; then echo "make signoff: the $$part part failed"; fail=1; fi; \
-	done; exit $${fail:-0}
+# Release 1.2: the 1.525 GHz grade, built from synthesis.
+signoff-1.2: g1525-src
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.2-*
+	$(MAKE) eco1 || touch $(SIGNOFF_MARKS)/1.2-start
+	$(MAKE) g1525 || touch $(SIGNOFF_MARKS)/1.2-layout
+	signoff run $(G1525_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_2_ARGS) --out $(BUILD)/signoff/feq_1525 \
+	  || touch $(SIGNOFF_MARKS)/1.2-signoff
+	$(MAKE) g1525-own-checks || touch $(SIGNOFF_MARKS)/1.2-own-checks
+	$(MAKE) g1525-views-check || touch $(SIGNOFF_MARKS)/1.2-views
+	@$(call report_parts,1.2)
+
+# A failing release never stops the next from being signed off.
+signoff:
+	$(MAKE) signoff-1.0; status_1_0=$$?; $(MAKE) signoff-1.1; status_1_1=$$?; $(MAKE) signoff-1.2; status_1_2=$$?; \
+	  echo "make signoff: release 1.0 exit $$status_1_0, release 1.1 exit $$status_1_1, release 1.2 exit $$status_1_2"; \
+	  [ $$status_1_0 = 0 ] && [ $$status_1_1 = 0 ] && [ $$status_1_2 = 0 ]
+
+report_parts = failed=$$(ls $(SIGNOFF_MARKS) | sed -n 's/^$(1)-//p'); \
+  if [ -n "$$failed" ]; then echo "make signoff-$(1): failed parts:" $$failed; exit 1; fi; \
+  echo "make signoff-$(1): every part passed"
 
 # RELEASE 1.1
 # The 1.0 RTL, bench and model stay as they are, so that make rebuilds the 1.0 database. The
@@ -179,12 +199,157 @@ eco1-ci-signoff: $(ECO1_SRC)/patched
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco1
 
 eco1-check-route: eco1
-	$(PYTHON) scripts/check_route.py --route-metrics $(FLOW_WORK)/logs/asap7/feq/base/5_2_route.json \
+	$(PYTHON) scripts/check_route.py --route-metrics $(FLOW_LOGS)/5_2_route.json \
 	  --final-metrics $(ECO1_LOGS)/6_report.json --def $(ECO1_FINAL_DEF) --drc-report $(ECO1_RESULTS)/eco1_drc.rpt
+
+# RELEASE 1.2: THE 1.525 GHZ SPEED GRADE
+# The grade starts from the 1.1 RTL (the 1.0 RTL with eco/'s patches) with the patches of
+# grade_1525/ on top, in a copy of its own, and is built from synthesis in a build folder of its
+# own with its own constraints and layout settings, as the layout variants g1525 and g1525_eco.
+G1525 := $(BUILD)/g1525
+G1525_SRC := $(G1525)/src
+G1525_PATCHES := $(sort $(wildcard grade_1525/*.patch))
+G1525_CONFIG := signoff/feq_1525.toml
+G1525_SRC_RTL = $$(ls $(abspath $(G1525_SRC))/rtl/*.sv | tr '\n' ' ')
+
+.PHONY: g1525-src g1525-model g1525-synth g1525-place g1525-global-route g1525-stage-report g1525-place-report g1525-route g1525 g1525-ci-signoff g1525-early \
+        g1525-check-route g1525-equiv g1525-own-checks g1525-views g1525-views-check g1525-picture g1525-host-update-656 signoff-1.1 signoff-1.2
+
+$(G1525_SRC)/patched: $(ECO1_PATCHES) $(G1525_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
+	rm -rf $(G1525)/patching
+	mkdir -p $(G1525)/patching $(G1525_SRC)
+	cp -r rtl tb model tests $(G1525)/patching/
+	for patch in $(ECO1_PATCHES) $(G1525_PATCHES); do \
+	  patch -d $(G1525)/patching -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(G1525)/patching && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "$(abspath $(G1525_SRC))/$$file" || { mkdir -p "$(abspath $(G1525_SRC))/$${file%/*}"; \
+	    cp "$$file" "$(abspath $(G1525_SRC))/$$file"; }; done
+	rm -rf $(G1525)/patching
+	touch $@
+
+g1525-src: $(G1525_SRC)/patched
+
+g1525-model: $(G1525_SRC)/patched
+	$(PYTHON) $(G1525_SRC)/model/test_feq_model.py
+	$(PYTHON) $(G1525_SRC)/model/make_vectors.py --check
+
+# Every layout target of the grade runs in a make of its own over the grade's build folder.
+G1525_MAKE = $(MAKE) --no-print-directory BUILD=$(G1525) CONFIG=$(G1525_CONFIG) \
+  FLOW_CONFIG=$(abspath flow/grade_1525.mk) FLOW_BASE_VARIANT=g1525 FLOW_ECO_VARIANT=g1525_eco \
+  FUNC_SDC=constraints/feq_1525_func.sdc SHIFT_SDC=constraints/feq_1525_shift.sdc \
+  SYNTH_SDC=constraints/feq_1525_func.sdc FLOW_SDC=$(abspath constraints/feq_1525_flow.sdc) \
+  SYNTH_RTL="$(G1525_SRC_RTL)" SIM_RTL="$(G1525_SRC_RTL)" POWER_BENCH=$(G1525_SRC)/tb/feq_tb.sv \
+  POWER_DESIGN=grade_1525/design.json POWER_CONSTRAINTS=constraints/feq_1525_func.sdc
+
+g1525-synth: $(G1525_SRC)/patched
+	$(G1525_MAKE) synth
+
+g1525-place: g1525-synth
+	$(G1525_MAKE) place
+
+g1525-route: g1525-synth
+	$(G1525_MAKE) route
+
+g1525-global-route: g1525-synth
+	$(G1525_MAKE) global-route
+
+g1525-stage-report:
+	$(G1525_MAKE) stage-report
+
+g1525-place-report: g1525-place
+	$(G1525_MAKE) place-report
+
+g1525: g1525-synth
+	$(G1525_MAKE) eco
+
+# Checks of the grade, each the 1.0 target run over the grade's build.
+g1525-ci-signoff: $(G1525_SRC)/patched
+	$(G1525_MAKE) ci-signoff
+
+g1525-early: g1525-synth
+	$(G1525_MAKE) early
+
+g1525-check-route: g1525
+	$(G1525_MAKE) check-route
+
+g1525-equiv: g1525
+	$(G1525_MAKE) equiv-final
+
+g1525-own-checks: g1525
+	$(G1525_MAKE) own-checks
+
+g1525-views: g1525
+	$(G1525_MAKE) views
+
+g1525-views-check: g1525
+	$(G1525_MAKE) views-check
+
+g1525-picture: g1525
+	$(G1525_MAKE) final-picture
+
+# The host_update run of the locked bench at exactly 656 ps, a listed miss. At that period one
+# core_clk rising edge in 625 meets a cfg_clk edge, which the bench's clocking rules out, and one
+# class of host writes is then missed. The configuration runs every run at 654 ps.
+g1525-host-update-656: $(G1525_SRC)/patched
+	$(G1525_MAKE) bench-run BENCH_DIR=$(G1525_SRC)/tb BENCH_ARGS="+test=host_update +seed=5 +period_ns=0.656"
+
+# Standard-cell power of a whole sign-off run by kind of cell and threshold voltage.
+POWER_INSTANCES ?= $(BUILD)/signoff/feq_1525/power/instances.tsv
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_INSTANCES)
+
+# REGISTER FILE CHECKS OF RELEASE 1.1
+# Timed as sign-off times it, in OpenROAD on the DEF with sign-off's own SPEF, one mode and corner
+# a session. The report reads the 1.1 database and sign-off record as they stand and never
+# starts the flow or sign-off, so a missing input stops it.
+REPORTS_11 := $(abspath $(BUILD))/reports_11
+SIGNOFF_RECORD_1_1 ?= $(abspath $(BUILD))/signoff/feq_eco1
+SRAM_CHECK_THREADS ?= 4
+SRAM_CHECK_RUNS := func_slow func_fast shift_fast
+
+SRAM_CHECK_SPEF_slow := $(SIGNOFF_RECORD_1_1)/parasitics/SS.spef
+SRAM_CHECK_SPEF_fast := $(SIGNOFF_RECORD_1_1)/parasitics/FF.spef
+SRAM_CHECK_LIBS_slow = $$SLOW_LIB_FILES
+SRAM_CHECK_LIBS_fast = $$FAST_LIB_FILES
+SRAM_CHECK_CHECKS_func := setup hold
+SRAM_CHECK_CHECKS_shift := hold
+
+.PHONY: sram-check-report-1.1
+
+# The 1.1 constraints of each mode with the check derate of the 1.525 GHz grade added.
+$(REPORTS_11)/feq_func_sram_checks.sdc $(REPORTS_11)/feq_shift_sram_checks.sdc: $(REPORTS_11)/feq_%_sram_checks.sdc: constraints/feq_%.sdc
+	mkdir -p $(@D)
+	{ echo 'source $(abspath $<)'; \
+	  echo 'set_timing_derate -late $$sram_late -cell_check $$sram_cells'; } > $@
+
+# Sign-off reads its own copy of the kit's sequential libraries, in which the clock gates' CLK to
+# GCLK fall arc has no condition. With the kit's files OpenSTA disables the gates' rising arc
+# under the shift mode's scan_en constant, and the flops behind them lose their clock. Those
+# copies are read from the record in place of the kit's.
+$(REPORTS_11)/sram_checks_%.txt: flow/sram_check_report.tcl $(REPORTS_11)/feq_func_sram_checks.sdc $(REPORTS_11)/feq_shift_sram_checks.sdc
+	@test -s $(ECO1_FINAL_DEF) -a -s $(FLOW_OBJECTS)/vars.sh -a -d $(SIGNOFF_RECORD_1_1)/liberty \
+	  || { echo "No 1.1 database under $(FLOW_WORK) or no sign-off record in $(SIGNOFF_RECORD_1_1)."; exit 1; }
+	rm -f $@
+	bash -o pipefail -c '$(FLOW_ENV) && libs="" \
+	  && for lib in $(SRAM_CHECK_LIBS_$(lastword $(subst _, ,$*))); do \
+	       case $$lib in *_SEQ_*) lib=$(SIGNOFF_RECORD_1_1)/liberty$$lib;; esac; libs="$$libs $$lib"; done \
+	  && export SRAM_CHECK_LIBS="$$libs" SRAM_CHECK_DEF=$(ECO1_FINAL_DEF) \
+	  SRAM_CHECK_SPEF=$(SRAM_CHECK_SPEF_$(lastword $(subst _, ,$*))) \
+	  SRAM_CHECK_SDC=$(REPORTS_11)/feq_$(firstword $(subst _, ,$*))_sram_checks.sdc \
+	  SRAM_CHECK_MODE=$(firstword $(subst _, ,$*)) SRAM_CHECK_CORNER=$(lastword $(subst _, ,$*)) \
+	  SRAM_CHECK_CHECKS="$(SRAM_CHECK_CHECKS_$(firstword $(subst _, ,$*)))" SRAM_CHECK_REPORT=$@ \
+	  && $(OPENROAD) -no_splash -no_init -threads $(SRAM_CHECK_THREADS) -exit $(abspath flow/sram_check_report.tcl) \
+	  > $(REPORTS_11)/sram_checks_$*.log 2>&1' \
+	  || { rm -f $@; tail -n 5 $(REPORTS_11)/sram_checks_$*.log; exit 1; }
+
+sram-check-report-1.1: $(foreach run,$(SRAM_CHECK_RUNS),$(REPORTS_11)/sram_checks_$(run).txt)
+	grep -h '^worst' $^ | tee $(REPORTS_11)/sram_checks_1_1.txt
 
 # CI ENTRY
 test: model ci-signoff eco check-floorplan check-route ci-layout vt-share early equiv-final \
-      eco1-model eco1-ci-signoff eco1 eco1-check-route eco1-equiv
+      eco1-model eco1-ci-signoff eco1 eco1-check-route eco1-equiv \
+      g1525-ci-signoff g1525 g1525-early g1525-check-route g1525-equiv
 
 clean:
 	rm -rf $(BUILD)/*

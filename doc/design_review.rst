@@ -249,3 +249,104 @@ sign-off measures power. The reviewers found the arithmetic formats, the
 table quadrants, the memory capacities, the slot reuse distance, the shared
 tap read alignment, the register map, the pin counts, the die arithmetic and
 the static IR budget sound.
+
+Release 1.2
+-----------
+
+The first plan for release 1.2 was a power recovery of the 1.1 block, and a
+review of it against a per-instance power report replaced it with a speed
+grade. A second review read the speed grade with its limits. Rows G1 to G10
+come from these two reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Power recovery from 47.3 to 43.5 mW of standard-cell power at the
+       same pins and function: fractional drives and ICGs are barred, most
+       flops are RVT already, leakage is small, and the hold buffers are
+       needed. About 2 mW is left to recover.
+     - High
+     - Power recovery dropped, and release 1.2 is a speed grade.
+     - The power breakdown of the grade and of release 1.1 in the grade's
+       run record
+   * - G2
+     - A locked ``tb/pending`` next to ``signoff/pending`` stops every
+       sign-off run, so all three configurations and CI would fail.
+     - High
+     - The project keeps one list, ``signoff/pending``, which the locked
+       ``tb/pending`` (one row ``*``) governs. It is not copied in.
+     - Lock check of all three configurations (release-1.2)
+   * - G3
+     - A 1.2 row left pending under ``--release`` fails the command that
+       reproduces 1.0 and 1.1, and ``--record`` cannot go with
+       ``--release``.
+     - High
+     - A make target and an argument variable for each release.
+       ``make signoff`` runs all three, and 1.0 and 1.1 pass whatever 1.2
+       does.
+     - Release run of 1.2
+   * - G4
+     - Slew and hold margins, barred cells and tree settings are exported
+       by ``flow/config.mk`` for every build, so changing them there moves
+       the 1.0 database off its fingerprint and stops the 1.1 ECO.
+     - Medium
+     - The grade's settings go in an include of its own
+       (``flow/grade_1525.mk``). ``flow/config.mk``, ``flow/eco.tcl`` and
+       ``flow/eco1.tcl`` stay unchanged.
+     - Fingerprint check in the release run
+   * - G5
+     - A hold repair margin under 10 ps: sign-off reads the shift hold at
+       FF 2.7 ps below the flow, so 5 ps would leave about +2.3 ps, and
+       less once the chip adds its own skew.
+     - Medium
+     - 10 ps kept in all four scenes, and the 2.7 ps traced.
+     - ECO stage log and sign-off hold slack of ``feq_1525`` in both
+       modes; the trace in the grade's run record
+   * - G6
+     - 645 ps at the latency fixed by the locked bench: the rotator and
+       update stages lose more than their slack, and SLVT is worth about
+       8 ps.
+     - High
+     - Period 656 ps (1.525 GHz).
+     - Sign-off setup slack of ``feq_1525``
+   * - G7
+     - A north budget of 55% of a shorter period cuts the chip's
+       cross-die route by 18 ps.
+     - Medium
+     - The grade's limits give ``err_`` and ``slope_`` an absolute 373 ps,
+       and the north pin logic is timed against it.
+     - Sign-off port slack of ``feq_1525``
+   * - G8
+     - The register files' typical view has a flat 50 ps setup and hold,
+       and the constraints scale only the read delay. Scaled by 1.43 at SS
+       the setup check is about 72 ps.
+     - Medium
+     - The grade's constraints scale the setup checks by the late ratio
+       of the read delay (``set_timing_derate -late -cell_check``). Hold
+       checks keep the typical 50 ps, because an early ratio under 1
+       would shrink them and credit the path, which the sign-off command's
+       constraint check refuses. Release 1.1's figure with scaled checks
+       is reported.
+     - Sign-off slack of ``feq_1525``; ``make sram-check-report-1.1``
+   * - G9
+     - CI had no bench or early check of the grade, so a balancing patch
+       that moves a result by a cycle would pass, and a grade patch in
+       ``eco/`` would change 1.1.
+     - Medium
+     - The grade's patches go in ``grade_1525/``, and CI runs its bench,
+       coverage, mutants and early check.
+     - CI log
+   * - G10
+     - The grade's locked limits make the release commits of 1.0 and 1.1
+       fail the lock check beside the new lock.
+     - Medium
+     - 1.0 and 1.1 are reproduced at the 1.2 commit, and the README says
+       so.
+     - Release run of 1.2

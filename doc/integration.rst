@@ -47,6 +47,38 @@ rules, the register port protocol, both latencies, and every other
 register. With both holds at 0 the block behaves as release 1.0 cycle for
 cycle, except ID.
 
+The 1.525 GHz grade
+-------------------
+
+Release 1.2 adds a speed grade, ``feq_1525``, at a 656 ps ``core_clk``. It
+is the 1.1 block built again from synthesis against its own constraints,
+so its cells, tree and timing views differ, while these stay as 1.1 has
+them: the pins, their shapes and order, the outline, the layers, the supply
+pins, the register map, and both latencies in cycles. Its figures are from
+run g1525-rec and the views check of the same database.
+
+===============================  ===================  ===================
+Item                             1.475 GHz (1.1)      1.525 GHz grade
+===============================  ===================  ===================
+``core_clk`` period              678 ps               656 ps
+West and east budgets            305 and 271 ps       295.2 and 262.4 ps
+North budget                     373 ps               373 ps
+``core_clk`` insertion, SS       242.7 to 284.7 ps    271.5 to 318.9 ps
+(views, early to late)
+``core_clk`` mean arrival        not given            SS 329.6, TT 231.5,
+                                                      FF 176.1 ps
+``cfg_clk`` mean arrival         within 20 ps of      SS 329.1, TT 234.0,
+                                 ``core_clk``         FF 179.2 ps
+Power, TT workload               108.4 mW             111.9 mW
+IR drop VDD / VSS                1.34 / 1.50%         1.48 / 1.51%
+===============================  ===================  ===================
+
+The grade's views are written by ``make g1525-views`` into
+``build/g1525/views`` with the same files as release 1.1's, and its
+constraints are ``constraints/feq_1525_func.sdc`` and
+``constraints/feq_1525_shift.sdc``. They scale the register files' setup
+checks by the corner ratio of their read delay, which 1.1's do not.
+
 Outline and layers
 ------------------
 

@@ -49,9 +49,10 @@ fi
 } >"$work_dir/files.f"
 
 # RUNS
-# The plusargs and seeds are those of the bench's own runs. The second pass of a run repeats
-# the first up to the end of its window and records the window's activity.
-period_ns=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$root/design.json")
+# The plusargs and seeds are those of the bench's own runs in POWER_DESIGN. The second pass of a
+# run repeats the first up to the end of its window and records the window's activity.
+design_file=${POWER_DESIGN:-$root/design.json}
+period_ns=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design_file")
 bench_failed=0
 declare -A power_mw
 
@@ -61,7 +62,7 @@ run_window() {
     plusargs=$(python3 -c "
 import json, sys
 runs = [run for run in json.load(open(sys.argv[1]))['bench']['plusargs'] if run.split()[0] == '+test=' + sys.argv[2]]
-print(runs[0] if runs else '')" "$root/design.json" "$name")
+print(runs[0] if runs else '')" "$design_file" "$name")
     if [ -z "$plusargs" ]; then
         echo "idle_ratio: the bench has no +test=$name run" >&2
         exit 1
@@ -97,7 +98,7 @@ print(runs[0] if runs else '')" "$root/design.json" "$name")
         exit 1
     fi
 
-    PLATFORM_DIR=$PLATFORM_DIR POWER_NETLIST=$netlist POWER_TOP=feq POWER_SDC=$root/constraints/feq_func.sdc \
+    PLATFORM_DIR=$PLATFORM_DIR POWER_NETLIST=$netlist POWER_TOP=feq POWER_SDC=${POWER_CONSTRAINTS:-$root/constraints/feq_func.sdc} \
     POWER_ACTIVITY=$work_dir/$name.saif POWER_SCOPE=feq_power_top/tb/dut POWER_SPEF=$spef \
     POWER_WINDOW_NS=$(awk -v from="$from_ns" -v to="$to_ns" 'BEGIN { print to - from }') \
     POWER_REPORT=$work_dir/${name}_power.rpt \

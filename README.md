@@ -14,6 +14,15 @@ DEF, and `make final-picture` the 1.0 block, which looks the same at this scale.
 
 ## Status
 
+**Release 1.2**, the 1.525 GHz speed grade `feq_1525` (656 ps, same function, pins, pin order and outline), is built
+and signed off but not yet declared. Run g1525-rec (`runs/grade_1525.rst`) signed it off from the build folder:
+`SIGNOFF PASS feq_1525: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with setup +10.14 ps
+(func SS), hold +9.91 ps (func FF) and +9.36 ps (shift FF), and its rows are in `runs/signoff.csv`. The own checks
+(X check, scan shift of 6,093 elements with the three faulty chain files failing, idle ratio 4.24%, SLVT 15.53%,
+route report) and the views check in both modes (VIEWS CHECK PASS) passed on the grade's database, and its routed
+netlist is proved equivalent to its RTL. The release run, `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout, which reproduces 1.0 and 1.1 at the same commit, has not been made, so 1.2 is not declared.
+
 **Release 1.1** is declared at commit **b9935de**. It adds a hold of each output row's tap updates (CONTROL.hold_x
 and hold_y, interface section Row holds) and reads release 2 in ID. It is made as a functional ECO on the routed 1.0
 database: 47 cells added, none removed, moved or resized, and only the touched nets routed again. From a clean
@@ -47,6 +56,16 @@ Open items and weaknesses, none of which fails a check:
   gate's and a delay-buffer write enable) survive in release 1.1, and the reset checks of the second bench catch
   them; 18 of 20 are counted as caught (bar 14), as in release 1.0.
 - Scan chain 5 grew to 386 flops in the ECO, so a shift takes 5 cycles more than with 1.0's 381.
+- The grade's bench runs clock `core_clk` at 654 ps, not 656 ps. At exactly 656 ps one core edge in 625 meets a
+  `cfg_clk` edge, which the locked bench rules out, and its host_update run misses one class of host writes (`make
+  g1525-host-update-656`, a listed miss). The grade's power is measured at 654 ps.
+- The grade's ECO round times from the router's own extraction, which reads the shift hold at FF about 3.3 ps above
+  sign-off on 1.1 (`runs/shift_hold_trace.rst`), so its 10 ps hold repair is not yet aimed at sign-off's figure.
+- With the register files' setup checks scaled as the grade's constraints scale them, the 1.1 database reads +3.7 ps
+  of setup at SS on `u_tap_b1_x`'s write data from `u_regs.host_unit[0]` (`make sram-check-report-1.1`,
+  `runs/sram_checks_1_1.rst`); release 1.1 is signed off with unscaled checks.
+- The grade's configuration draws 17 of 20 control mutants by the main bench (92, 99 and 107 are caught only by the
+  reset checks of the second bench).
 
 ## Targets and results
 
@@ -76,6 +95,24 @@ The figures are from the sign-off of the ECO database, run eco1-rec (runs/eco1.r
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.66%, 98.52%; 30 of 30; control 18 of 20 by the main bench alone, as a release counts them | release-1.1 |
 | Control mutants with the reset checks | | 20 of 20 | eco1-rec |
 
+The 1.525 GHz grade, from run g1525-rec (sign-off) and its own checks and views check on the same database:
+
+| Item | Target | Measured |
+|---|---|---|
+| Clock, sign-off, extracted, 5% OCV | 656 ps, slack at least 0 in every mode and corner | setup +10.1 ps (func SS), hold +9.9 ps (func FF), +9.4 ps (shift FF) |
+| Outline, pins, layers | as the 1.475 GHz block | frozen check: 0 changes to ports, pins, pin order and outline |
+| Size | | 46,529 placed cells, 6,818.6 um2; synthesis 38,862 cells |
+| Bins in, west | 295.2 ps (45%) | setup +23.9 ps, hold +38.4 ps (SS) |
+| Bins out, east | 262.4 ps (40%) | setup +151.6 ps, hold +84.4 ps (SS) |
+| Error bins and slope, north | 373 ps | setup +8.7 ps, hold +16.2 ps (SS) |
+| Register port, south | 2.5 ns on cfg_clk | setup +2,108 ps in, +2,280 ps out (SS) |
+| Port skew | within 30 ps of the mean | 7.0 ps |
+| Static IR | 3% per rail | 1.48% VDD, 1.51% VSS |
+| SLVT share, idle ratio | at most 25%, at most 15% | 15.53%, 4.24% |
+| Latency, throughput | 8 and 8 cycles, 2 bins a cycle | 8, 8, 2.000 |
+| Power, sustained workload | | 111.9 mW at TT with the bench at 654 ps, 62.8 mW of it in the register files (estimate) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3%, 98.0%; 100%; control 17 of 20 by the main bench |
+
 The port rows give the slack at the ports under the block's own constraints, as `make eco1-views-check` times the
 routed ECO block (runs/eco1.rst); the sign-off command checks the same budgets in its slack and clock checks.
 LANES stays at 2, the top of its range: synthesis gives about 39,000 cells, so the sizing parameter was not lowered.
@@ -97,6 +134,7 @@ The required results (latency, clones, idle ratio) are described with their runs
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs, the run records and the sign-off record (`signoff.csv`, written by `signoff --record`) |
 | `eco/` | release 1.1: the patches of the RTL, model and bench, the ECO's design description and the fingerprint of release-1's database |
+| `grade_1525/` | release 1.2: the design description of the 1.525 GHz grade and its patches (none so far) |
 | `tools/` | everything that names the synthesis, router, simulator and equivalence tools, with their versions |
 
 ## Building, testing and signing off
@@ -120,15 +158,22 @@ synthesis of the patched RTL, the fingerprint check and the ECO stage, the route
 and its equivalence against the patched RTL. It took 18 minutes in a clean clone of main with an empty HOME, and 23
 minutes in a clean clone of b9935de while the release run shared the machine.
 
-    make signoff                         # or SIGNOFF_ARGS=--release, ECO1_SIGNOFF_ARGS=--record
+    make signoff                         # or SIGNOFF_ARGS=--release
+    make signoff-1.2                     # one release alone; SIGNOFF_1_2_ARGS=--record records it
 
 rebuilds the 1.0 design to GDS and runs its whole sign-off, then checks the 1.0 database's fingerprint, applies the
 release 1.1 ECO and runs the whole sign-off of `feq_eco1`, then the own checks on the ECO database (`make
 eco1-own-checks`: X check on RTL and routed netlist, scan shift with every flop checked at its place in the chain
 file and the same shift on faulty chain files, idle ratio, SLVT share, routed slack, skew and utilization report),
 then writes its hand-off views and reads them back in both modes (`make eco1-views-check`). Every part runs, and
-any failure fails it. `SIGNOFF_ARGS` goes to both sign-offs, and `ECO1_SIGNOFF_ARGS` to `feq_eco1`'s alone, so that
-recording release 1.1 leaves 1.0's figures as they are. `make signoff-1.0` is the same for release 1.0 alone.
+any failure fails it. `make signoff` runs `signoff-1.0`, `signoff-1.1` and `signoff-1.2` in turn, and a failing
+release does not stop the next. `SIGNOFF_ARGS` goes to every release, and `SIGNOFF_1_0_ARGS`, `SIGNOFF_1_1_ARGS` and
+`SIGNOFF_1_2_ARGS` to one alone, so that recording one leaves the others' figures as they are. `make signoff-1.2`
+builds the 1.525 GHz grade from synthesis (`make g1525`, constraints `constraints/feq_1525_*.sdc`, layout settings
+`flow/grade_1525.mk`), runs the whole sign-off of `signoff/feq_1525.toml`, the own checks (`make g1525-own-checks`)
+and the views and their read-back (`make g1525-views-check`). The grade's frozen check starts from the 1.1 database,
+so 1.1 is built first. CI also runs the grade's bench, coverage and mutants, synthesis, flow, early check,
+routed-design check and equivalence.
 
 Release 1.1 is kept as an ECO: `rtl/`, `tb/`, `model/`, `flow/` and the 1.0 configuration are as release 1.0
 left them, and the build applies `eco/*.patch` to a copy in `build/eco1/src`. The ECO stage (`flow/eco1.tcl`, layout
