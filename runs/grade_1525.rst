@@ -42,17 +42,17 @@ Where the time goes
 ``flow/stage_report.tcl`` splits each group's worst path into launch clock,
 clock-to-output, cell delay with its logic levels, wire delay and what the
 capture side leaves, and gives the worst slack into each named stage
-(``flow/stages.txt``). At placement of the first grade build (ideal clocks)
+(``flow/stages.txt``). At placement of the grade (run g1525-rec, ideal clocks)
 the rotator F2 and F3 stages and the U3 partial products led:
 
-=============================================  =====  ===  ======  =====  ========
-Group (placement, 656 ps)                      Slack  c2q  Cells   Wire   Levels
-=============================================  =====  ===  ======  =====  ========
-``u_rotator_l1.partial_carry`` to ``xr_q``     -28.6  30   520.3   14.4   19
-``u_phase.slice_sample`` to ``base_product``   -19.7  27   521.9   3.1    15
+===============================================  =====  ===  ======  =====  ========
+Group (placement, 656 ps)                        Slack  c2q  Cells   Wire   Levels
+===============================================  =====  ===  ======  =====  ========
+``u_rotator_l1.partial_carry`` to ``xr_q``       -28.6  30   520.3   14.4   19
+``u_phase.slice_sample`` to ``base_product``     -19.7  27   521.9   3.1    15
 ``u_err_in.ey_q`` to ``u_gradient.partial_sum``  -11.8  13   546.1   11.4   17
-``u_sincos_l1.sin_value`` to ``partial_sum``   -10.0  24   523.3   4.3    11
-=============================================  =====  ===  ======  =====  ========
+``u_sincos_l1.sin_value`` to ``partial_sum``     -10.0  24   523.3   4.3    11
+===============================================  =====  ===  ======  =====  ========
 
 The paths are logic: about 520 ps of cells in 11 to 19 levels, under 17 ps
 of wire. The clock-to-output of the LVT flops is 13 to 31 ps. Nothing is
@@ -70,8 +70,8 @@ round are the 1.475 GHz block's (``flow/grade_1525.mk`` includes
 ``flow/config.mk`` and changes nothing), with the hold margin at 10 ps in
 all four scenes.
 
-Worst setup slack into each stage (ps, flow timer; the last two columns are
-the sign-off figures of the whole block):
+Worst setup slack into each stage (ps, flow timer, run g1525-rec for the
+grade; the routed columns use the database's own extraction):
 
 ====================  ============  ==========  ============  ============
 Stage                 1.1 at 656    Grade,      Grade,        Grade,

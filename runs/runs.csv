@@ -24,3 +24,5 @@ release_1,eco,8.0,0,10.0,0,0,8960.0,make signoff --release from a clean clone of
 eco1_1,eco1,8.1,0,10.0,0,0,8967.0,release 1.1 row holds as ECO on the 1.0 database: 47 cells added; none moved removed or resized; 92 nets routed again; no end under the 10 ps hold margin
 eco1_rec,eco1,8.1,0,10.0,0,0,8967.0,signoff feq_eco1 --record on the ECO database; SIGNOFF PASS; setup +13.24 ps; hold +7.26 ps shift FF; frozen passes with the ten new sinks named
 release_1_1,eco1,8.1,0,10.0,0,0,8967.0,make signoff --release from a clean clone of b9935de; SIGNOFF PASS for feq and feq_eco1 with release true; fingerprint equal; own checks and views check in both modes pass; 62 min
+g1525_1,g1525_eco,6.8,0,10.1,0,0,8915.0,1.525 GHz grade built from synthesis at 656 ps with the 1.475 GHz flow settings; signoff --only slack electrical clocks passes (setup +11.43 ps; hold +9.66 ps); sdc check later refused the early register-file check derate
+g1525_rec,g1525_eco,6.6,0,10.2,0,0,8939.0,grade rebuilt with only the late register-file check derate; signoff feq_1525 --record; SIGNOFF PASS 29 passed; setup +10.14 ps; hold +9.36 ps shift FF; power 111.9 mW at 654 ps workload
