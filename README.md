@@ -155,8 +155,9 @@ share, `signoff run --early` on the placed design, and the equivalence check of 
 stitched, against the RTL. For release 1.1 it then runs the patched model's self-tests, `signoff run
 signoff/feq_eco1.toml --only lock,design,bench,coverage,mutants` (the patched bench on the patched RTL), the
 synthesis of the patched RTL, the fingerprint check and the ECO stage, the routed-design check of the ECO database
-and its equivalence against the patched RTL. It took 18 minutes in a clean clone of main with an empty HOME, and 23
-minutes in a clean clone of b9935de while the release run shared the machine.
+and its equivalence against the patched RTL. For the 1.525 GHz grade it runs `signoff run signoff/feq_1525.toml
+--only lock,design,bench,coverage,mutants`, the grade's synthesis and flow, `--early` on its placed design, its
+routed-design check and its equivalence. It took 35 minutes in a clean clone of commit 5243231 with an empty HOME.
 
     make signoff                         # or SIGNOFF_ARGS=--release
     make signoff-1.2                     # one release alone; SIGNOFF_1_2_ARGS=--record records it
