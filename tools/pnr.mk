@@ -184,11 +184,17 @@ final-picture: eco
 FUNC_SDC := constraints/feq_func.sdc
 SHIFT_SDC := constraints/feq_shift.sdc
 ECO_SHIFT_SDC = $(abspath $(SHIFT_SDC))
+# The round's script. A speed grade names its own, with the folder of sign-off's parasitics of the
+# routed database that it repairs from (the Makefile's rule writes them).
+ECO_SCRIPT ?= flow/eco.tcl
+ECO_SIGNOFF_PARASITICS ?=
+ECO_PARASITICS_DEPS = $(if $(ECO_SIGNOFF_PARASITICS),$(ECO_SIGNOFF_PARASITICS)/SS.spef $(ECO_SIGNOFF_PARASITICS)/FF.spef)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl $(ECO_SHIFT_SDC) $(FLOW_OBJECTS)/vars.sh
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPT) $(ECO_SHIFT_SDC) $(FLOW_OBJECTS)/vars.sh $(ECO_PARASITICS_DEPS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	bash -o pipefail -c '$(FLOW_ENV) && export ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_SHIFT_CONSTRAINTS=$(ECO_SHIFT_SDC) \
-	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/eco.tcl) | tee $(ECO_LOGS)/eco.log'
+	  ECO_SIGNOFF_PARASITICS=$(ECO_SIGNOFF_PARASITICS) \
+	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath $(ECO_SCRIPT)) | tee $(ECO_LOGS)/eco.log'
 
 $(FINAL_ODB): $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
