@@ -227,6 +227,16 @@ $(G1525_SRC)/patched: $(ECO1_PATCHES) $(G1525_PATCHES) $(wildcard rtl/*.sv tb/*.
 	rm -rf $(G1525)/patching
 	touch $@
 
+# Sign-off's own parasitics of the grade's routed database, before its ECO round, which repairs from
+# them: the parasitics check alone, on the layout variant that the round starts from.
+ifneq ($(ECO_SIGNOFF_PARASITICS),)
+$(ECO_SIGNOFF_PARASITICS)/SS.spef $(ECO_SIGNOFF_PARASITICS)/FF.spef &: $(FLOW_RESULTS)/6_final.odb $(CONFIG)
+	signoff run $(CONFIG) -D layout=$(FLOW_BASE_VARIANT) --only parasitics -j $(SIGNOFF_JOBS) \
+	  --out $(abspath $(ECO_SIGNOFF_PARASITICS)/..) > $(abspath $(BUILD))/signoff_routed_parasitics.log 2>&1 \
+	  || { tail -n 5 $(abspath $(BUILD))/signoff_routed_parasitics.log; exit 1; }
+	test -s $(ECO_SIGNOFF_PARASITICS)/SS.spef -a -s $(ECO_SIGNOFF_PARASITICS)/FF.spef
+endif
+
 g1525-src: $(G1525_SRC)/patched
 
 g1525-model: $(G1525_SRC)/patched
@@ -236,6 +246,7 @@ g1525-model: $(G1525_SRC)/patched
 # Every layout target of the grade runs in a make of its own over the grade's build folder.
 G1525_MAKE = $(MAKE) --no-print-directory BUILD=$(G1525) CONFIG=$(G1525_CONFIG) \
   FLOW_CONFIG=$(abspath flow/grade_1525.mk) FLOW_BASE_VARIANT=g1525 FLOW_ECO_VARIANT=g1525_eco \
+  ECO_SCRIPT=flow/eco_1525.tcl ECO_SIGNOFF_PARASITICS=$(abspath $(G1525))/signoff/routed/parasitics \
   FUNC_SDC=constraints/feq_1525_func.sdc SHIFT_SDC=constraints/feq_1525_shift.sdc \
   SYNTH_SDC=constraints/feq_1525_func.sdc FLOW_SDC=$(abspath constraints/feq_1525_flow.sdc) \
   SYNTH_RTL="$(G1525_SRC_RTL)" SIM_RTL="$(G1525_SRC_RTL)" POWER_BENCH=$(G1525_SRC)/tb/feq_tb.sv \

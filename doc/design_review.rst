@@ -306,9 +306,12 @@ come from these two reviews.
        FF 2.7 ps below the flow, so 5 ps would leave about +2.3 ps, and
        less once the chip adds its own skew.
      - Medium
-     - 10 ps kept in all four scenes, and the 2.7 ps traced.
-     - ECO stage log and sign-off hold slack of ``feq_1525`` in both
-       modes; the trace in the grade's run record
+     - 10 ps kept in all four scenes, the 2.7 ps traced (3.3 ps on one
+       path, all of it extraction), and the grade's ECO round repairing
+       from sign-off's own parasitics.
+     - Run g1525-rec2: ECO stage log, and sign-off hold of ``feq_1525`` at
+       FF +9.99 ps in both modes (+9.36 ps at shift FF before); the trace
+       in the grade's run record and in the shift hold trace
    * - G6
      - 645 ps at the latency fixed by the locked bench: the rotator and
        update stages lose more than their slack, and SLVT is worth about

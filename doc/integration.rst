@@ -55,7 +55,7 @@ is the 1.1 block built again from synthesis against its own constraints,
 so its cells, tree and timing views differ, while these stay as 1.1 has
 them: the pins, their shapes and order, the outline, the layers, the supply
 pins, the register map, and both latencies in cycles. Its figures are from
-run g1525-rec and the views check of the same database.
+run g1525-rec2 and the views check of the same database.
 
 ===============================  ===================  ===================
 Item                             1.475 GHz (1.1)      1.525 GHz grade

@@ -65,10 +65,11 @@ Change and result
 The one change is the grade's own constraints from synthesis on
 (``constraints/feq_1525_*.sdc``): synthesis, placement, the tree and every
 repair now aim at 656 ps, the north inputs at 373 ps and the register-file
-setup checks at their scaled values. The flow settings, hooks and the ECO
-round are the 1.475 GHz block's (``flow/grade_1525.mk`` includes
-``flow/config.mk`` and changes nothing), with the hold margin at 10 ps in
-all four scenes.
+setup checks at their scaled values. The flow settings and hooks are the
+1.475 GHz block's (``flow/grade_1525.mk`` includes ``flow/config.mk`` and
+changes nothing), with the hold margin at 10 ps in all four scenes. The ECO
+round is the 1.475 GHz block's too, except that since run g1525-rec2 it
+repairs from sign-off's parasitics (Hold and the 3.3 ps, below).
 
 Worst setup slack into each stage (ps, flow timer, run g1525-rec for the
 grade; the routed columns use the database's own extraction):
@@ -101,30 +102,33 @@ slack,electrical,clocks``) passed with +11.4 ps of setup and +9.7 ps of
 hold, but the sign-off constraint check refused the early check derate,
 since it shrinks the hold check and credits the path. The constraints now
 scale only the setup checks, and run g1525-rec is the rebuild with them.
+Run g1525-rec2 then changed only the ECO round (Hold and the 3.3 ps, below);
+the figures below are its sign-off and own checks.
 
 =============================  ==================  ==================
-Figure                         1.1 (eco1-rec)      Grade (g1525-rec)
+Figure                         1.1 (eco1-rec)      Grade (g1525-rec2)
 =============================  ==================  ==================
 Period                         678 ps              656 ps
-Setup, func SS                 +13.24 ps           +10.14 ps
-Hold, func FF                  +9.79 ps            +9.91 ps
-Hold, shift FF                 +7.26 ps            +9.36 ps
+Setup, func SS                 +13.24 ps           +10.51 ps
+Hold, func FF                  +9.79 ps            +9.99 ps
+Hold, shift FF                 +7.26 ps            +9.99 ps
 Worst setup end                ``u_phase``         ``err_valid`` to a north clock gate
 Port skew                      7.9 ps              7.0 ps
-Placed cells                   46,801              46,529
-Cell area                      6,847.2 um2         6,818.6 um2
+Placed cells                   46,801              46,533
+Cell area                      6,847.2 um2         6,818.8 um2
 Synthesized cells              38,976 (patched)    38,862
 SLVT share                     11.70%              15.53%
 Idle ratio                     3.17%               4.24%
 Power, TT workload             108.4 mW            111.9 mW
 IR drop VDD / VSS              1.34 / 1.50%        1.48 / 1.51%
-Wire length                    239,121 um          230,186 um
+Wire length                    239,121 um          230,189 um
 =============================  ==================  ==================
 
 The grade's power is measured with the bench's core clock at 654 ps (see
 Bench period below), 0.3% faster than 656 ps. Standard cells take 49.1 mW
 of it and the register files 62.8 mW (estimate). ``make power-breakdown``
-splits the standard cells (``scripts/power_breakdown.py``):
+splits the standard cells (``scripts/power_breakdown.py``, on run
+g1525-rec2's power report):
 
 ====================  ========  ========  ========
 Group (mW)            1.1       Grade     Cells
@@ -133,7 +137,7 @@ flops and latches     15.94     16.65     6,099
 logic                 17.77     18.90     33,259
 clock tree buffers    6.05      6.34      557
 repair buffers        5.29      4.95      3,032
-hold buffers          1.73      1.75      3,466
+hold buffers          1.73      1.75      3,470
 clock gates           0.49      0.50      116
 SLVT cells            6.63      9.24      7,227
 ====================  ========  ========  ========
@@ -150,10 +154,51 @@ sign-off, on the same path (``u_reg_port.core_data[31]`` to
 ``u_regs.host_write_data[31]``). The two timers agree within 0.04 ps on one
 SPEF, and swapping the SPEFs swaps the figures, so the difference is the
 extraction. Run shift-trace (runs/shift_hold_trace.rst) gives it arc by arc.
-The grade keeps the 10 ps margin in every scene, and its ECO round still
-times from the router's own extraction, so it does not yet aim at sign-off's
-figure. The grade's worst shift hold at FF is +9.36 ps at sign-off
-(``u_reg_port.core_data[17]``), against at least +10.24 ps in the flow.
+
+In run g1525-rec the grade's ECO round still timed from the router's own
+extraction. It left every end at +10.24 ps or more in its own timing, and
+sign-off then read +9.36 ps at shift FF (``u_reg_port.core_data[17]`` to
+``u_regs.host_write_data[17]``) and +9.91 ps at func FF
+(``u_rotator_l0.partial_sum[1][1]``). The round's own session, given
+sign-off's FF parasitics of that database in place of its own extraction,
+read the same two ends at +9.40 and +9.91 ps and no other end under 10 ps.
+So the round sees what sign-off sees once it reads sign-off's parasitics.
+
+The grade's round (``flow/eco_1525.tcl``, the 1.475 GHz round with that one
+change) therefore starts from sign-off's own extraction of the routed
+database. ``make g1525`` first runs the sign-off command's parasitics check
+alone on the layout variant ``g1525`` (``-D layout=g1525 --only
+parasitics``), and the round reads its SS and FF SPEFs into the slow and
+fast scenes of both modes. After routing, the round times the touched nets
+by the router's extraction, as before. ``flow/eco.tcl`` and the 1.0 and 1.1
+rounds are unchanged. Run g1525-rec2 is the grade rebuilt with it and
+signed off with ``--record``:
+
+===================================  =============  =============
+Figure                               g1525-rec      g1525-rec2
+===================================  =============  =============
+Parasitics the round repairs from    router's       sign-off's
+Hold ends under 10 ps before it      36             41
+Hold buffers inserted                35             39
+Nets routed again                    70             78
+Worst hold after it, round's timing  +10.24 ps      +10.09 ps
+Setup, func SS, sign-off             +10.14 ps      +10.51 ps
+Hold, func FF, sign-off              +9.91 ps       +9.99 ps
+Hold, shift FF, sign-off             +9.36 ps       +9.99 ps
+===================================  =============  =============
+
+Timed again in the round's session with g1525-rec2's sign-off parasitics,
+every hold end reads +10.09 ps or more in all four scenes; the register
+port's hand-over ends now read +10.3 ps or more at shift FF
+(``host_write_data[28]``, +10.33 ps). Sign-off's worst hold in both modes at
+FF is now one end, ``err_start`` to ``u_err_in.index_u0[5]``, at +9.989 ps,
+0.011 ps under the margin. The round reads that end at +12.53 ps on the same
+parasitics, so the 2.5 ps between the two are not the parasitics. The end
+is an input port, whose hold budget counts from the register that each
+session finds nearest the mean clock arrival: the round's functional mode
+takes the flow constraints with both corners in one session, where sign-off
+times each corner alone. This was not traced further. Sign-off's slack on
+it is positive, and the margin is the flow's, not a limit.
 
 Bench period
 ------------
@@ -177,5 +222,7 @@ Not done
 
 - No RTL balancing, SLVT change, clone or useful skew was needed, so none was
   tried.
-- The ECO round does not read sign-off's extraction (above).
+- Sign-off's worst hold at FF, ``err_start`` to ``u_err_in.index_u0[5]``,
+  is 0.011 ps under the flow's 10 ps margin, and the round reads it 2.5 ps
+  higher (above); the cause is not traced.
 - The register files' figures remain estimates from their typical view.

@@ -155,6 +155,10 @@ What the flow can do
 * Time the ECO stage from an OpenRCX extraction made as sign-off makes it, on a DEF written by
   the stage, and read that SPEF into the four scenes. The flow session then reads this path
   within 0.04 ps of sign-off, under the 10 ps hold margin, so the stage would repair it.
+  The 1.525 GHz grade's round does this with sign-off's own SS and FF parasitics of the routed
+  database, which the sign-off command's parasitics check writes (run g1525-rec2, in the grade's
+  run record). Its sign-off hold at shift FF rose from +9.36 to +9.99 ps, and the register
+  port's hand-over ends read +10.3 ps or more. The 1.0 and 1.1 rounds are unchanged.
 * Until then, count 3.3 ps more hold margin on short cross-domain paths in the shift scenes
   than the stage's own timing shows. With its own extraction the stage saw this end at
   +10.56 ps, above the 10 ps margin, so it did not repair it.

@@ -27,20 +27,20 @@ feq_1525,bench_idle_start_ns,32628.7
 feq_1525,bench_traffic_end_ns,33082.6
 feq_1525,bench_traffic_start_ns,30940.1
 feq_1525,bench_update_latency_cycles,8
-feq_1525,cell_area_um2,6818.58
+feq_1525,cell_area_um2,6818.82
 feq_1525,core_area_um2,12273.8
 feq_1525,die_area_um2,12846.6
 feq_1525,die_aspect,1.39831
 feq_1525,excepted_endpoints,310
 feq_1525,exceptions,9
-feq_1525,hold_slack_ns,0.009361
+feq_1525,hold_slack_ns,0.009989
 feq_1525,max_delays_ns,0.656
 feq_1525,period_ns,0.656
 feq_1525,power_mw,111.916
-feq_1525,setup_slack_ns,0.010141
+feq_1525,setup_slack_ns,0.010506
 feq_1525,synth_cells,38862
 feq_1525,timed_endpoints,25882
-feq_1525,wire_length_um,230186
+feq_1525,wire_length_um,230189
 feq_eco1,bench_bin_latency_cycles,8
 feq_eco1,bench_bins_per_cycle,2
 feq_eco1,bench_idle_end_ns,34672.9

@@ -4,13 +4,16 @@ design = "grade_1525/design.json"
 
 # Release 1.2: the 1.525 GHz speed grade of the 1.1 block, built from synthesis of the 1.1 RTL with
 # the grade's patches, in a build folder of its own.
+# layout names the flow variant that is judged: the ECO round's, or with -D layout=g1525 the
+# routed database before it, whose parasitics the ECO round repairs from.
 [vars]
 build = "build"
+layout = "g1525_eco"
 
 [files]
 synth = "$build/g1525/synth/feq.v"
-def = "$build/g1525/flow/results/asap7/feq/g1525_eco/6_final.def"
-gds = "$build/g1525/flow/results/asap7/feq/g1525_eco/6_final.gds"
+def = "$build/g1525/flow/results/asap7/feq/$layout/6_final.def"
+gds = "$build/g1525/flow/results/asap7/feq/$layout/6_final.gds"
 
 # FROZEN
 # The grade is a new layout of the same block, so only its boundary is held to the 1.1 database.

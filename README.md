@@ -7,21 +7,29 @@ hardened as one flat ASAP7 macro at 1.475 GHz (678 ps, SS, 0.63 V, 100 C) with e
 
 ![feq, routed](doc/images/feq_overview.png)
 
-The routed block of release 1.1 (run eco1-rec), 134.0 x 95.9 um: the eight register files are the dark boxes (delay
-buffers west of centre, tap memories east), the standard cells are grey, and the grid's M8 (horizontal) and M9
-(vertical) straps are drawn over them. Signal wiring is left out. `make eco1-picture` draws it from the ECO's final
-DEF, and `make final-picture` the 1.0 block, which looks the same at this scale.
+The routed block of release 1.1 (run eco1-rec), 134.0 x 95.9 um. The colours are the placement density (scale at the
+right), the eight register files are the outlined boxes (delay buffers west of centre, tap memories east), and the
+port sides are labelled: bins in (`fft_`) on the west, bins out (`ifft_`) on the east, error bins and slopes (`err_`,
+`slope_`) on the north, the register port (`reg_`) and scan (`scan_`) on the south. The grid and the signal wiring
+are left out. `make eco1-picture` draws it from the ECO's final DEF, and `make final-picture` the 1.0 block, which
+looks the same at this scale.
+
+![feq_1525, routed](doc/images/feq_1525_overview.png)
+
+The 1.525 GHz grade in the same style (`make g1525-picture`, run g1525-rec2): the same outline, macros and port sides,
+with its own placement.
 
 ## Status
 
 **Release 1.2**, the 1.525 GHz speed grade `feq_1525` (656 ps, same function, pins, pin order and outline), is built
-and signed off but not yet declared. Run g1525-rec (`runs/grade_1525.rst`) signed it off from the build folder:
-`SIGNOFF PASS feq_1525: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with setup +10.14 ps
-(func SS), hold +9.91 ps (func FF) and +9.36 ps (shift FF), and its rows are in `runs/signoff.csv`. The own checks
-(X check, scan shift of 6,093 elements with the three faulty chain files failing, idle ratio 4.24%, SLVT 15.53%,
-route report) and the views check in both modes (VIEWS CHECK PASS) passed on the grade's database, and its routed
-netlist is proved equivalent to its RTL. The release run, `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout, which reproduces 1.0 and 1.1 at the same commit, has not been made, so 1.2 is not declared.
+and signed off but not yet declared. Run g1525-rec2 (`runs/grade_1525.rst`) signed it off from the build folder:
+`SIGNOFF PASS feq_1525: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with setup +10.51 ps
+(func SS) and hold +9.99 ps (func and shift FF), and its rows are in `runs/signoff.csv`. Its ECO round repairs from
+sign-off's own parasitics of the routed database. The own checks (X check, scan shift of 6,093 elements with the
+three faulty chain files failing, idle ratio 4.24%, SLVT 15.53%, route report) and the views check in both modes
+(VIEWS CHECK PASS) passed on the grade's database, and its routed netlist is proved equivalent to its RTL. The
+release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, which reproduces 1.0 and 1.1 at the same
+commit, has not been made, so 1.2 is not declared.
 
 **Release 1.1** is declared at commit **b9935de**. It adds a hold of each output row's tap updates (CONTROL.hold_x
 and hold_y, interface section Row holds) and reads release 2 in ID. It is made as a functional ECO on the routed 1.0
@@ -59,8 +67,11 @@ Open items and weaknesses, none of which fails a check:
 - The grade's bench runs clock `core_clk` at 654 ps, not 656 ps. At exactly 656 ps one core edge in 625 meets a
   `cfg_clk` edge, which the locked bench rules out, and its host_update run misses one class of host writes (`make
   g1525-host-update-656`, a listed miss). The grade's power is measured at 654 ps.
-- The grade's ECO round times from the router's own extraction, which reads the shift hold at FF about 3.3 ps above
-  sign-off on 1.1 (`runs/shift_hold_trace.rst`), so its 10 ps hold repair is not yet aimed at sign-off's figure.
+- The grade's ECO round repairs from sign-off's own parasitics (the router's extraction read the 1.1 shift hold at FF
+  3.3 ps above sign-off, `runs/shift_hold_trace.rst`). Sign-off's worst hold of the grade, `err_start` to
+  `u_err_in.index_u0[5]` at FF in both modes, is +9.989 ps, 0.011 ps under the flow's 10 ps margin; the round reads
+  that input's end 2.5 ps higher on the same parasitics, and the cause (the port's reference register, which each
+  session finds for itself) is not traced.
 - With the register files' setup checks scaled as the grade's constraints scale them, the 1.1 database reads +3.7 ps
   of setup at SS on `u_tap_b1_x`'s write data from `u_regs.host_unit[0]` (`make sram-check-report-1.1`,
   `runs/sram_checks_1_1.rst`); release 1.1 is signed off with unscaled checks.
@@ -95,13 +106,13 @@ The figures are from the sign-off of the ECO database, run eco1-rec (runs/eco1.r
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.66%, 98.52%; 30 of 30; control 18 of 20 by the main bench alone, as a release counts them | release-1.1 |
 | Control mutants with the reset checks | | 20 of 20 | eco1-rec |
 
-The 1.525 GHz grade, from run g1525-rec (sign-off) and its own checks and views check on the same database:
+The 1.525 GHz grade, from run g1525-rec2 (sign-off) and its own checks and views check on the same database:
 
 | Item | Target | Measured |
 |---|---|---|
-| Clock, sign-off, extracted, 5% OCV | 656 ps, slack at least 0 in every mode and corner | setup +10.1 ps (func SS), hold +9.9 ps (func FF), +9.4 ps (shift FF) |
+| Clock, sign-off, extracted, 5% OCV | 656 ps, slack at least 0 in every mode and corner | setup +10.5 ps (func SS), hold +9.99 ps (func and shift FF) |
 | Outline, pins, layers | as the 1.475 GHz block | frozen check: 0 changes to ports, pins, pin order and outline |
-| Size | | 46,529 placed cells, 6,818.6 um2; synthesis 38,862 cells |
+| Size | | 46,533 placed cells, 6,818.8 um2; synthesis 38,862 cells |
 | Bins in, west | 295.2 ps (45%) | setup +23.9 ps, hold +38.4 ps (SS) |
 | Bins out, east | 262.4 ps (40%) | setup +151.6 ps, hold +84.4 ps (SS) |
 | Error bins and slope, north | 373 ps | setup +8.7 ps, hold +16.2 ps (SS) |
@@ -156,7 +167,8 @@ stitched, against the RTL. For release 1.1 it then runs the patched model's self
 signoff/feq_eco1.toml --only lock,design,bench,coverage,mutants` (the patched bench on the patched RTL), the
 synthesis of the patched RTL, the fingerprint check and the ECO stage, the routed-design check of the ECO database
 and its equivalence against the patched RTL. For the 1.525 GHz grade it runs `signoff run signoff/feq_1525.toml
---only lock,design,bench,coverage,mutants`, the grade's synthesis and flow, `--early` on its placed design, its
+--only lock,design,bench,coverage,mutants`, the grade's synthesis and flow (with the parasitics check before its ECO
+round), `--early` on its placed design, its
 routed-design check and its equivalence. It took 35 minutes in a clean clone of commit 5243231 with an empty HOME.
 
     make signoff                         # or SIGNOFF_ARGS=--release
@@ -171,7 +183,8 @@ any failure fails it. `make signoff` runs `signoff-1.0`, `signoff-1.1` and `sign
 release does not stop the next. `SIGNOFF_ARGS` goes to every release, and `SIGNOFF_1_0_ARGS`, `SIGNOFF_1_1_ARGS` and
 `SIGNOFF_1_2_ARGS` to one alone, so that recording one leaves the others' figures as they are. `make signoff-1.2`
 builds the 1.525 GHz grade from synthesis (`make g1525`, constraints `constraints/feq_1525_*.sdc`, layout settings
-`flow/grade_1525.mk`), runs the whole sign-off of `signoff/feq_1525.toml`, the own checks (`make g1525-own-checks`)
+`flow/grade_1525.mk`; before its ECO round, `flow/eco_1525.tcl`, the sign-off command's parasitics check alone
+writes the routed database's SPEFs that the round repairs from), runs the whole sign-off of `signoff/feq_1525.toml`, the own checks (`make g1525-own-checks`)
 and the views and their read-back (`make g1525-views-check`). The grade's frozen check starts from the 1.1 database,
 so 1.1 is built first. CI also runs the grade's bench, coverage and mutants, synthesis, flow, early check,
 routed-design check and equivalence.
