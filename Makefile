@@ -358,9 +358,24 @@ sram-check-report-1.1: $(foreach run,$(SRAM_CHECK_RUNS),$(REPORTS_11)/sram_check
 	grep -h '^worst' $^ | tee $(REPORTS_11)/sram_checks_1_1.txt
 
 # CI ENTRY
-test: model ci-signoff eco check-floorplan check-route ci-layout vt-share early equiv-final \
-      eco1-model eco1-ci-signoff eco1 eco1-check-route eco1-equiv \
-      g1525-ci-signoff g1525 g1525-early g1525-check-route g1525-equiv
+# The functional checks and the layout checks run side by side, each list in its order, once the
+# patched sources of 1.1 and of the grade are made; they share no build product and no sign-off
+# folder.
+CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff g1525-ci-signoff
+CI_LAYOUT := eco check-floorplan check-route ci-layout vt-share early equiv-final \
+             eco1 eco1-check-route eco1-equiv g1525 g1525-early g1525-check-route g1525-equiv
+
+.PHONY: test-function test-layout
+
+test:
+	$(MAKE) eco1-src g1525-src
+	$(MAKE) -j2 test-function test-layout
+
+test-function:
+	$(MAKE) -j1 $(CI_FUNCTION)
+
+test-layout:
+	$(MAKE) -j1 $(CI_LAYOUT)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -169,7 +169,9 @@ synthesis of the patched RTL, the fingerprint check and the ECO stage, the route
 and its equivalence against the patched RTL. For the 1.525 GHz grade it runs `signoff run signoff/feq_1525.toml
 --only lock,design,bench,coverage,mutants`, the grade's synthesis and flow (with the parasitics check before its ECO
 round), `--early` on its placed design, its
-routed-design check and its equivalence. It took 35 minutes in a clean clone of commit 5243231 with an empty HOME.
+routed-design check and its equivalence. The functional checks (the model self-tests and the three `--only` runs) run
+beside the layout steps, each list in its order (`CI_FUNCTION` and `CI_LAYOUT` in the Makefile). It took 35 minutes in
+a clean clone of commit 5243231 with an empty HOME, with the two lists one after the other.
 
     make signoff                         # or SIGNOFF_ARGS=--release
     make signoff-1.2                     # one release alone; SIGNOFF_1_2_ARGS=--record records it
