@@ -7,8 +7,11 @@ equalizer. Each slice sits between the FFT block on its west side and the
 IFFT block on its east side, takes error bins and the phase slope from the
 north and has its register port on the south edge.
 
-Release 1.1 is commit b9935de, and release 1.0 is commit f01e4fb. Release
-1.1 adds a hold of each output row's tap updates, made as an ECO on the
+Release 1.2 is commit d2db381, release 1.1 is commit b9935de, and release
+1.0 is commit f01e4fb. Release 1.2 adds the 1.525 GHz grade (section The
+1.525 GHz grade); its release run (release-1.2) passed the whole sign-off of
+all three releases with nothing open, and the own checks, the views and
+their read-back check on each release's database. Release 1.1 adds a hold of each output row's tap updates, made as an ECO on the
 routed 1.0 layout. Its release run (release-1.1 in the run records: ``make
 signoff`` with ``--release`` from a clean checkout) passed the whole
 sign-off of both releases with nothing open, and the own checks, the views

@@ -27,3 +27,4 @@ release_1_1,eco1,8.1,0,10.0,0,0,8967.0,make signoff --release from a clean clone
 g1525_1,g1525_eco,6.8,0,10.1,0,0,8915.0,1.525 GHz grade built from synthesis at 656 ps with the 1.475 GHz flow settings; signoff --only slack electrical clocks passes (setup +11.43 ps; hold +9.66 ps); sdc check later refused the early register-file check derate
 g1525_rec,g1525_eco,6.6,0,10.2,0,0,8939.0,grade rebuilt with only the late register-file check derate; signoff feq_1525 --record; SIGNOFF PASS 29 passed; setup +10.14 ps; hold +9.36 ps shift FF; power 111.9 mW at 654 ps workload
 g1525_rec2,g1525_eco,6.6,0,10.3,0,0,8939.0,grade ECO round repairs from sign-off's own SS and FF parasitics of the routed database (41 hold ends under 10 ps; 39 buffers; 78 nets rerouted); signoff feq_1525 --record; SIGNOFF PASS 29 passed; setup +10.51 ps; hold +9.989 ps func and shift FF at err_start
+release_1_2,g1525_eco,6.6,0,10.3,0,0,8939.0,make signoff --release from a clean clone of d2db381; SIGNOFF PASS for feq feq_eco1 and feq_1525 with release true; fingerprint equal; grade DEF equal to g1525-rec2; own checks and views check in both modes pass for each release; 129 min

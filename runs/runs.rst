@@ -27,6 +27,7 @@ release-1.1  1.1, --release      +13.2 (so)  0           +7.3 (so)    0         
 g1525-1      1.2 grade, 656 ps   +11.4 (so)  0           +9.7 (so)    0            0      8,915     grade_1525.rst
 g1525-rec    1.2, --record       +10.1 (so)  0           +9.4 (so)    0            0      8,939     grade_1525.rst
 g1525-rec2   1.2, sign-off RC    +10.5 (so)  0           +9.99 (so)   0            0      8,939     grade_1525.rst
+release-1.2  1.2, --release      +10.5 (so)  0           +9.99 (so)   0            0      8,939     release_1_2.rst
 ===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
 
 The flow's own table of every run, deciding or not, is runs.csv.

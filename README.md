@@ -21,15 +21,17 @@ with its own placement.
 
 ## Status
 
-**Release 1.2**, the 1.525 GHz speed grade `feq_1525` (656 ps, same function, pins, pin order and outline), is built
-and signed off but not yet declared. Run g1525-rec2 (`runs/grade_1525.rst`) signed it off from the build folder:
-`SIGNOFF PASS feq_1525: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with setup +10.51 ps
-(func SS) and hold +9.99 ps (func and shift FF), and its rows are in `runs/signoff.csv`. Its ECO round repairs from
-sign-off's own parasitics of the routed database. The own checks (X check, scan shift of 6,093 elements with the
-three faulty chain files failing, idle ratio 4.24%, SLVT 15.53%, route report) and the views check in both modes
-(VIEWS CHECK PASS) passed on the grade's database, and its routed netlist is proved equivalent to its RTL. The
-release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, which reproduces 1.0 and 1.1 at the same
-commit, has not been made, so 1.2 is not declared.
+**Release 1.2** is declared at commit **d2db381**. It adds the 1.525 GHz speed grade `feq_1525` (656 ps) of the 1.1
+block, with the same function cycle for cycle and the same pins, pin order and outline, built again from synthesis
+against its own constraints (`runs/grade_1525.rst`); its ECO round repairs from sign-off's own parasitics of the
+routed database. From a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt and signed off
+all three releases with nothing open: `SIGNOFF PASS feq: 29 passed`, the 1.0 fingerprint equal to release-1's,
+`SIGNOFF PASS feq_eco1: 30 passed` and `SIGNOFF PASS feq_1525: 30 passed; not applicable: antenna, rebuilt, levels,
+faults`, with setup +10.51 ps (func SS) and hold +9.99 ps (func and shift FF) for the grade. The own checks (X check,
+scan shift of 6,093 elements with the three faulty chain files failing, idle ratio 4.24%, SLVT 15.53%, route report)
+and the hand-off views with their read-back in both modes passed on each release's database. It took 128 min 42 s
+(run release-1.2, `runs/release_1_2.rst`). `signoff/pending` is empty, and the bench is release 1.1's locked bench.
+The commits after d2db381 add the run's record, these notes and CI's running of its two lists side by side.
 
 **Release 1.1** is declared at commit **b9935de**. It adds a hold of each output row's tap updates (CONTROL.hold_x
 and hold_y, interface section Row holds) and reads release 2 in ID. It is made as a functional ECO on the routed 1.0
@@ -76,7 +78,8 @@ Open items and weaknesses, none of which fails a check:
   of setup at SS on `u_tap_b1_x`'s write data from `u_regs.host_unit[0]` (`make sram-check-report-1.1`,
   `runs/sram_checks_1_1.rst`); release 1.1 is signed off with unscaled checks.
 - The grade's configuration draws 17 of 20 control mutants by the main bench (92, 99 and 107 are caught only by the
-  reset checks of the second bench).
+  reset checks of the second bench). At a release 99 is set aside by the command's rule, so release-1.2 counts 18 of
+  20 (bar 14), as in release 1.1.
 
 ## Targets and results
 
@@ -122,7 +125,7 @@ The 1.525 GHz grade, from run g1525-rec2 (sign-off) and its own checks and views
 | SLVT share, idle ratio | at most 25%, at most 15% | 15.53%, 4.24% |
 | Latency, throughput | 8 and 8 cycles, 2 bins a cycle | 8, 8, 2.000 |
 | Power, sustained workload | | 111.9 mW at TT with the bench at 654 ps, 62.8 mW of it in the register files (estimate) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3%, 98.0%; 100%; control 17 of 20 by the main bench |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.3%, 98.0%; 30 of 30; control 18 of 20 by the main bench alone, as a release counts them (release-1.2) |
 
 The port rows give the slack at the ports under the block's own constraints, as `make eco1-views-check` times the
 routed ECO block (runs/eco1.rst); the sign-off command checks the same budgets in its slack and clock checks.
@@ -170,8 +173,9 @@ and its equivalence against the patched RTL. For the 1.525 GHz grade it runs `si
 --only lock,design,bench,coverage,mutants`, the grade's synthesis and flow (with the parasitics check before its ECO
 round), `--early` on its placed design, its
 routed-design check and its equivalence. The functional checks (the model self-tests and the three `--only` runs) run
-beside the layout steps, each list in its order (`CI_FUNCTION` and `CI_LAYOUT` in the Makefile). It took 35 minutes in
-a clean clone of commit 5243231 with an empty HOME, with the two lists one after the other.
+beside the layout steps, each list in its order (`CI_FUNCTION` and `CI_LAYOUT` in the Makefile). In a clean clone of
+commit f2e4fdd with an empty HOME it took 32 minutes at low priority, beside the release run of 1.2 on the same
+machine (35 minutes alone at commit 5243231, with the two lists one after the other and no parasitics check).
 
     make signoff                         # or SIGNOFF_ARGS=--release
     make signoff-1.2                     # one release alone; SIGNOFF_1_2_ARGS=--record records it
