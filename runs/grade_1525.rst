@@ -146,6 +146,12 @@ Leakage is 1.1 mW in all, 1.03 mW of it in the register files. The
 standard cells of 1.1 draw 47.3 mW, of which little can be recovered at the
 same pins and function, which is why power recovery gave way to this grade.
 
+The same instance rows give the register files 48.42 mW, where sign-off's
+own macro figure is 62.82 mW, and sign-off's internal, switching and leakage
+figures add to 97.5 mW of its 111.9 mW total. The 14.4 mW between them lies
+outside the instance rows; where sign-off counts it was not traced, so the
+register files' share above is sign-off's figure and an estimate.
+
 Hold and the 3.3 ps
 -------------------
 

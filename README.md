@@ -58,7 +58,9 @@ Open items and weaknesses, none of which fails a check:
   the ECOs and the functional timing models use constraints with `scan_en` open.
 - The shift hold margin at FF is +7.26 ps at sign-off (`u_reg_port.core_data[31]` to
   `u_regs.host_write_data[31]`, a 1.0 path), about 2.7 ps below what the ECO stages' own timing reads.
-- The register files' timing, power and drop rest on the kit's typical-only and estimated macro views.
+- The register files' timing, power and drop rest on the kit's typical-only and estimated macro views. In the
+  grade's power report the instance rows give them 48.4 mW against sign-off's macro figure of 62.8 mW; the 14.4 mW
+  between them is not traced (`runs/grade_1525.rst`, power).
 - The sign-off command's RTL equivalence leaves 12 compare points (bits 7 to 18 of the phase unit's
   `base_product`, not a cloned register) to 64 random runs of 20,000 cycles, in both releases; the project's own
   equivalence of the routed netlists (`make equiv-final`, `make eco1-equiv`) proves them, with `scan_en` held at 0.
