@@ -176,8 +176,8 @@ and its equivalence against the patched RTL. For the 1.525 GHz grade it runs `si
 round), `--early` on its placed design, its
 routed-design check and its equivalence. The functional checks (the model self-tests and the three `--only` runs) run
 beside the layout steps, each list in its order (`CI_FUNCTION` and `CI_LAYOUT` in the Makefile). In a clean clone of
-commit f2e4fdd with an empty HOME it took 32 minutes at low priority, beside the release run of 1.2 on the same
-machine (35 minutes alone at commit 5243231, with the two lists one after the other and no parasitics check).
+commit e0a433c with an empty HOME it took 28 minutes alone on the machine (35 minutes at commit 5243231, with the two
+lists one after the other and no parasitics check).
 
     make signoff                         # or SIGNOFF_ARGS=--release
     make signoff-1.2                     # one release alone; SIGNOFF_1_2_ARGS=--record records it
