@@ -169,7 +169,7 @@ fingerprint: $(FINGERPRINT_OK)
 
 # The ECO database's netlist, scan chains stitched, against the patched RTL.
 eco1-equiv: eco1
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(ECO1_FINAL_NETLIST) EQCHECK_SCAN=1 EQCHECK_DIR=$(ECO1)/eqcheck \
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO1_FINAL_NETLIST) EQUIV_SCAN=1 EQUIV_DIR=$(ECO1)/equiv \
 	  SYNTH_RTL="$$(ls $(ECO1_SRC)/rtl/*.sv | tr '\n' ' ')" SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_STAGES=$(ECO1_SYNTH_DIR)/stages
 
 # Own checks, hand-off views and their read-back on the ECO database.
