@@ -62,11 +62,15 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	cp $< $@
 
 # The flow does not track these hooks and settings, so a change clears the stages they feed.
-$(FLOW_RESULTS)/floorplan.hooks: flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl | $(FLOW_RESULTS)/1_2_yosys.v
+# A layout variant names its own settings file and extra hooks.
+FLOW_FLOORPLAN_HOOKS ?=
+FLOW_PLACE_HOOKS ?=
+
+$(FLOW_RESULTS)/floorplan.hooks: flow/config.mk $(FLOW_CONFIG) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_FLOORPLAN_HOOKS) | $(FLOW_RESULTS)/1_2_yosys.v
 	rm -f $(FLOW_STAGE_FILES)
 	touch $@
 
-$(FLOW_RESULTS)/place.hooks: flow/scan_stitch.tcl $(FLOW_RESULTS)/floorplan.hooks
+$(FLOW_RESULTS)/place.hooks: flow/scan_stitch.tcl $(FLOW_PLACE_HOOKS) $(FLOW_RESULTS)/floorplan.hooks
 	rm -f $(FLOW_RESULTS)/[3-6]_* $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/*.def
 	touch $@
 

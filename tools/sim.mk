@@ -26,6 +26,8 @@ CHECK_NETLIST  ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(SYNTH_NETLIST))
 KIT_MODELS_DIR := $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS     := $(filter-out %/dff.v,$(wildcard $(KIT_MODELS_DIR)/*.v))
 KIT_SEQ_MODEL  := $(wildcard $(KIT_MODELS_DIR)/asap7sc7p5t_SEQ_RVT_*.v)
+# Kit cells that the RTL instantiates: the clock gate, and the tie cells where the RTL has them.
+SIM_RTL_CELLS  ?= $(KIT_SEQ_MODEL)
 SIM_CELLS_DIR  := $(CHECKS_DIR)/cells
 SIM_CELLS      := $(KIT_MODELS) $(foreach vt,L SL,$(patsubst $(KIT_MODELS_DIR)/%,$(SIM_CELLS_DIR)/$(vt)/%,$(KIT_MODELS)))
 
@@ -43,7 +45,7 @@ sim-cells: $(SIM_CELLS)
 # The RTL instantiates the kit's clock gate, whose model comes from the kit at run time.
 xcheck: sim-cells
 	XCHECK_SIM="$(POPPY) --top feq_xcheck_tb" \
-	  scripts/xcheck.sh rtl $(CHECKS_DIR)/xcheck $(SIM_RTL) $(SIM_MACROS) $(KIT_SEQ_MODEL)
+	  scripts/xcheck.sh rtl $(CHECKS_DIR)/xcheck $(SIM_RTL) $(SIM_MACROS) $(SIM_RTL_CELLS)
 
 xcheck-netlist: sim-cells
 	XCHECK_SIM="$(POPPY) --top feq_xcheck_tb -nospecify" \
@@ -97,4 +99,4 @@ BENCH_ARGS     ?= +test=workload +seed=1
 .PHONY: bench-run
 
 bench-run: sim-cells
-	$(POPPY) --top feq_tb -I $(BENCH_DIR) $(SIM_RTL) $(SIM_MACROS) $(KIT_SEQ_MODEL) $(BENCH_DIR)/feq_tb.sv $(BENCH_ARGS)
+	$(POPPY) --top feq_tb -I $(BENCH_DIR) $(SIM_RTL) $(SIM_MACROS) $(SIM_RTL_CELLS) $(BENCH_DIR)/feq_tb.sv $(BENCH_ARGS)

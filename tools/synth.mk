@@ -10,6 +10,7 @@ SYNTH_STAGES   ?= $(SYNTH_DIR)/stages
 SYNTH_HINTS    ?= $(SYNTH_DIR)/hints
 SYNTH_THREADS  ?= 4
 SYNTH_SLVT_MAX ?= 25
+SYNTH_GATES    ?=
 
 .PHONY: synth synth-vt synth-netlist
 
@@ -25,7 +26,7 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl
 	rm -f $(SYNTH_DIR)/run.json
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(SYNTH_TOP) SYNTH_RTL="$(SYNTH_RTL)" \
 	SYNTH_SDC=$(SYNTH_SDC) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_STAGES=$(SYNTH_STAGES) SYNTH_HINTS=$(SYNTH_HINTS) \
+	SYNTH_STAGES=$(SYNTH_STAGES) SYNTH_HINTS=$(SYNTH_HINTS) SYNTH_GATES="$(SYNTH_GATES)" \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl >$(SYNTH_DIR)/synth.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@if grep -q 'SDC-002' $(SYNTH_DIR)/synth.log; then \

@@ -36,10 +36,29 @@ source $platform/setRC.tcl
 # The platform bars the fractional drives, scan flops and clock gates. DFFHQx4 and DFFLQx4
 # have Q where their scan twins have only QN, so the scan swap could not replace them.
 # Flops stay LVT, with DFFASRHQNx1 left for the reset synchronizers, which are not scanned.
-set_dont_use [list \
+set barred [list \
     *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
     DFFHQx4_* DFFLQx4_* \
     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL]
+
+# A metal change's reference is mapped to the spare cells' gate types alone (SYNTH_GATES, LVT
+# names without suffix); flops, clock gates and tie cells stay as above.
+if {[info exists ::env(SYNTH_GATES)] && $::env(SYNTH_GATES) ne ""} {
+    set barred {}
+    foreach cell [get_lib_cells *] {
+        set name [get_property $cell name]
+        if {[regexp {^(DFF|ASYNC|ICG|TIE|fakeregfile)} $name]} {
+            if {[regexp {^ICG|_R$|_SL$|^DFFHQx4|^DFFLQx4} $name]} {
+                lappend barred $name
+            }
+            continue
+        }
+        if {[lsearch -exact $::env(SYNTH_GATES) [regsub {_ASAP7_75t_L$} $name {}]] < 0 || ![string match *_L $name]} {
+            lappend barred $name
+        }
+    }
+}
+set_dont_use $barred
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # DESIGN
