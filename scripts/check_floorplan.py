@@ -29,6 +29,9 @@ PIN_SIDES = [
     ("cfg_rst_n", "south"),
 ]
 
+FLOP_MASTER = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+RESET_SYNCHRONIZER = re.compile(r"(^|\.)u_\w*reset_sync\.stage")
+
 TAP_MACRO = "fakeregfile_64x64"
 DELAY_MACRO = "fakeregfile_128x64"
 
@@ -307,10 +310,15 @@ def main():
     others = [i for i, c in chains.items() if i != CHAIN_COUNT - 1
               and any(kind != "flop" or clock != "core_clk" for _, kind, clock in c["elements"])]
     report.check("chains 0 to 14", not others, "core_clk flops only" + (f", not {others}" if others else ""))
-    scan_flops = {c["name"] for c in design["components"] if c["master"].startswith("SDF")}
+    # Every flop is chained but the reset synchronizers, which have an asynchronous reset and no
+    # scan twin. Spare flops count like the rest.
+    flops = {c["name"] for c in design["components"] if FLOP_MASTER.match(c["master"])}
+    synchronizers = {name for name in flops if RESET_SYNCHRONIZER.search(name)}
     chained = {name for chain in chains.values() for name, kind, _ in chain["elements"] if kind == "flop"}
-    report.check("every scan flop chained", scan_flops == chained,
-                 f"{len(scan_flops)} scan flops placed, {len(chained)} in chains")
+    unchained = sorted(flops - synchronizers - chained)
+    report.check("every flop chained", not unchained and chained <= flops,
+                 f"{len(flops)} flops placed, {len(synchronizers)} of them reset synchronizers, {len(chained)} in chains"
+                 + (f", unchained: {' '.join(unchained[:5])}" if unchained else ""))
 
     print(f"{report.failures} failed" if report.failures else "all floorplan and scan targets met")
     return 1 if report.failures else 0
