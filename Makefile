@@ -6,7 +6,7 @@ CONFIG := signoff/feq.toml
 PYTHON ?= python3
 
 .PHONY: power-breakdown all test model vectors synth floorplan place cts route final views signoff early equiv \
-        check-floorplan check-route ci-layout equiv-final ci-signoff own-checks tools-present clean
+        check-floorplan check-floorplan-unchained check-route ci-layout equiv-final ci-signoff own-checks tools-present clean
 
 all: eco eco1
 
@@ -41,6 +41,16 @@ early: place
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(SCAN_CHAINS)
+
+# The same check must fail on the placed design with one flop added outside every chain.
+check-floorplan-unchained: place
+	awk '/^COMPONENTS / && !done { print "COMPONENTS " $$2 + 1 " ;"; \
+	  print "- unchained_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 60000 30000 ) N ;"; done = 1; next } { print }' \
+	  $(PLACED_DEF) > $(BUILD)/unchained.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/unchained.def --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	  --config flow/config.mk --chains $(SCAN_CHAINS) > $(BUILD)/unchained.txt
+	grep 'FAIL  every flop chained' $(BUILD)/unchained.txt | grep -q 'unchained: unchained_flop'
+	echo "check-floorplan fails on a flop outside every chain, as it must"
 
 # The CI bars on the routed design: router DRC, setup and hold at the flow's last report, opens.
 check-route: eco
@@ -298,11 +308,143 @@ g1525-views-check: g1525
 g1525-picture: g1525
 	$(G1525_MAKE) final-picture
 
-# The host_update run of the locked bench at exactly 656 ps, a listed miss. At that period one
-# core_clk rising edge in 625 meets a cfg_clk edge, which the bench's clocking rules out, and one
-# class of host writes is then missed. The configuration runs every run at 654 ps.
+# The host_update run of the locked bench at exactly 656 ps, a listed miss. The bench puts cfg_clk
+# edges on even picoseconds and core_clk rising edges on odd ones so that the two never meet, but at
+# 656 ps the rising edges fall on even picoseconds and one in 625 meets a cfg_clk edge. At this clock
+# ratio the run lands no host write before the update read, which it needs to cover that case, and
+# fails on that alone, with its data and ordering checks passing. The configuration runs at 654 ps.
 g1525-host-update-656: $(G1525_SRC)/patched
 	$(G1525_MAKE) bench-run BENCH_DIR=$(G1525_SRC)/tb BENCH_ARGS="+test=host_update +seed=5 +period_ns=0.656"
+
+# RELEASE 1.3: THE SPARE-CELL BASE
+# The base takes the grade's sources (the 1.1 RTL) with the patches of spare/ on top, in a copy of
+# its own: the revision field's tie cells and a few kept nets. It is laid out by the grade's flow
+# with the spare step added (flow/spare.mk), as the layout variants spare and spare_eco.
+SPARE := $(BUILD)/spare
+SPARE_SRC := $(SPARE)/src
+SPARE_PATCHES := $(sort $(wildcard spare/*.patch))
+SPARE_CONFIG := signoff/feq_spare.toml
+SPARE_SRC_RTL = $$(ls $(abspath $(SPARE_SRC))/rtl/*.sv | tr '\n' ' ')
+
+.PHONY: spare-src spare-model spare-synth spare-place spare-global-route spare-route spare spare-ci-signoff spare-early \
+        spare-check-floorplan spare-check-route spare-equiv spare-own-checks spare-views spare-views-check spare-picture signoff-1.3
+
+$(SPARE_SRC)/patched: $(ECO1_PATCHES) $(G1525_PATCHES) $(SPARE_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
+	rm -rf $(SPARE)/patching
+	mkdir -p $(SPARE)/patching $(SPARE_SRC)
+	cp -r rtl tb model tests $(SPARE)/patching/
+	for patch in $(ECO1_PATCHES) $(G1525_PATCHES) $(SPARE_PATCHES); do \
+	  patch -d $(SPARE)/patching -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(SPARE)/patching && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "$(abspath $(SPARE_SRC))/$$file" || { mkdir -p "$(abspath $(SPARE_SRC))/$${file%/*}"; \
+	    cp "$$file" "$(abspath $(SPARE_SRC))/$$file"; }; done
+	rm -rf $(SPARE)/patching
+	touch $@
+
+spare-src: $(SPARE_SRC)/patched
+
+spare-model: $(SPARE_SRC)/patched
+	$(PYTHON) $(SPARE_SRC)/model/test_feq_model.py
+	$(PYTHON) $(SPARE_SRC)/model/make_vectors.py --check
+
+# The base's RTL instantiates kit tie cells, whose model the simulator takes with the clock gate's.
+SPARE_SIM_CELLS = $(KIT_SEQ_MODEL) $(SIM_CELLS_DIR)/L/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) CONFIG=$(SPARE_CONFIG) \
+  FLOW_CONFIG=$(abspath flow/spare.mk) FLOW_BASE_VARIANT=spare FLOW_ECO_VARIANT=spare_eco \
+  FLOW_FLOORPLAN_HOOKS=flow/spare_pins.tcl FLOW_PLACE_HOOKS=flow/spares.tcl \
+  ECO_SCRIPT=flow/eco_1525.tcl ECO_SIGNOFF_PARASITICS=$(abspath $(SPARE))/signoff/routed/parasitics \
+  FUNC_SDC=constraints/feq_1525_func.sdc SHIFT_SDC=constraints/feq_1525_shift.sdc \
+  SYNTH_SDC=constraints/feq_1525_func.sdc FLOW_SDC=$(abspath constraints/feq_1525_flow.sdc) \
+  SYNTH_RTL="$(SPARE_SRC_RTL)" SIM_RTL="$(SPARE_SRC_RTL)" SIM_RTL_CELLS="$(SPARE_SIM_CELLS)" \
+  POWER_BENCH=$(SPARE_SRC)/tb/feq_tb.sv POWER_DESIGN=spare/design.json POWER_CONSTRAINTS=constraints/feq_1525_func.sdc
+
+spare-synth: $(SPARE_SRC)/patched
+	$(SPARE_MAKE) synth
+
+spare-place: spare-synth
+	$(SPARE_MAKE) place
+
+spare-global-route: spare-synth
+	$(SPARE_MAKE) global-route
+
+spare-route: spare-synth
+	$(SPARE_MAKE) route
+
+spare: spare-synth
+	$(SPARE_MAKE) eco
+
+spare-ci-signoff: $(SPARE_SRC)/patched
+	$(SPARE_MAKE) ci-signoff
+
+spare-early: spare-synth
+	$(SPARE_MAKE) early
+
+spare-check-floorplan: spare-synth
+	$(SPARE_MAKE) check-floorplan check-floorplan-unchained
+
+spare-check-route: spare
+	$(SPARE_MAKE) check-route
+
+spare-equiv: spare
+	$(SPARE_MAKE) equiv-final
+
+spare-own-checks: spare
+	$(SPARE_MAKE) own-checks
+
+spare-views: spare
+	$(SPARE_MAKE) views
+
+spare-views-check: spare
+	$(SPARE_MAKE) views-check
+
+spare-picture: spare
+	$(SPARE_MAKE) final-picture
+
+# RELEASE 1.4: METAL-ONLY ECO ON THE BASE
+# The change is a set of patches in metal1/, applied on top of the base's sources in a copy of its
+# own. Its synthesis maps the logic to the spare cells' gate types alone, so that it is both the
+# reference for equivalence and the list of gates that the ECO binds to spares.
+METAL1 := $(BUILD)/metal1
+METAL1_SRC := $(METAL1)/src
+METAL1_PATCHES := $(sort $(wildcard metal1/*.patch))
+METAL1_CONFIG := signoff/feq_metal1.toml
+METAL1_SRC_RTL = $$(ls $(abspath $(METAL1_SRC))/rtl/*.sv | tr '\n' ' ')
+METAL1_SYNTH_DIR := $(METAL1)/synth
+METAL1_SYNTH_NETLIST := $(METAL1_SYNTH_DIR)/feq.v
+SPARE_GATES := INVx1 NAND2x1 NOR2x1 AO21x1 AOI22x1 OAI22x1 XOR2x2 XNOR2x2 BUFx2 HB1xp67
+
+.PHONY: metal1-src metal1-model metal1-synth
+
+$(METAL1_SRC)/patched: $(ECO1_PATCHES) $(G1525_PATCHES) $(SPARE_PATCHES) $(METAL1_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
+	rm -rf $(METAL1)/patching
+	mkdir -p $(METAL1)/patching $(METAL1_SRC)
+	cp -r rtl tb model tests $(METAL1)/patching/
+	for patch in $(ECO1_PATCHES) $(G1525_PATCHES) $(SPARE_PATCHES) $(METAL1_PATCHES); do \
+	  patch -d $(METAL1)/patching -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(METAL1)/patching && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "$(abspath $(METAL1_SRC))/$$file" || { mkdir -p "$(abspath $(METAL1_SRC))/$${file%/*}"; \
+	    cp "$$file" "$(abspath $(METAL1_SRC))/$$file"; }; done
+	rm -rf $(METAL1)/patching
+	touch $@
+
+metal1-src: $(METAL1_SRC)/patched
+
+metal1-model: $(METAL1_SRC)/patched
+	$(PYTHON) $(METAL1_SRC)/model/test_feq_model.py
+	$(PYTHON) $(METAL1_SRC)/model/make_vectors.py --check
+
+METAL1_RTL := $(patsubst rtl/%,$(METAL1_SRC)/rtl/%,$(wildcard rtl/*.sv)) $(METAL1_SRC)/rtl/feq_revision.sv
+$(METAL1_RTL): $(METAL1_SRC)/patched ;
+
+METAL1_SYNTH_DONE := $(METAL1_SYNTH_DIR)/done
+
+$(METAL1_SYNTH_DONE): $(METAL1_RTL) constraints/feq_1525_func.sdc tools/synth.tcl
+	$(MAKE) synth-netlist SYNTH_RTL="$(METAL1_SRC_RTL)" SYNTH_DIR=$(METAL1_SYNTH_DIR) SYNTH_NETLIST=$(METAL1_SYNTH_NETLIST) \
+	  SYNTH_SDC=constraints/feq_1525_func.sdc SYNTH_GATES="$(SPARE_GATES)"
+	touch $@
+
+metal1-synth: $(METAL1_SYNTH_DONE)
 
 # Standard-cell power of a whole sign-off run by kind of cell and threshold voltage.
 POWER_INSTANCES ?= $(BUILD)/signoff/feq_1525/power/instances.tsv
