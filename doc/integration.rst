@@ -73,8 +73,14 @@ North budget                     373 ps               373 ps
 ``cfg_clk`` mean arrival         within 20 ps of      SS 329.1, TT 234.0,
                                  ``core_clk``         FF 179.2 ps
 Power, TT workload               108.4 mW             111.9 mW
+Register files in it (estimate)  61.1 mW              62.8 mW
 IR drop VDD / VSS                1.34 / 1.50%         1.48 / 1.51%
 ===============================  ===================  ===================
+
+The grade's power is measured with the bench at 654 ps. Both register-file
+figures are the kit's figure for the eight instances (46.7 and 48.4 mW)
+plus the 1.8 mW a macro of the specification's estimate (section IR drop),
+14.4 mW in all.
 
 The grade's views are written by ``make g1525-views`` into
 ``build/g1525/views`` with the same files as release 1.1's, and its
@@ -275,12 +281,14 @@ The supply pins are the straps of each net: VDD on 12 M9 and 8 M8 straps,
 VSS on 12 M9 and 9 M8 straps, across the die at a 10.8 um pitch. The chip's
 grid should feed every M9 strap.
 
-The static IR drop limit is 3% of the supply on each rail, shared between
+The static IR drop limit is 3% of the supply on each rail, split between
 the block and the chip. Fed at its M9 straps with ideal supplies, the block
 itself uses 1.34% on VDD and 1.50% on VSS (9.4 mV and 10.5 mV at 0.7 V, TT,
 on the sustained workload). That leaves 1.66% on VDD and 1.50% on VSS for the
-chip's grid down to the straps. The drop counts the register files at the
-kit's Liberty figure plus 1.8 mW each, which is an estimate.
+chip's grid down to the straps. The drop and the power count each register
+file at the kit's Liberty figure plus 1.8 mW, the specification's SRAM
+estimate (section IR drop), so the eight carry 14.4 mW more than their
+views give. These are release 1.1's figures (run eco1-rec).
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +302,7 @@ kit's Liberty figure plus 1.8 mW each, which is an estimate.
      - estimate (register files)
    * - Register files on the workload
      - 61.1 mW
-     - estimate
+     - estimate: 46.7 mW from the kit's view plus 8 x 1.8 mW
    * - Clock network
      - 6.5 mW
      -

@@ -126,7 +126,7 @@ Wire length                    239,121 um          230,189 um
 
 The grade's power is measured with the bench's core clock at 654 ps (see
 Bench period below), 0.3% faster than 656 ps. Standard cells take 49.1 mW
-of it and the register files 62.8 mW (estimate). ``make power-breakdown``
+of it and the register files 62.8 mW (estimate, below). ``make power-breakdown``
 splits the standard cells (``scripts/power_breakdown.py``, on run
 g1525-rec2's power report):
 
@@ -146,11 +146,15 @@ Leakage is 1.1 mW in all, 1.03 mW of it in the register files. The
 standard cells of 1.1 draw 47.3 mW, of which little can be recovered at the
 same pins and function, which is why power recovery gave way to this grade.
 
-The same instance rows give the register files 48.42 mW, where sign-off's
-own macro figure is 62.82 mW, and sign-off's internal, switching and leakage
-figures add to 97.5 mW of its 111.9 mW total. The 14.4 mW between them lies
-outside the instance rows; where sign-off counts it was not traced, so the
-register files' share above is sign-off's figure and an estimate.
+The same instance rows give the register files 48.42 mW, the kit's figure
+for the eight macros on this activity. Sign-off's macro figure, 62.82 mW,
+adds the 1.8 mW a macro that the locked limits set (``macro_mw``, the
+specification's SRAM estimate in section IR drop): 48.42 + 8 x 1.8 =
+62.82 mW. The same 14.4 mW is the gap between sign-off's internal, switching
+and leakage figures (97.5 mW) and its total of 111.9 mW, so the total
+carries it once. In 1.1 the rows give 46.74 mW and sign-off 61.14 mW, the
+same 14.4 mW apart (run eco1-rec). The register files' share is therefore an
+estimate on two counts, the typical-only view and the added 1.8 mW.
 
 Hold and the 3.3 ps
 -------------------
