@@ -163,7 +163,8 @@ The flow reads the 1.1 block's worst shift hold at FF 3.3 ps above
 sign-off, on the same path (``u_reg_port.core_data[31]`` to
 ``u_regs.host_write_data[31]``). The two timers agree within 0.04 ps on one
 SPEF, and swapping the SPEFs swaps the figures, so the difference is the
-extraction. Run shift-trace (runs/shift_hold_trace.rst) gives it arc by arc.
+extraction. The record Shift hold at FF, sign-off against the ECO stage's
+timing (run shift-trace) gives it arc by arc.
 
 In run g1525-rec the grade's ECO round still timed from the router's own
 extraction. It left every end at +10.24 ps or more in its own timing, and
@@ -214,18 +215,37 @@ Bench period
 ------------
 
 The sign-off command clocks every bench run at the SDC's period unless the
-run gives its own. At exactly 656 ps the bench's core clock has its rising
-edges on even picoseconds, and one in 625 of them lands on a ``cfg_clk``
-edge, which the bench's clocking rules out. The host_update run then lands
-no host write before the update read of its bin, and fails::
+run gives its own. The bench puts the ``cfg_clk`` edges on even picoseconds
+and the rising edges of ``core_clk`` on odd ones, so that the two never
+meet in the simulator. At exactly 656 ps the rising edges fall on even
+picoseconds, and one in 625 of them lands on a ``cfg_clk`` edge, which
+breaks that rule.
+
+The host_update run aims host tap writes at six classes of timing against
+the update of their bin and requires each class to be reached at least
+once. At 656 ps the aim never lands a write before the update read, so the
+run fails on that requirement alone. Run host-656 (``make
+g1525-host-update-656``, seed 5) gave::
 
     host tap writes before the update read: 0
     BENCH FAIL at 35108.700 ns, cycle 53519: no host tap write landed before the update read
+    host tap writes at the update read edge: 2
+    host tap writes between read and write-back: 8
+    ...
+    53527 core cycles, 575 register transfers, at most 47 model candidates
+    BENCH FAIL 1 errors
+
+The one error is that requirement. No output, register read or model
+comparison failed, so the data and the order of the host writes that did
+land were checked and passed. Seeds 1, 2 and 3 at 656 ps give the same
+class counts and the same single error, which places the cause in the clock
+ratio and not in the data. Seed 5 passes at 654 ps (one write before the
+update read) and at 658 ps (two).
 
 Every run of the grade's configuration therefore gives ``+period_ns=0.654``,
 0.3% faster than 656 ps, with the rising edges on odd picoseconds. All runs
-pass there, and at 658 ps. The miss at 656 ps stays as a listed run, ``make
-g1525-host-update-656``.
+pass there, and at 658 ps. The run at 656 ps stays as a listed miss of the
+bench, not of the design.
 
 Not done
 --------
