@@ -449,6 +449,35 @@ eco1-equiv`` proves the routed ECO netlist equal to the patched RTL. The
 table above is release 1.0's. Release 1.1 adds one copy of each row's hold
 for each tap unit, placed beside that unit's adapt_en copy.
 
+The clone report is run on each release database. The closest group, the
+one with the least setup slack at SS, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 34 30
+
+   * - Release
+     - Run
+     - Closest group
+     - Closest cloned group
+   * - 1.0
+     - release-1
+     - block start, +26.3 ps
+     - mu, +31.8 ps
+   * - 1.1
+     - clones-1.1
+     - block start, +26.3 ps
+     - mu, +31.8 ps
+   * - 1.2 (1.525 GHz)
+     - clones-1.2
+     - slope, +21.7 ps (not cloned)
+     - mu, +23.0 ps
+
+No group of any release is within 10 ps of failing setup. In 1.1 the
+adapt_en copies drive the new hold gates, and their setup fell from +60.7
+to +45.7 ps. The run records (Broadcast registers and their copies) give
+every group of each release.
+
 Idle ratio. The ratio is the standard-cell power with ``core_clk`` running
 and no valid input, over that on the sustained workload:
 

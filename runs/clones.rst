@@ -167,6 +167,103 @@ every other slack are equal, and the report ends "No group is within 10.0 ps of 
 setup". The closest scan hop is now ``u_tap_b1_x.valid_f1`` to the next flop's scan input at
 +10.5 ps of hold at FF; adapt_copy[0]'s hop reads +22.5 ps after the hold repair.
 
+Releases 1.1 and 1.2
+--------------------
+
+The report is run on each release database, with that release's SPEF and
+functional constraints. Runs clones-1.1 and clones-1.2 are ``make
+clone-report`` with ``FINAL_ODB``, ``CLONE_SPEF``, ``CLONE_DIR`` and
+``FUNC_SDC`` set to:
+
+- 1.1: the ECO database ``eco1/6_final.odb`` with its ``6_final.spef`` and
+  ``constraints/feq_func.sdc`` (678 ps);
+- 1.2: the grade's ``g1525_eco/6_final.odb`` with its ``6_final.spef`` and
+  ``constraints/feq_1525_func.sdc`` (656 ps), in the grade's build folder
+  and layout variant.
+
+Each took under 10 s at 3 threads. The two databases are the released
+ones. The sha256 of the 1.1 final DEF, ``e10e9f06...392789``, equals the
+input that eco1-rec's sign-off report lists for it, and that of the grade,
+``8c347563...2af4de``, the one in g1525-rec2's report. The release records
+give the release runs' DEFs as byte-equal to those two runs'. The release
+runs' own reports were made in clean clones and are not kept, so the hashes
+were not compared with them directly.
+
+Slack in ps, functional mode, setup at SS and hold at FF. The columns are
+those of the table above.
+
+Release 1.1 (clones-1.1):
+
+=============  =========  ========  =====  =====  ========  =======
+Signal         Copies     Q fanout  Tree   Sinks  Setup SS  Hold FF
+=============  =========  ========  =====  =====  ========  =======
+valid F0       1 + 2 + 4  3         3      21     +282.5    +39.4
+valid F1       2 + 4      2         15     66     +39.1     +33.5
+valid F2       2 + 4      2         3      14     +258.6    +41.3
+valid F3       2 + 4      2         3      18     +88.7     +32.2
+valid F4       4          2         3      12     +230.0    +32.5
+valid F5       4          2         2      8      +337.3    +90.5
+valid U0       1 + 2      3         4      10     +157.6    +28.6
+valid U1       1 + 2 + 4  3         9      44     +45.9     +31.9
+valid U2       4          2         4      13     +119.6    +49.4
+valid U3       4          2         4      14     +105.9    +35.7
+valid U4       4          2         4      16     +163.0    +38.3
+valid U5       4          2         4      16     +171.5    +46.4
+valid U6       4          2         2      8      +92.4     +31.9
+mu             1 + 4      5         16     171    +31.8     +16.4
+adapt_en       1 + 4      3         3      15     +45.7     +39.0
+slope          no copy    9         9      353    +36.9     +15.8
+block start    port       1         4      4      +26.3     +20.3
+=============  =========  ========  =====  =====  ========  =======
+
+Release 1.2, the 1.525 GHz grade (clones-1.2):
+
+=============  =========  ========  =====  =====  ========  =======
+Signal         Copies     Q fanout  Tree   Sinks  Setup SS  Hold FF
+=============  =========  ========  =====  =====  ========  =======
+valid F0       1 + 2 + 4  3         3      21     +274.7    +37.1
+valid F1       2 + 4      2         15     66     +29.7     +20.8
+valid F2       2 + 4      2         3      14     +234.5    +34.7
+valid F3       2 + 4      2         3      18     +161.9    +20.9
+valid F4       4          2         3      12     +244.8    +45.4
+valid F5       4          2         2      8      +306.5    +80.3
+valid U0       1 + 2      3         3      9      +113.8    +23.5
+valid U1       1 + 2 + 4  3         9      44     +36.8     +29.0
+valid U2       4          2         4      15     +89.7     +35.1
+valid U3       4          2         4      16     +75.1     +36.0
+valid U4       4          2         4      16     +149.0    +40.7
+valid U5       4          2         4      16     +146.0    +33.8
+valid U6       4          2         2      8      +80.9     +25.5
+mu             1 + 4      3         15     183    +23.0     +14.8
+adapt_en       1 + 4      3         5      17     +49.1     +35.8
+slope          no copy    10        10     364    +21.7     +13.9
+block start    port       1         6      6      +27.3     +18.0
+=============  =========  ========  =====  =====  ========  =======
+
+Both reports end "No group is within 10.0 ps of failing setup", so neither
+release asks for further copies.
+
+In 1.1 only adapt_en moved by more than 2 ps against release-1. The ECO
+gates each adapt_en copy by its unit's hold copy with an AND2, so the copy
+now drives that gate and the tree behind it counts 3 sinks, not 10, and its
+setup fell from +60.7 to +45.7 ps (``adapt_copy[0]``). The closest group is
+still the block start at +26.3 ps, and the closest cloned group mu at
++31.8 ps (``tap_mu[7:4]``). The closest scan hop is unchanged,
+``u_tap_b1_x.valid_f1`` at +10.5 ps of hold at FF.
+
+The grade is a new placement, and with 22 ps less period most groups have
+less slack. Its closest group is the slope at +21.7 ps, through
+``step_taken`` inside the phase unit, then mu at +23.0 ps (``tap_mu[15:12]`` into the
+gradient of unit b1_y), the block start at +27.3 ps and valid F1 at
++29.7 ps. The slope is 15.1 ps above the grade's worst path in the flow's
+final report (+6.6 ps) and 11.2 ps above sign-off's setup slack (+10.5 ps).
+The lowest hold is +13.9 ps (``u_phase.slope``), and the closest scan hop
+is ``start_ready`` of lane 1 at +11.3 ps. Two inputs are closer than in
+1.1, though neither is a fanout question: ``err_valid`` reaches valid_u0
+and lane_u0 with +12.7 ps (1.1: +17.0 ps), and the slope port reaches
+``u_phase.slope`` with +14.0 ps (1.1: +63.5 ps), both against the absolute
+373 ps north budget.
+
 Second timer
 ------------
 
@@ -204,3 +301,4 @@ Left open
 - The slope is not cloned. Its registers are one for both lanes (step_taken) or one a lane
   (start_ready).
 - Only the functional mode at SS and FF was timed. TT and the shift mode were not.
+- The second timer was run on frz-6 only, not on the 1.1 and 1.2 databases.
