@@ -94,7 +94,23 @@ Outline and layers
 The outline is a 1.4:1 rectangle with its long side east-west, fixed at RTL
 freeze at 63% utilization of the synthesized cells and macros. The die is
 134.028 x 95.85 um and the core 131.004 x 93.69 um. The derivation is in the
-specification (Floorplan).
+specification (Floorplan). RTL freeze is commit f6cee08, and the outline was
+fixed from its synthesis at commit 2924c51.
+
+.. figure:: images/feq_overview.png
+
+   The routed block of release 1.1 (run eco1-rec), 134.0 x 95.9 um.
+
+The colours are the placement density, and the eight register files are the
+outlined boxes, with the delay buffers west of centre and the tap memories
+east. Bins in (``fft_``) are on the west side, bins out (``ifft_``) on the
+east, error bins and slopes (``err_``, ``slope_``) on the north, and the
+register port (``reg_``) and scan (``scan_``) on the south. The grid and the
+signal wiring are left out. ``make eco1-picture`` draws it from the ECO's
+final DEF, and ``make final-picture`` the 1.0 block, which looks the same at
+this scale. The 1.525 GHz grade (``make g1525-picture``, run g1525-rec2,
+``images/feq_1525_overview.png``) has the same outline, macros and port
+sides with its own placement.
 
 The block uses M1 to M7 for signals and M8 and M9 for its supply straps,
 which also carry its supply pins (VDD, VSS). The abstract blocks M1 to M7
@@ -528,7 +544,7 @@ analysis, which gave the SS model a minimum period above 678 ps.
      - Final netlist, and extracted parasitics at each corner
    * - SDC
      - The sign-off constraints of ``func`` and ``shift`` as they stand. They
-       source the sign-off command's port-budget helper and take the corner
+       source the sign-off command's port-budget procedures and take the corner
        from ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``).
    * - Insertion delay
      - At each corner, the register that the port budgets count from, with its

@@ -21,7 +21,7 @@ open). It started at 17:19:41 UTC on 24 December 2026, took 7,722 s (128 min 42 
     make signoff: release 1.0 exit 0, release 1.1 exit 0, release 1.2 exit 0
 
 ``signoff/pending`` was empty, and ``tb/`` was the locked bench of release 1.1. Two CI runs
-(``.ci/run`` at low priority, of commits d2db381 and f2e4fdd) shared the machine with it for
+(``.ci/run`` at low priority, of commits d2db381 and f2e4fdd) ran beside it for
 its first 87 minutes. ``runs/signoff.csv`` was the same after the run as at d2db381.
 
 The grade's final DEF is byte for byte the one that run g1525-rec2 signed off, and the 1.0
@@ -64,7 +64,7 @@ Figures of ``feq_1525``: ``placed_cells`` 46,533, ``cell_area_um2`` 6,818.8, ``w
 6,098, ``synth_cells`` 38,862, ``timed_endpoints`` 25,882, ``exceptions`` 9 on 310 endpoints.
 Every recorded figure of the three configurations equals its row in runs/signoff.csv to the
 digits written there. ``feq`` and ``feq_eco1`` read setup +13.24 ps and shift hold at FF
-+7.34 ps and +7.26 ps, as in release-1 and release-1.1 (runs/release_1_1.rst).
++7.34 ps and +7.26 ps, as in release-1 and release-1.1.
 
 At a release only the design's own bench counts for mutants. In the grade, as in release 1.1,
 control mutants 92 (the reset term of a U4 clock gate's enable) and 107 (the reset term of a
@@ -84,9 +84,90 @@ a session of its own, and read back: VIEWS CHECK PASS for ``func`` and for ``shi
 difference between views and block 0.42 ps. On 1.0 and 1.1 the same checks passed with idle
 ratio 3.17% and SLVT 11.71% and 11.70%.
 
+Targets and results of the grade
+--------------------------------
+
+From run g1525-rec2 (sign-off) and its own checks and views check on the same database, which
+this run repeated. The 1.475 GHz figures are in the record of release-1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Item
+     - Target
+     - Measured
+   * - Clock, sign-off, extracted, 5% OCV
+     - 656 ps, slack at least 0 in every mode and corner
+     - setup +10.5 ps (func SS), hold +9.99 ps (func and shift FF)
+   * - Outline, pins, layers
+     - as the 1.475 GHz block
+     - frozen check: 0 changes to ports, pins, pin order and outline
+   * - Size
+     -
+     - 46,533 placed cells, 6,818.8 um2; synthesis 38,862 cells
+   * - Bins in, west
+     - 295.2 ps (45%)
+     - setup +23.9 ps, hold +38.4 ps (SS)
+   * - Bins out, east
+     - 262.4 ps (40%)
+     - setup +151.6 ps, hold +84.4 ps (SS)
+   * - Error bins and slope, north
+     - 373 ps
+     - setup +8.7 ps, hold +16.2 ps (SS)
+   * - Register port, south
+     - 2.5 ns on cfg_clk
+     - setup +2,108 ps in, +2,280 ps out (SS)
+   * - Port skew
+     - within 30 ps of the mean
+     - 7.0 ps
+   * - Static IR
+     - 3% per rail
+     - 1.48% VDD, 1.51% VSS
+   * - SLVT share, idle ratio
+     - at most 25%, at most 15%
+     - 15.53%, 4.24%
+   * - Latency, throughput
+     - at most 10 cycles each, 2 bins a cycle
+     - 8, 8, 2.000
+   * - Power, sustained workload
+     -
+     - 111.9 mW at TT with the bench at 654 ps, 62.8 mW of it in the register files (estimate)
+   * - Coverage, mutants
+     - 90% lines and branches; 85% and 70%
+     - 99.3%, 98.0%; 30 of 30; control 18 of 20 by the main bench alone, as a release counts
+       them
+
+The register files' 62.8 mW is sign-off's macro figure: the kit's figure for the eight
+instances, 48.42 mW, plus the 1.8 mW a macro that the locked limits set (``macro_mw``, the
+specification's SRAM estimate in section IR drop), 48.42 + 8 x 1.8 = 62.82 mW. The record of
+the grade gives the split.
+
+Build
+-----
+
+``make signoff-1.2`` builds the grade from synthesis (``make g1525``, constraints
+``constraints/feq_1525_*.sdc``, layout settings ``flow/grade_1525.mk``). Before its ECO round
+(``flow/eco_1525.tcl``) the sign-off command's parasitics check alone writes the routed
+database's SPEFs that the round repairs from. It then runs the whole sign-off of
+``signoff/feq_1525.toml``, ``make g1525-own-checks`` and ``make g1525-views-check``. The
+grade's frozen check starts from the 1.1 database, so 1.1 is built first.
+
+Checks on the release database after the run
+--------------------------------------------
+
+- Clone report (run clones-1.2): no broadcast register group within 10 ps of failing setup. The
+  closest group is the slope at +21.7 ps (not cloned), and the closest cloned group mu at
+  +23.0 ps. The DEF's sha256 equals g1525-rec2's. Record: Broadcast registers and their copies,
+  section Releases 1.1 and 1.2.
+- The host_update run at exactly 656 ps (run host-656, ``make g1525-host-update-656``) fails only
+  on its own requirement that some host write land before the update read; no data or ordering
+  check fails. The record of the grade (section Bench period) gives the output.
+
 Not run or not checked
 ----------------------
 
-- The clone report was not run on any of the three databases.
+- The clone report was not run again on the 1.0 database. Its figures in the clone record are
+  from release-1's database, whose fingerprint this run found unchanged.
 - The grade's picture and power breakdown were made from run g1525-rec2, not from this run;
   the DEF they rest on is the same.
