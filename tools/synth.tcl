@@ -87,7 +87,12 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 
 # SYNTHESIS
 file mkdir $out/reports
-synthesize -effort high -stages $::env(SYNTH_STAGES)
+# A metal change's reference is never placed, so it is built for area at low effort.
+if {[info exists ::env(SYNTH_GATES)] && $::env(SYNTH_GATES) ne ""} {
+    synthesize -effort low -goal area -stages $::env(SYNTH_STAGES)
+} else {
+    synthesize -effort high -stages $::env(SYNTH_STAGES)
+}
 write_hints $::env(SYNTH_HINTS)
 
 # REPORTS
