@@ -36,8 +36,9 @@ to_ns = "traffic_end_ns"
 # checkers run as a second bench of the same top, on the runs that drive resets in mid-traffic.
 # Every run clocks core_clk at 654 ps (+period_ns), 0.3% faster than the grade's 656 ps. The bench
 # puts cfg_clk edges on even picoseconds and core_clk's rising edges on odd ones, so that the two
-# never meet. A 656 ps clock has its rising edges on even picoseconds, one in 625 of them lands on
-# a cfg_clk edge, and the host_update run then misses one of its write classes
+# never meet. A 656 ps clock has its rising edges on even picoseconds, and one in 625 of them lands
+# on a cfg_clk edge. At that ratio the host_update run lands no host write before the update read,
+# which the run requires, and fails on that alone; its data and ordering checks pass
 # (make g1525-host-update-656). The workload's power is measured at 654 ps.
 [[extra_bench]]
 top = "feq_tb"
