@@ -431,9 +431,9 @@ by the core reset. The register port reset leaves them unchanged.
      - ID
      - RO
      - [31:0]
-     - 0x4645_0202
-     - Constant. Bits [15:8] give the release (2; 1 in release 1.0),
-       bits [7:0] LANES.
+     - 0x4645_0302
+     - Constant. Bits [15:8] give the function revision (3 from release
+       1.4, 2 in releases 1.1 to 1.3, 1 in release 1.0), bits [7:0] LANES.
    * - 0x001
      - CONTROL
      - RW
@@ -500,6 +500,13 @@ by the core reset. The register port reset leaves them unchanged.
      - [4] tap_timeout
      - 0
      - A host tap read timed out and returned 0
+   * -
+     -
+     -
+     - [5] saturated
+     - 0
+     - An update wrote a tap whose I or Q sum before sat16 lay outside
+       -32768 to 32767 (release 1.4; reads 0 before)
    * - 0x005
      - DROPS
      - RO
@@ -639,9 +646,28 @@ resource, and the outcome of each.
      - Cannot overlap. The four-phase handshake admits one at a time, so a
        CONTROL write and a host tap write never take effect in one core
        cycle.
+   * - Host tap write and an update of the same bin whose sum clipped
+       (release 1.4)
+     - STATUS.saturated follows the taps that the update writes. A clip
+       in the tap masked off by the host write does not set it, and a clip
+       in the other tap of the word does. An update whose tap read is at
+       or after the host write adds to the host value, and its own sum
+       decides.
+   * - Host tap write and an update write whose sum clipped, to the same
+       tap memory at the same edge (release 1.4)
+     - The update write is dropped whole and does not set
+       STATUS.saturated.
+   * - A row hold, a clear of adapt_en or a core reset, and an update
+       whose sum clipped (release 1.4)
+     - A write that is masked, or never made, does not set
+       STATUS.saturated. A core reset clears the bit whether or not the
+       update that it meets writes its taps.
    * - Hardware setting a STATUS bit and a write-1-to-clear of it in the
        same core cycle
-     - The bit is set. Writing 0 leaves a bit unchanged.
+     - The bit is set. Writing 0 leaves a bit unchanged. STATUS.saturated
+       is set in the cycle whose closing edge writes the tap, cycle 7 of
+       the error bin (section Latency). A clear that the core takes in
+       that cycle leaves it set, and one taken in cycle 8 clears it.
    * - A counter step and a read of DROPS or FRAMES
      - The read returns the count in the core cycle in which the core takes
        the request. The order with steps in nearby cycles is free.
