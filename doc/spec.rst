@@ -790,6 +790,107 @@ and ``shift`` at SS and FF) are timed with extracted parasitics, and every
 end under the flow's 10 ps hold margin is repaired, as in the 1.0 ECO
 stage.
 
+Spare cells and revision field
+------------------------------
+
+Release 1.3 lays out the 1.525 GHz grade again as a base for metal-only
+changes. Function, constraints, pins, pin order and outline are the grade's.
+Two things are added: spare cells, so that a later logic change needs new
+metal and via masks only, and a revision field that such a change can set.
+
+The function revision is ID[15:8]. Each of its eight bits is a tie cell of
+the kit behind the wrapper ``feq_revision``, and synthesis keeps them, so
+the read-back logic of those bits is real logic in the netlist. Beside each
+tie the layout places a tie of the other polarity with its output open.
+Moving one bit's net from one tie to the other is a metal change. Release
+1.3 reads 2 there, as 1.1 and 1.2 do.
+
+A spare cluster holds one each of INVx1, NAND2x1, NOR2x1, AO21x1, AOI22x1,
+OAI22x1, XOR2x2, XNOR2x2, BUFx2 and HB1xp67 (for hold), two scan flops
+SDFHx1, a TIELOx1 and a TIEHIx1, all LVT. Every gate input and each flop's
+data input is tied to the cluster's TIELO. The flops are clocked by the
+ungated ``core_clk`` and stitched into the scan chains by place like every
+other flop, with ``scan_en`` on their scan enable, so that a change rewires
+only the data input and the five new flops of release 1.4 stay in full
+scan. Gates and ties are ``dont_touch``, and every spare is fixed once
+placed. The flops are left free for the clock tree builder, which takes them
+as sinks.
+
+The clusters are made after the first global placement and before the
+chains are stitched, at legal sites:
+
+* one on a 15 um grid over the standard-cell area, none under a macro or
+  within its halo;
+* three beside each of these register groups, each at the centre of a
+  third of the group's flops along its longer side: the U6 word of each tap
+  unit (``tap_u6``), the output registers (``ifft_*``) and the status and
+  read-data registers of the register unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Spare plan
+     - Value
+     - Reason
+   * - Clusters on the grid
+     - 34
+     - 15 um pitch, the macros and halos left out
+   * - Clusters beside register groups
+     - 18
+     - where status, control and update fixes land
+   * - Spare area
+     - 97.4 um2
+     - under 2% of the function's cell area (1.5%)
+
+Every size figure of the base and of later releases gives the spares apart
+from the function's cells. The plan was checked against the first change
+planned on it, release 1.4, by a trial before the base was frozen (run
+record "Spare base and trial ECO").
+
+The base also keeps a few nets by name that a later change would read: the
+overflow of each U6 add (``overflow_u5``), the update's own write
+(``update_taken``), the next U6 valid and mask (``valid_u6_next``,
+``mask_u6_next``) in each tap unit, and the STATUS decode
+(``status_selected``, ``status_write``) and read data (``register_data``)
+in the register unit. They change no function.
+
+Release 1.4 metal ECO
+---------------------
+
+Release 1.4 adds STATUS[5] ``saturated`` (see the interface, section
+Registers) by metal and via edits on the routed 1.3 database alone. Its RTL
+is a patch of the base's, written so that its registers are what spares can
+build: in each tap unit one flop on the ungated core clock holds the OR over
+its two taps of (tap written at U6 and its add saturated), and the register
+unit ORs the four into the sticky bit and reads it through the STATUS read
+value. The function revision becomes 3.
+
+The patch is synthesized against the spare gate types alone. That netlist is
+both the reference for equivalence and the list of gates that the ECO binds,
+each to the nearest free spare of its type. Hold can be repaired only with
+spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ECO target
+     - Bound
+     - Reason
+   * - Cells added, removed, moved or resized
+     - 0
+     - Every base cell, fill included, keeps its master and place.
+   * - Layers changed
+     - M1 to M7 and their vias only
+     - V7, M8, V8 and M9 carry the grid and stay as they are.
+   * - Start database
+     - release 1.3's
+     - Ports, pins, pin order, outline and clock tree unchanged.
+   * - New and changed ends
+     - 0 ps setup, 10 ps hold
+     - In all four scenes, as the flow's margin.
+
 Estimates
 ---------
 
