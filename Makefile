@@ -75,19 +75,20 @@ own-checks: eco
 	  ROUTE_REPORT_STAGE=6_final ROUTE_REPORT_RESULTS=$(ECO_RESULTS) ROUTE_REPORT_DRC=$(ECO_RESULTS)/eco_drc.rpt
 
 # SIGN-OFF OF EACH RELEASE
-# Each release is signed off with its own checks, hand-off views and their read-back, from whatever
-# the build holds; a clean checkout rebuilds everything first. Every part runs, and any failing
-# fails the target. SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS,
-# SIGNOFF_1_1_ARGS and SIGNOFF_1_2_ARGS (--record) to one alone, so that recording one release
-# leaves the others' rows as they are.
+# Each release is signed off with its own checks, hand-off views and their read-back, from the
+# build, which a clean checkout makes first. Every part runs, and any failing fails the target.
+# SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS to SIGNOFF_1_4_ARGS
+# (--record) to one alone, so that recording one release leaves the others' rows as they are.
 SIGNOFF_ARGS ?=
 SIGNOFF_1_0_ARGS ?=
 SIGNOFF_1_1_ARGS ?=
 SIGNOFF_1_2_ARGS ?=
+SIGNOFF_1_3_ARGS ?=
+SIGNOFF_1_4_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_MARKS := $(BUILD)/signoff/marks
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-chain-1.0 signoff-chain-1.2 signoff-chain-1.3
 
 signoff-1.0: eco
 	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.0-*
@@ -98,35 +99,70 @@ signoff-1.0: eco
 	@$(call report_parts,1.0)
 
 # Release 1.1: the 1.0 database is rebuilt, its fingerprint checked, and the ECO applied.
-signoff-1.1: eco
+signoff-1.1: eco1
 	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.1-*
-	$(MAKE) eco1 || touch $(SIGNOFF_MARKS)/1.1-eco
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_1_ARGS) --out $(BUILD)/signoff/feq_eco1 \
 	  || touch $(SIGNOFF_MARKS)/1.1-signoff
 	$(MAKE) eco1-own-checks || touch $(SIGNOFF_MARKS)/1.1-own-checks
 	$(MAKE) eco1-views-check || touch $(SIGNOFF_MARKS)/1.1-views
 	@$(call report_parts,1.1)
 
-# Release 1.2: the 1.525 GHz grade, built from synthesis.
-signoff-1.2: g1525-src
+# Release 1.2: the 1.525 GHz grade, built from synthesis. Its boundary is held to the 1.1 database.
+signoff-1.2: eco1 g1525
 	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.2-*
-	$(MAKE) eco1 || touch $(SIGNOFF_MARKS)/1.2-start
-	$(MAKE) g1525 || touch $(SIGNOFF_MARKS)/1.2-layout
 	signoff run $(G1525_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_2_ARGS) --out $(BUILD)/signoff/feq_1525 \
 	  || touch $(SIGNOFF_MARKS)/1.2-signoff
 	$(MAKE) g1525-own-checks || touch $(SIGNOFF_MARKS)/1.2-own-checks
 	$(MAKE) g1525-views-check || touch $(SIGNOFF_MARKS)/1.2-views
 	@$(call report_parts,1.2)
 
-# A failing release never stops the next from being signed off.
+# Release 1.3: the spare-cell base, built from synthesis. Its boundary is held to the 1.2 database.
+signoff-1.3: g1525 spare
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.3-*
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_3_ARGS) --out $(BUILD)/signoff/feq_spare \
+	  || touch $(SIGNOFF_MARKS)/1.3-signoff
+	$(MAKE) spare-own-checks || touch $(SIGNOFF_MARKS)/1.3-own-checks
+	$(MAKE) spare-views-check || touch $(SIGNOFF_MARKS)/1.3-views
+	@$(call report_parts,1.3)
+
+# Release 1.4: the metal-only ECO on the 1.3 database.
+signoff-1.4: spare metal1
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.4-*
+	signoff run $(METAL1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_4_ARGS) --out $(BUILD)/signoff/feq_metal1 \
+	  || touch $(SIGNOFF_MARKS)/1.4-signoff
+	$(MAKE) metal1-own-checks || touch $(SIGNOFF_MARKS)/1.4-own-checks
+	$(MAKE) metal1-views-check || touch $(SIGNOFF_MARKS)/1.4-views
+	@$(call report_parts,1.4)
+
+# The releases run as three chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4), once the
+# databases that more than one chain reads are built. Each sign-off run takes SIGNOFF_CHAIN_JOBS
+# jobs and each layout its fixed thread count, so results do not depend on the schedule. A
+# failing release never stops another from being signed off.
+SIGNOFF_CHAIN_JOBS ?= 5
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4
+
+signoff-chain-1.0: eco1
+	-$(MAKE) signoff-1.0
+	-$(MAKE) signoff-1.1
+
+signoff-chain-1.2: eco1 g1525
+	-$(MAKE) signoff-1.2
+
+signoff-chain-1.3: g1525 spare metal1
+	-$(MAKE) signoff-1.3
+	-$(MAKE) signoff-1.4
+
 signoff:
-	$(MAKE) signoff-1.0; status_1_0=$$?; $(MAKE) signoff-1.1; status_1_1=$$?; $(MAKE) signoff-1.2; status_1_2=$$?; \
-	  echo "make signoff: release 1.0 exit $$status_1_0, release 1.1 exit $$status_1_1, release 1.2 exit $$status_1_2"; \
-	  [ $$status_1_0 = 0 ] && [ $$status_1_1 = 0 ] && [ $$status_1_2 = 0 ]
+	rm -rf $(SIGNOFF_MARKS)
+	-$(MAKE) -k -j3 SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS) signoff-chain-1.0 signoff-chain-1.2 signoff-chain-1.3
+	@failed=""; for release in $(SIGNOFF_RELEASES); do \
+	  if [ -e $(SIGNOFF_MARKS)/$$release-passed ]; then echo "make signoff: release $$release passed"; \
+	  else echo "make signoff: release $$release failed or did not run"; failed="$$failed $$release"; fi; done; \
+	  [ -z "$$failed" ]
 
 report_parts = failed=$$(ls $(SIGNOFF_MARKS) | sed -n 's/^$(1)-//p'); \
   if [ -n "$$failed" ]; then echo "make signoff-$(1): failed parts:" $$failed; exit 1; fi; \
-  echo "make signoff-$(1): every part passed"
+  touch $(SIGNOFF_MARKS)/$(1)-passed; echo "make signoff-$(1): every part passed"
 
 # RELEASE 1.1
 # The 1.0 RTL, bench and model stay as they are, so that make rebuilds the 1.0 database. The
@@ -327,7 +363,7 @@ SPARE_CONFIG := signoff/feq_spare.toml
 SPARE_SRC_RTL = $$(ls $(abspath $(SPARE_SRC))/rtl/*.sv | tr '\n' ' ')
 
 .PHONY: spare-src spare-model spare-synth spare-place spare-global-route spare-route spare spare-ci-signoff spare-early \
-        spare-check-floorplan spare-check-route spare-equiv spare-own-checks spare-views spare-views-check spare-picture signoff-1.3
+        spare-check-floorplan spare-check-route spare-equiv spare-own-checks spare-report spare-report-missing spare-views spare-views-check spare-picture signoff-1.3
 
 $(SPARE_SRC)/patched: $(ECO1_PATCHES) $(G1525_PATCHES) $(SPARE_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
 	rm -rf $(SPARE)/patching
@@ -347,8 +383,9 @@ spare-model: $(SPARE_SRC)/patched
 	$(PYTHON) $(SPARE_SRC)/model/test_feq_model.py
 	$(PYTHON) $(SPARE_SRC)/model/make_vectors.py --check
 
-# The base's RTL instantiates kit tie cells, whose model the simulator takes with the clock gate's.
-SPARE_SIM_CELLS = $(KIT_SEQ_MODEL) $(SIM_CELLS_DIR)/L/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+# The base's RTL instantiates LVT clock gates and tie cells, whose models are the kit's copied
+# under their LVT names.
+SPARE_SIM_CELLS = $(SIM_CELLS_DIR)/L/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_CELLS_DIR)/L/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) CONFIG=$(SPARE_CONFIG) \
   FLOW_CONFIG=$(abspath flow/spare.mk) FLOW_BASE_VARIANT=spare FLOW_ECO_VARIANT=spare_eco \
@@ -389,8 +426,23 @@ spare-check-route: spare
 spare-equiv: spare
 	$(SPARE_MAKE) equiv-final
 
+SPARE_FINAL_DEF := $(SPARE)/flow/results/asap7/feq/spare_eco/6_final.def
+
+# Spare clusters complete, tied and chained, their area apart from the function's cells.
+spare-report: spare
+	set -o pipefail; $(PYTHON) scripts/spare_report.py --def $(SPARE_FINAL_DEF) --expect-unused | tee $(SPARE)/spare_report.txt
+
+# The same report must fail on the base with one spare cell taken out of its cluster.
+spare-report-missing: spare
+	grep -v '^ *- spare_grid0_nor2 ' $(SPARE_FINAL_DEF) > $(SPARE)/spare_missing.def
+	! $(PYTHON) scripts/spare_report.py --def $(SPARE)/spare_missing.def --expect-unused \
+	  > $(SPARE)/spare_missing.txt
+	grep -q "FAIL  spare_grid0 lacks \['nor2'\]" $(SPARE)/spare_missing.txt
+	echo "spare report fails on a cluster that lacks a cell, as it must"
+
 spare-own-checks: spare
 	$(SPARE_MAKE) own-checks
+	$(MAKE) spare-report spare-report-missing
 
 spare-views: spare
 	$(SPARE_MAKE) views
@@ -501,16 +553,19 @@ sram-check-report-1.1: $(foreach run,$(SRAM_CHECK_RUNS),$(REPORTS_11)/sram_check
 
 # CI ENTRY
 # The functional checks and the layout checks run side by side, each list in its order, once the
-# patched sources of 1.1 and of the grade are made; they share no build product and no sign-off
-# folder.
-CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff g1525-ci-signoff
-CI_LAYOUT := eco check-floorplan check-route ci-layout vt-share early equiv-final \
-             eco1 eco1-check-route eco1-equiv g1525 g1525-early g1525-check-route g1525-equiv
+# patched sources of every release are made; they share no build product and no sign-off folder.
+# The base of 1.3 stands in for the grade's layout, which only make signoff builds: it is the
+# grade's flow with the spare step, and 1.4 is made on it.
+CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff spare-model spare-ci-signoff metal1-model metal1-ci-signoff
+CI_LAYOUT := eco check-floorplan check-floorplan-unchained check-route ci-layout vt-share early equiv-final \
+             eco1 eco1-check-route eco1-equiv \
+             spare spare-early spare-check-floorplan spare-check-route spare-equiv spare-report spare-report-missing \
+             metal1 metal1-check-route metal1-equiv
 
 .PHONY: test-function test-layout
 
 test:
-	$(MAKE) eco1-src g1525-src
+	$(MAKE) eco1-src g1525-src spare-src metal1-src
 	$(MAKE) -j2 test-function test-layout
 
 test-function:
