@@ -384,3 +384,34 @@ $(ECO1_FINAL_ODB): $(ECO1_RESULTS)/6_1_fill.odb
 	$(FLOW_MAKE) FLOW_VARIANT=eco1 do-6_report do-gds
 
 eco1: eco $(ECO1_FINAL_ODB)
+
+# RELEASE 1.4 METAL ECO
+# The stage reads the base's finished database, its sign-off parasitics and the plan, rewires
+# spare cells only and writes the fill stage of its own variant, metal1. The flow's final report
+# and GDS merge then run on it.
+METAL1_VARIANT := metal1
+METAL1_RESULTS := $(FLOW_WORK)/results/asap7/feq/$(METAL1_VARIANT)
+METAL1_REPORTS := $(FLOW_WORK)/reports/asap7/feq/$(METAL1_VARIANT)
+METAL1_LOGS := $(FLOW_WORK)/logs/asap7/feq/$(METAL1_VARIANT)
+METAL1_FINAL_ODB := $(METAL1_RESULTS)/6_final.odb
+METAL1_FINAL_DEF := $(METAL1_RESULTS)/6_final.def
+METAL1_FINAL_GDS := $(METAL1_RESULTS)/6_final.gds
+METAL1_FINAL_NETLIST := $(METAL1_RESULTS)/6_final.v
+METAL1_PLAN ?=
+METAL1_PARASITICS ?=
+
+.PHONY: metal1-eco
+
+$(METAL1_RESULTS)/6_1_fill.odb: $(FINAL_ODB) flow/metal_eco.tcl $(METAL1_PLAN) $(ECO_SHIFT_SDC) $(FLOW_OBJECTS)/vars.sh \
+  $(METAL1_PARASITICS)/SS.spef $(METAL1_PARASITICS)/FF.spef
+	@test -n "$(METAL1_PLAN)" -a -n "$(METAL1_PARASITICS)" || { echo "metal1-eco: no plan or parasitics named"; exit 1; }
+	mkdir -p $(METAL1_RESULTS) $(METAL1_REPORTS) $(METAL1_LOGS)
+	bash -o pipefail -c '$(FLOW_ENV) && export RESULTS_DIR=$(ECO_RESULTS) ECO_RESULTS_DIR=$(METAL1_RESULTS) \
+	  ECO_SHIFT_CONSTRAINTS=$(ECO_SHIFT_SDC) ECO_SIGNOFF_PARASITICS=$(METAL1_PARASITICS) ECO_PLAN=$(METAL1_PLAN) \
+	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/metal_eco.tcl) | tee $(METAL1_LOGS)/metal_eco.log'
+
+$(METAL1_FINAL_ODB): $(METAL1_RESULTS)/6_1_fill.odb
+	cp $(METAL1_RESULTS)/6_1_fill.sdc $(METAL1_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(METAL1_VARIANT) do-6_report do-gds
+
+metal1-eco: eco $(METAL1_FINAL_ODB)
