@@ -8,10 +8,11 @@ butterfly and sends the result east to the IFFT. Error bins and the
 per-block phase slope come in from the north. A register port on the south
 side, clocked by ``cfg_clk``, carries the taps and the control registers.
 
-This note describes release 1.1, which adds a hold of each output row's
-tap updates (CONTROL.hold_x and CONTROL.hold_y) and raises the release
-number in ID. Release 1.0 differs only there, as sections Registers and Row
-holds mark.
+This note describes release 1.4. Release 1.1 added a hold of each output
+row's tap updates (CONTROL.hold_x and CONTROL.hold_y), and release 1.4 adds
+the sticky flag STATUS.saturated. Releases 1.2 and 1.3 behave as 1.1 at the
+ports and registers. Each release also sets the function revision in ID.
+Release 1.0 differs only there, as sections Registers and Row holds mark.
 
 This note says what is seen at the ports and registers. The arithmetic that
 turns input bins into output bins and updates the taps is given bit-exact in
@@ -324,8 +325,9 @@ DROPS[31:16]) only if its row's hold has been 0 in every cycle from s up to
 the cycle of the host write. With both rows held the updates still read the
 taps, and drops are still counted.
 
-With both holds at 0, every port and register except ID behaves as in
-release 1.0, cycle for cycle, and both latencies stay at 8 cycles. A host
+With both holds at 0, every port and register except ID and
+STATUS.saturated behaves as in release 1.0, cycle for cycle, and both
+latencies stay at 8 cycles. A host
 written for release 1.0 that writes ones into CONTROL[3:2] holds rows in
 release 1.1.
 
