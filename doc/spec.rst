@@ -742,6 +742,27 @@ Release 1.1's bench is the 1.0 bench with the two hold runs, and with two
 1.0 expectations changed: ID, and the CONTROL read-back of the registers
 run, which writes random ones into CONTROL[3:2] and now reads them back.
 
+Release 1.4's bench adds STATUS.saturated to the same twelve runs, with a
+model of the flag that is checked on every STATUS read:
+
+* ``extremes``: a clip in each tap unit, in each tap, in I and in Q, high
+  and low, each read before and after and cleared, sums that reach the
+  limits without a clip, a clip in a held row and with adapt_en off, the
+  write-1-to-clear and a write of 0, and clears aimed one cycle before, at
+  and after the write edge;
+* ``host_update``: a host write to each tap in each cycle of a clipping
+  update (U2 to U7 among them), once with the clip in the host's tap and
+  once in the other tap, and a write to another bin of the unit at the
+  write edge;
+* ``resets``: a register port reset with the flag set (kept) and a core
+  reset (cleared), also against a clipping update in flight;
+* ``workload`` and ``vectors``: the flag stays 0 through traffic without a
+  clip, and is set at the end of the vectors, which clip eight tap writes.
+
+The 1.4 workload draws mu from 7 to 9 instead of 5 to 9, so that its
+traffic makes no clip and its final STATUS read stays exact. Its power
+stimulus differs from the earlier releases' for that reason.
+
 Release 1.1 ECO
 ---------------
 
