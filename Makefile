@@ -498,6 +498,75 @@ $(METAL1_SYNTH_DONE): $(METAL1_RTL) constraints/feq_1525_func.sdc tools/synth.tc
 
 metal1-synth: $(METAL1_SYNTH_DONE)
 
+# The plan: the new flops and the gates of their cones in the patched synthesis, the loads that
+# move to new nets and the revision bits that change, read against the base's synthesis.
+METAL1_PLAN := $(METAL1)/eco_plan.txt
+
+$(METAL1_PLAN): $(METAL1_SYNTH_DONE) $(SPARE)/synth/feq.v scripts/metal_eco_plan.py
+	$(PYTHON) scripts/metal_eco_plan.py --expect-flops 5 -o $@ $(SPARE)/synth/feq.v $(METAL1_SYNTH_NETLIST)
+
+metal1-plan: $(METAL1_PLAN)
+
+# Sign-off's own parasitics of the finished base, which the ECO stage times the new ends on before
+# it routes them.
+METAL1_PARASITICS := $(abspath $(SPARE))/signoff/final/parasitics
+
+$(METAL1_PARASITICS)/SS.spef $(METAL1_PARASITICS)/FF.spef &: $(SPARE)/flow/results/asap7/feq/spare_eco/6_final.odb
+	signoff run $(SPARE_CONFIG) -D layout=spare_eco --only parasitics -j $(SIGNOFF_JOBS) \
+	  --out $(abspath $(METAL1_PARASITICS)/..) > $(abspath $(SPARE))/signoff_final_parasitics.log 2>&1 \
+	  || { tail -n 5 $(abspath $(SPARE))/signoff_final_parasitics.log; exit 1; }
+	test -s $(METAL1_PARASITICS)/SS.spef -a -s $(METAL1_PARASITICS)/FF.spef
+
+METAL1_MAKE = $(SPARE_MAKE) CONFIG=$(METAL1_CONFIG) METAL1_PLAN=$(abspath $(METAL1_PLAN)) METAL1_PARASITICS=$(METAL1_PARASITICS) \
+  SIM_RTL="$(METAL1_SRC_RTL)" POWER_BENCH=$(METAL1_SRC)/tb/feq_tb.sv POWER_DESIGN=metal1/design.json
+
+# The release 1.4 database: the base's, with the ECO stage applied.
+metal1: spare metal1-plan
+	$(MAKE) $(METAL1_PARASITICS)/SS.spef
+	$(METAL1_MAKE) metal1-eco
+
+METAL1_FLOW_RESULTS = $(SPARE)/flow/results/asap7/feq/metal1
+METAL1_CHECK_ARGS = FINAL_NETLIST=$(abspath $(METAL1_FLOW_RESULTS))/6_final.v FINAL_DEF=$(abspath $(METAL1_FLOW_RESULTS))/6_final.def \
+  FINAL_SPEF=$(abspath $(METAL1_FLOW_RESULTS))/6_final.spef CHECKS_DIR=$(abspath $(METAL1))/checks \
+  ROUTE_REPORT_STAGE=6_final ROUTE_REPORT_RESULTS=$(abspath $(METAL1_FLOW_RESULTS)) \
+  ROUTE_REPORT_DRC=$(abspath $(METAL1_FLOW_RESULTS))/eco_drc.rpt ROUTE_REPORT_DIR=$(abspath $(METAL1))/route_report
+METAL1_VIEW_ARGS = VIEW_ODB=$(abspath $(METAL1_FLOW_RESULTS))/6_final.odb VIEW_GDS=$(abspath $(METAL1_FLOW_RESULTS))/6_final.gds \
+  VIEWS=$(abspath $(METAL1))/views VIEWS_CHECK=$(abspath $(METAL1))/views_check
+
+.PHONY: metal1-plan metal1 metal1-ci-signoff metal1-check-route metal1-equiv metal1-own-checks metal1-views metal1-views-check \
+        metal1-picture metal1-spare-report
+
+metal1-ci-signoff: $(METAL1_SRC)/patched
+	$(METAL1_MAKE) ci-signoff
+
+# Router DRC, setup and hold at the final report and opens, on the ECO database.
+metal1-check-route: metal1
+	$(PYTHON) scripts/check_route.py --route-metrics $(SPARE)/flow/logs/asap7/feq/spare/5_2_route.json \
+	  --final-metrics $(SPARE)/flow/logs/asap7/feq/metal1/6_report.json --def $(METAL1_FLOW_RESULTS)/6_final.def \
+	  --drc-report $(METAL1_FLOW_RESULTS)/eco_drc.rpt
+
+# The ECO database's netlist, scan chains stitched, against the patched RTL.
+metal1-equiv: metal1
+	$(MAKE) equiv EQUIV_NETLIST=$(METAL1_FLOW_RESULTS)/6_final.v EQUIV_SCAN=1 EQUIV_DIR=$(METAL1)/equiv \
+	  SYNTH_RTL="$(METAL1_SRC_RTL)" SYNTH_DIR=$(METAL1_SYNTH_DIR) SYNTH_STAGES=$(METAL1_SYNTH_DIR)/stages
+
+# Spares in use after the ECO, and the base's spares left.
+metal1-spare-report: metal1
+	set -o pipefail; $(PYTHON) scripts/spare_report.py --def $(METAL1_FLOW_RESULTS)/6_final.def | tee $(METAL1)/spare_report.txt
+
+metal1-own-checks: metal1
+	$(METAL1_MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report $(METAL1_CHECK_ARGS)
+	$(MAKE) metal1-spare-report
+
+metal1-views: metal1
+	$(METAL1_MAKE) views $(METAL1_VIEW_ARGS)
+
+metal1-views-check: metal1
+	$(METAL1_MAKE) views-check $(METAL1_VIEW_ARGS)
+
+metal1-picture: metal1
+	$(METAL1_MAKE) final-picture FINAL_DEF=$(abspath $(METAL1_FLOW_RESULTS))/6_final.def FINAL_PICTURE=$(abspath $(METAL1))/overview.png
+
 # Standard-cell power of a whole sign-off run by kind of cell and threshold voltage.
 POWER_INSTANCES ?= $(BUILD)/signoff/feq_1525/power/instances.tsv
 
