@@ -125,15 +125,18 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
 }
 
 # Dense clusters beside the register groups where fixes land: each tap unit's U6 word, the output
-# registers and the status and read-data registers. A group's flops are split by place into one
-# part per cluster, and each cluster goes to its part's centre.
-set dense_per_group 3
+# registers, the status registers and the read-data registers. A group has one cluster for every
+# 20 of its flops and at least 3. Its flops are split by place into one part per cluster, and each
+# cluster goes to its part's centre.
+set flops_per_cluster 20
+set least_per_group 3
 set groups {}
 foreach unit {u_tap_b0_x u_tap_b0_y u_tap_b1_x u_tap_b1_y} {
-  lappend groups "${unit}_u6" [list "$unit.tap_u6*"]
+  lappend groups "${unit}_u6" [list "$unit.tap_u6*" "$unit.mask_u6*" "$unit.index_u6*" "$unit.valid_u6*"]
 }
 lappend groups output [list "u_bin_out.ifft_*"]
-lappend groups status [list "u_regs.status*" "u_regs.read_data*"]
+lappend groups status [list "u_regs.status*"]
+lappend groups read_data [list "u_regs.read_data*"]
 
 set dense_count 0
 foreach {group patterns} $groups {
@@ -150,6 +153,7 @@ foreach {group patterns} $groups {
       }
     }
   }
+  set dense_per_group [expr {max($least_per_group, ([llength $members] + $flops_per_cluster - 1) / $flops_per_cluster)}]
   if {[llength $members] < $dense_per_group} {
     utl::error FLW 961 "Register group $group has [llength $members] flops, too few for its spare clusters."
   }
