@@ -335,10 +335,15 @@ class Plan:
 
         # Cones
         roots = [(register, patched.insts[self.patched_registers[register]][1]["D"]) for register in self.new_flops]
+        for name, net in roots:
+            self.trace(net, [name])
         kept = sorted(net for net in patched.wires
                       if patched.named(net) and net not in self.base_named and net not in patched.inputs
                       and net not in patched.outputs)
         for net in kept:
+            # A kept net inside a new flop's cone is only a wire between new gates.
+            if patched.loads.get(net) and all(inst in self.gates for inst, pin in patched.loads[net]):
+                continue
             driver = patched.drivers.get(net)
             if driver is None:
                 raise PlanError(f"new net {net} has no driver")
@@ -347,7 +352,7 @@ class Plan:
             if self.buffered_base(net):
                 continue
             roots.append((net, net))
-        for name, net in roots:
+        for name, net in roots[len(self.new_flops):]:
             self.trace(net, [name])
 
         # Moves
