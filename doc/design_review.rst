@@ -353,3 +353,82 @@ come from these two reviews.
      - 1.0 and 1.1 are reproduced at the 1.2 commit, and the README says
        so.
      - Release run of 1.2
+
+Releases 1.3 and 1.4
+--------------------
+
+The plan for a spare-cell base of the grade and a metal-only change on it
+was read against the requirements, the released design and the sign-off
+command's notes, and each fault was shown with a failing case. Its rows are
+numbered S1 to S5 within this section; the S rows above belong to the
+refined design. The timing and CI figures of S3 and S5 were estimates from
+the kit's Liberty tables and earlier runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - DFFHQNx1 has no scan pins, and the scan swap runs before spares are
+       made, so spare flops of that type would stay outside every chain
+       and the change's five new flops would break full scan. The
+       floorplan check counted only scan flops, and the scan shift reads
+       only the chain file.
+     - High
+     - Spare flops are SDFHx1 with scan enable on ``scan_en``, stitched by
+       place with the function's flops, data input tied. The change's
+       flops are on the ungated core clock.
+     - ``make spare-check-floorplan`` counts every flop but the reset
+       synchronizers and fails on a flop outside every chain
+       (``check-floorplan-unchained``); the 1.4 scan shift through the
+       five bound flops
+   * - S2
+     - Synthesized with the full library, 1.1's change used 37 cells of 12
+       types, 25 of them with no spare of their type. The 18 um strip east
+       of the tap macros holds one grid column, and a fourth NOR2 for a
+       unit would come from 35 um away.
+     - High
+     - The change is synthesized against the spare gate types only, and
+       dense clusters sit beside each unit's U6 word and the register
+       unit, by rule. A trial of the change on the base candidate comes
+       before the base is frozen.
+     - Trials metal1-trial-1 and metal1-trial-2 (runs, section Spare base
+       and trial ECO)
+   * - S3
+     - ``tap_u6`` of a tap unit had 28 ps of setup slack. Tapping the
+       saturation select adds pin and wire, and two gates on spares 15 um
+       apart add about 60 ps: about -27 ps at 656 ps, with no resize or
+       new cell allowed afterwards.
+     - High
+     - The base keeps each add's overflow as a net and places clusters
+       beside each U6 group. The trial must meet 0 ps setup and 10 ps
+       hold on the new and U6 ends in all four scenes before the base is
+       frozen.
+     - ECO stage report of the trial and of the 1.4 run
+   * - S4
+     - A host write to one tap of a bin whose update is at U4, with the
+       clip in the other, written tap: a flag for "any of the four adds"
+       counts a value never written, and "a displaced update does not
+       count" misses one that was.
+     - Medium
+     - The flag is defined per tap: set when an update writes a tap whose
+       add clipped. A tap that is not written (held, masked by a host
+       write, dropped) does not count.
+     - 1.4 bench, run ``host_update``: a host write to each tap in each
+       cycle of a clipping update, with the clip in the masked tap and in
+       the written one
+   * - S5
+     - The base adds a second synthesis and flow to CI, and 1.4 its
+       synthesis, ECO stage, route check and equivalence: CI would grow
+       from 28 to about 50 minutes, and ``make signoff`` from 129 to
+       about 215, all in series.
+     - Medium
+     - CI runs the base in place of the grade's layout, with 1.4's ECO,
+       route check and equivalence, and ``make signoff`` runs the
+       independent release chains side by side.
+     - CI time on a clean clone (README); the release run's time
