@@ -178,7 +178,8 @@ FINAL_PICTURE := $(ECO_REPORTS)/overview.png
 final-picture: eco
 	mkdir -p $(ECO_REPORTS)
 	bash -c '$(FLOW_ENV) && export DEF_FILE=$(FINAL_DEF) PICTURE=$(FINAL_PICTURE) PICTURE_STYLE=overview \
-	  PICTURE_WIDTH=$(or $(PICTURE_WIDTH),640) QT_QPA_PLATFORM=offscreen && $(OPENROAD) -no_splash -exit $(abspath flow/picture.tcl)'
+	  PICTURE_WIDTH=$(or $(PICTURE_WIDTH),640) PICTURE_SPARES=$(or $(PICTURE_SPARES),0) QT_QPA_PLATFORM=offscreen \
+	  && $(OPENROAD) -no_splash -exit $(abspath flow/picture.tcl)'
 
 
 # ECO
