@@ -451,7 +451,7 @@ spare-views-check: spare
 	$(SPARE_MAKE) views-check
 
 spare-picture: spare
-	$(SPARE_MAKE) final-picture
+	$(SPARE_MAKE) final-picture PICTURE_SPARES=1
 
 # RELEASE 1.4: METAL-ONLY ECO ON THE BASE
 # The change is a set of patches in metal1/, applied on top of the base's sources in a copy of its
@@ -500,29 +500,29 @@ metal1-synth: $(METAL1_SYNTH_DONE)
 
 # The plan: the new flops and the gates of their cones in the patched synthesis, the loads that
 # move to new nets and the revision bits that change, read against the base's synthesis.
-METAL1_PLAN := $(METAL1)/eco_plan.txt
+METAL1_PLAN_FILE := $(METAL1)/eco_plan.txt
 
-$(METAL1_PLAN): $(METAL1_SYNTH_DONE) $(SPARE)/synth/feq.v scripts/metal_eco_plan.py
+$(METAL1_PLAN_FILE): $(METAL1_SYNTH_DONE) $(SPARE)/synth/feq.v scripts/metal_eco_plan.py
 	$(PYTHON) scripts/metal_eco_plan.py --expect-flops 5 -o $@ $(SPARE)/synth/feq.v $(METAL1_SYNTH_NETLIST)
 
-metal1-plan: $(METAL1_PLAN)
+metal1-plan: $(METAL1_PLAN_FILE)
 
 # Sign-off's own parasitics of the finished base, which the ECO stage times the new ends on before
 # it routes them.
-METAL1_PARASITICS := $(abspath $(SPARE))/signoff/final/parasitics
+METAL1_PARASITICS_DIR := $(abspath $(SPARE))/signoff/final/parasitics
 
-$(METAL1_PARASITICS)/SS.spef $(METAL1_PARASITICS)/FF.spef &: $(SPARE)/flow/results/asap7/feq/spare_eco/6_final.odb
+$(METAL1_PARASITICS_DIR)/SS.spef $(METAL1_PARASITICS_DIR)/FF.spef &: $(SPARE)/flow/results/asap7/feq/spare_eco/6_final.odb
 	signoff run $(SPARE_CONFIG) -D layout=spare_eco --only parasitics -j $(SIGNOFF_JOBS) \
-	  --out $(abspath $(METAL1_PARASITICS)/..) > $(abspath $(SPARE))/signoff_final_parasitics.log 2>&1 \
+	  --out $(abspath $(METAL1_PARASITICS_DIR)/..) > $(abspath $(SPARE))/signoff_final_parasitics.log 2>&1 \
 	  || { tail -n 5 $(abspath $(SPARE))/signoff_final_parasitics.log; exit 1; }
-	test -s $(METAL1_PARASITICS)/SS.spef -a -s $(METAL1_PARASITICS)/FF.spef
+	test -s $(METAL1_PARASITICS_DIR)/SS.spef -a -s $(METAL1_PARASITICS_DIR)/FF.spef
 
-METAL1_MAKE = $(SPARE_MAKE) CONFIG=$(METAL1_CONFIG) METAL1_PLAN=$(abspath $(METAL1_PLAN)) METAL1_PARASITICS=$(METAL1_PARASITICS) \
+METAL1_MAKE = $(SPARE_MAKE) CONFIG=$(METAL1_CONFIG) METAL1_PLAN=$(abspath $(METAL1_PLAN_FILE)) METAL1_PARASITICS=$(METAL1_PARASITICS_DIR) \
   SIM_RTL="$(METAL1_SRC_RTL)" POWER_BENCH=$(METAL1_SRC)/tb/feq_tb.sv POWER_DESIGN=metal1/design.json
 
 # The release 1.4 database: the base's, with the ECO stage applied.
 metal1: spare metal1-plan
-	$(MAKE) $(METAL1_PARASITICS)/SS.spef
+	$(MAKE) $(METAL1_PARASITICS_DIR)/SS.spef
 	$(METAL1_MAKE) metal1-eco
 
 METAL1_FLOW_RESULTS = $(SPARE)/flow/results/asap7/feq/metal1
@@ -565,7 +565,8 @@ metal1-views-check: metal1
 	$(METAL1_MAKE) views-check $(METAL1_VIEW_ARGS)
 
 metal1-picture: metal1
-	$(METAL1_MAKE) final-picture FINAL_DEF=$(abspath $(METAL1_FLOW_RESULTS))/6_final.def FINAL_PICTURE=$(abspath $(METAL1))/overview.png
+	$(METAL1_MAKE) final-picture FINAL_DEF=$(abspath $(METAL1_FLOW_RESULTS))/6_final.def FINAL_PICTURE=$(abspath $(METAL1))/overview.png \
+	  PICTURE_SPARES=1
 
 # Standard-cell power of a whole sign-off run by kind of cell and threshold voltage.
 POWER_INSTANCES ?= $(BUILD)/signoff/feq_1525/power/instances.tsv

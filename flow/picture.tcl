@@ -139,6 +139,20 @@ proc overview_picture {width path} {
     }
   }
 
+  # Spare clusters marked at their first cell, where the picture asks for them.
+  if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+    set marked 0
+    foreach inst [$block getInsts] {
+      if {![string match spare_*_tie_low [$inst getName]]} {
+        continue
+      }
+      set b [$inst getBBox]
+      gui::add_label [expr {[$b xMin] / $dbu}] [expr {[$b yMin] / $dbu}] "+" center red 16
+      incr marked
+    }
+    gui::add_label [expr {$x1 + $gap}] [expr {$y0 + 6.0}] "+ spares ($marked)" "left center" red 11
+  }
+
   save_image -width $width -area $area $path
 }
 
