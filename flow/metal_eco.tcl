@@ -612,8 +612,10 @@ foreach move $plan_moves {
 # An inverter of a base net that the layout still has on the same net gives its output in place
 # of a spare. Only one with slack to spare is taken: such an inverter may drive many loads, and
 # on the overflow flags it read 48 ps with a 91 ps slew at SS, where a spare of its own adds
-# about 15.
-set reuse_slack 60
+# about 15. A spare of its own loads the flag itself, though, and the U6 word is timed through
+# the flag: on trial metal1-trial-2 a spare 13 um from b0_x's overflow_u5[3] took 22 ps from
+# tap_u6[49] (+12.3 to -10.1 ps), while the layout's inverter on that flag had 43.8 ps.
+set reuse_slack 30
 
 proc driver_pin {net} {
   foreach iterm [$net getITerms] {
