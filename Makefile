@@ -533,7 +533,7 @@ METAL1_CHECK_ARGS = FINAL_NETLIST=$(abspath $(METAL1_FLOW_RESULTS))/6_final.v FI
 METAL1_VIEW_ARGS = VIEW_ODB=$(abspath $(METAL1_FLOW_RESULTS))/6_final.odb VIEW_GDS=$(abspath $(METAL1_FLOW_RESULTS))/6_final.gds \
   VIEWS=$(abspath $(METAL1))/views VIEWS_CHECK=$(abspath $(METAL1))/views_check
 
-.PHONY: metal1-plan metal1 metal1-ci-signoff metal1-check-route metal1-equiv metal1-own-checks metal1-views metal1-views-check \
+.PHONY: metal1-plan metal1 metal1-ci-signoff metal1-check-route metal1-equiv metal1-equiv-own metal1-own-checks metal1-views metal1-views-check \
         metal1-picture metal1-spare-report
 
 metal1-ci-signoff: $(METAL1_SRC)/patched
@@ -545,8 +545,15 @@ metal1-check-route: metal1
 	  --final-metrics $(SPARE)/flow/logs/asap7/feq/metal1/6_report.json --def $(METAL1_FLOW_RESULTS)/6_final.def \
 	  --drc-report $(METAL1_FLOW_RESULTS)/eco_drc.rpt
 
-# The ECO database's netlist, scan chains stitched, against the patched RTL.
+# The ECO database's netlist against the patched synthesis and the patched RTL, by the sign-off
+# command's own checks.
 metal1-equiv: metal1
+	signoff run $(METAL1_CONFIG) --only equiv,rtl --out $(BUILD)/signoff/ci-metal1-equiv
+
+# The project's equivalence check of the ECO netlist, scan chains stitched, against the patched RTL,
+# a listed miss: it finds no relation between the registers, whose polarity and cones differ
+# between the spare-type synthesis and the base's layout, and ends without an answer (exit 2).
+metal1-equiv-own: metal1
 	$(MAKE) equiv EQUIV_NETLIST=$(METAL1_FLOW_RESULTS)/6_final.v EQUIV_SCAN=1 EQUIV_DIR=$(METAL1)/equiv \
 	  SYNTH_RTL="$(METAL1_SRC_RTL)" SYNTH_DIR=$(METAL1_SYNTH_DIR) SYNTH_STAGES=$(METAL1_SYNTH_DIR)/stages
 

@@ -1,5 +1,5 @@
-Release 1.4 metal ECO: trial-1 on the 1.3 candidate
-===================================================
+Release 1.4 metal ECO
+=====================
 
 Release 1.4 adds the saturation flag (STATUS[5]) and revision 3 to the routed
 1.3 database by wiring alone: the new logic is bound to the spare cells that
@@ -197,8 +197,7 @@ stage was seen to fail on a plan with an AND2 in place of a NOR2:
 How the binding got here
 ------------------------
 
-The first binding took the nearest spare to the centre of the pins, as the
-task first set it. On the routed base before its hold round and on an earlier
+The first binding took the nearest spare to the centre of the pins. On the routed base before its hold round and on an earlier
 1.3 candidate it failed setup at the tap flags, because the overflow flags
 have only 13 to 45 ps of setup slack on their own paths.
 
@@ -214,22 +213,60 @@ Weights as a continuous function of slack              +8.09 ps
 In the refinement runs a flop that moved kept the QN net of the spare it left;
 the connection check that the stage now runs stopped on it.
 
+Trial-2 and the 1.4 database
+----------------------------
+
+Trial-1 put 11 of 52 bound cells more than 10 um from a load, so the spare
+plan and the patch were changed by rule (run record "Spare base and trial
+ECO", section Candidates) and the base was built again as spare-3, whose
+sign-off parasitics the stage now reads. Trial metal1-trial-2 on spare-3
+kept every new end clear, but took 22 ps from an existing U6 end: it bound a
+spare inverter 13 um from b0_x's ``overflow_u5[3]``, which the U6 word is
+timed through, while the layout's own inverter on that flag had 43.8 ps of
+slack and was passed over at the 60 ps reuse bound. With the bound at 30 ps
+the stage reuses 15 layout inverters, and that run (metal1-3, ``make
+metal1``) is the 1.4 database.
+
+=====================================  ===============  ===============  ===============
+Item                                   metal1-trial-1   metal1-trial-2   metal1-3
+=====================================  ===============  ===============  ===============
+Base                                   spare-2          spare-3          spare-3
+Base parasitics                        router's         sign-off's       sign-off's
+Plan gates (after reuse)               50 (42)          55 (49)          55 (40)
+Spares bound                           47               54               45
+Cells over 10 um from a load           11               11               9
+New ends, worst SS setup               +21.85           +21.79           +11.63
+New ends, worst hold (four scenes)     +26.44           +25.25           +17.17
+Other ends, worst SS setup, extracted  +11.26           -10.10           +3.86
+Nets routed again                      105              116              104
+Cells added, removed, moved, resized   0                0                0
+M8 and M9 shapes                       unchanged        unchanged        unchanged
+=====================================  ===============  ===============  ===============
+
+Slack is in ps, after routing, on the router's extraction. The base alone
+reads +12.34 ps of setup at SS on sign-off's parasitics and +6.66 ps on the
+router's. The nine cells of metal1-3 that sit more than 10 um from a load are
+the flag flops of b0_y and b1_y and STATUS[5] (14 to 26 um), and gates of the
+tap flags' way into the register unit: the flags of four tap units meet there
+20 to 45 um from the units, a distance that clusters cannot shorten.
+
 Open
 ----
 
-- The trial timed the base on the router's extraction. Sign-off's own SS and
-  FF extraction of the finished base should be given to the stage, which reads
-  them by ``ECO_SIGNOFF_PARASITICS``.
+- Trial-1 timed the base on the router's extraction; trial-2 and metal1-3
+  read sign-off's own SS and FF extraction of the finished base.
 - The block's equivalence job was inconclusive on the ECO netlist and on the
   unchanged base netlist alike (no register relation found, with the patched
   synthesis's hints), so equivalence rests on the random check above until
   that job is set up for the base.
 - The frozen and M8/M9 checks of the stage were not seen to fail, because no
   plan can move a cell or a wire there.
-- Spare inverters are short near the tap units: each tap cone takes up to six
-  and its three dense clusters hold three. The status group's clusters sit
-  between the two halves of ``read_data`` (y 26 to 36 um), 12 um or more from
-  the status registers.
+- On spare-2, spare inverters were short near the tap units (each tap cone
+  takes up to six and its three dense clusters held three), and the status
+  group's clusters sat between the two halves of ``read_data``. spare-3 has
+  four clusters a U6 group and the status registers as a group of their own.
+- Nine cells of the 1.4 database sit more than 10 um from a load, against
+  the plan's aim of about 10 um (see Trial-2 and the 1.4 database).
 - The cones are the patched synthesis's. A cone mapped for this layout (NOR2 on
   each overflow pair and OAI22 with NAND2 of valid and mask) would put two
   gates behind the overflow flags instead of four.
