@@ -62,3 +62,24 @@ feq_eco1,setup_slack_ns,0.013236
 feq_eco1,synth_cells,38976
 feq_eco1,timed_endpoints,25882
 feq_eco1,wire_length_um,239121
+feq_spare,bench_bin_latency_cycles,8
+feq_spare,bench_bins_per_cycle,2
+feq_spare,bench_idle_end_ns,34590.7
+feq_spare,bench_idle_start_ns,32628.7
+feq_spare,bench_traffic_end_ns,33082.6
+feq_spare,bench_traffic_start_ns,30940.1
+feq_spare,bench_update_latency_cycles,8
+feq_spare,cell_area_um2,7056.37
+feq_spare,core_area_um2,12273.8
+feq_spare,die_area_um2,12846.6
+feq_spare,die_aspect,1.39831
+feq_spare,excepted_endpoints,310
+feq_spare,exceptions,9
+feq_spare,hold_slack_ns,0.009507
+feq_spare,max_delays_ns,0.656
+feq_spare,period_ns,0.656
+feq_spare,power_mw,112.189
+feq_spare,setup_slack_ns,0.012626
+feq_spare,synth_cells,39242
+feq_spare,timed_endpoints,26126
+feq_spare,wire_length_um,237832
