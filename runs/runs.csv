@@ -28,3 +28,12 @@ g1525_1,g1525_eco,6.8,0,10.1,0,0,8915.0,1.525 GHz grade built from synthesis at 
 g1525_rec,g1525_eco,6.6,0,10.2,0,0,8939.0,grade rebuilt with only the late register-file check derate; signoff feq_1525 --record; SIGNOFF PASS 29 passed; setup +10.14 ps; hold +9.36 ps shift FF; power 111.9 mW at 654 ps workload
 g1525_rec2,g1525_eco,6.6,0,10.3,0,0,8939.0,grade ECO round repairs from sign-off's own SS and FF parasitics of the routed database (41 hold ends under 10 ps; 39 buffers; 78 nets rerouted); signoff feq_1525 --record; SIGNOFF PASS 29 passed; setup +10.51 ps; hold +9.989 ps func and shift FF at err_start
 release_1_2,g1525_eco,6.6,0,10.3,0,0,8939.0,make signoff --release from a clean clone of d2db381; SIGNOFF PASS for feq feq_eco1 and feq_1525 with release true; fingerprint equal; grade DEF equal to g1525-rec2; own checks and views check in both modes pass for each release; 129 min
+spare_1,spare_eco,-13.8,,10.2,0,0,,spare base with the RTL's clock gates in RVT; 52 clusters; ECO round leaves 6 setup ends failing at SS on the router's extraction, 5 of them north port clock gate enables (-13.82 ps at u_err_in.u_port_gate)
+spare_2,spare_eco,13.46,0,10.35,0,0,,clock gates in LVT; signoff feq_spare without record: all checks pass but record; setup +13.46 ps hold +10.35 ps
+metal1_trial_1,metal1,11.26,0,26.44,0,0,,1.4 ECO stage on spare-2 with the router's extraction of the base; 47 spares; 11 of 52 cells more than 10 um from a load; new ends +21.85 setup +26.44 hold
+spare_rec,spare_eco,12.63,0,9.507,0,0,9176.6,spare plan by rule: one dense cluster a 20 flops and at least 3; status and read data apart; 61 clusters 114.2 um2; signoff feq_spare --record SIGNOFF PASS 29; hold +9.507 ps FF at reg_wdata[0]; power 112.2 mW; IR 1.64/1.66%; idle 3.97%; SLVT 12.41%
+metal1_trial_2,metal1,-10.10,,25.25,0,0,9176.6,1.4 ECO stage on spare-3 with sign-off's parasitics; a spare 13 um from b0_x overflow_u5[3] takes 22 ps from tap_u6[49]; 54 spares; 11 cells more than 10 um from a load
+metal1_3,metal1,3.86,0,17.17,0,0,9176.6,layout inverters reused from 30 ps of slack (15 reused); 45 spares; 9 cells more than 10 um from a load; new ends +11.63 setup +17.17 hold; 104 nets rerouted; 0 cells added moved removed resized; M8 M9 unchanged
+clones_1_1,eco1,,,,,,,clone report on the 1.1 database; closest group block start +26.3 ps; closest cloned group mu +31.8 ps
+clones_1_2,g1525_eco,,,,,,,clone report on the 1.2 database; closest group slope +21.7 ps (not cloned); closest cloned group mu +23.0 ps
+host_656,g1525,,,,,,,locked bench host_update at exactly 656 ps on the grade RTL; fails only on its own precondition (no host write before the update read); data and ordering checks pass

@@ -28,6 +28,12 @@ g1525-1      1.2 grade, 656 ps   +11.4 (so)  0           +9.7 (so)    0         
 g1525-rec    1.2, --record       +10.1 (so)  0           +9.4 (so)    0            0      8,939     grade_1525.rst
 g1525-rec2   1.2, sign-off RC    +10.5 (so)  0           +9.99 (so)   0            0      8,939     grade_1525.rst
 release-1.2  1.2, --release      +10.5 (so)  0           +9.99 (so)   0            0      8,939     release_1_2.rst
+spare-1      1.3 base, RVT gates -13.8       ..          +10.2        0            0      ..        spare_base.rst
+spare-2      1.3 base, LVT gates +13.5 (so)  0           +10.35 (so)  0            0      ..        spare_base.rst
+m1-trial-1   1.4 trial, spare-2  +11.3       0           +26.4 (new)  0            0      ..        metal_eco.rst
+spare-rec    1.3, --record       +12.6 (so)  0           +9.51 (so)   0            0      9,177     spare_base.rst
+m1-trial-2   1.4 trial, spare-3  -10.1       ..          +25.3 (new)  0            0      9,177     metal_eco.rst
+metal1-3     1.4 ECO stage       +3.9        0           +17.2 (new)  0            0      9,177     metal_eco.rst
 ===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
 
 The flow's own table of every run, deciding or not, is runs.csv.
