@@ -396,8 +396,11 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) CONFIG=$(SPARE_CONFIG) 
   SYNTH_RTL="$(SPARE_SRC_RTL)" SIM_RTL="$(SPARE_SRC_RTL)" SIM_RTL_CELLS="$(SPARE_SIM_CELLS)" \
   POWER_BENCH=$(SPARE_SRC)/tb/feq_tb.sv POWER_DESIGN=spare/design.json POWER_CONSTRAINTS=constraints/feq_1525_func.sdc
 
-spare-synth: $(SPARE_SRC)/patched
+# The base's synthesis is a file of this make too, since the 1.4 plan reads it.
+$(SPARE)/synth/feq.v: $(SPARE_SRC)/patched
 	$(SPARE_MAKE) synth
+
+spare-synth: $(SPARE)/synth/feq.v
 
 spare-place: spare-synth
 	$(SPARE_MAKE) place
@@ -545,10 +548,10 @@ metal1-check-route: metal1
 	  --final-metrics $(SPARE)/flow/logs/asap7/feq/metal1/6_report.json --def $(METAL1_FLOW_RESULTS)/6_final.def \
 	  --drc-report $(METAL1_FLOW_RESULTS)/eco_drc.rpt
 
-# The ECO database's netlist against the patched synthesis and the patched RTL, by the sign-off
-# command's own checks.
+# The ECO database's netlist against the patched synthesis, by the sign-off command's own check.
+# Its check against the RTL takes over 20 minutes and runs with the whole sign-off.
 metal1-equiv: metal1
-	signoff run $(METAL1_CONFIG) --only equiv,rtl --out $(BUILD)/signoff/ci-metal1-equiv
+	signoff run $(METAL1_CONFIG) --only equiv --out $(BUILD)/signoff/ci-metal1-equiv
 
 # The project's equivalence check of the ECO netlist, scan chains stitched, against the patched RTL,
 # a listed miss: it finds no relation between the registers, whose polarity and cones differ
