@@ -62,6 +62,27 @@ feq_eco1,setup_slack_ns,0.013236
 feq_eco1,synth_cells,38976
 feq_eco1,timed_endpoints,25882
 feq_eco1,wire_length_um,239121
+feq_metal1,bench_bin_latency_cycles,8
+feq_metal1,bench_bins_per_cycle,2
+feq_metal1,bench_idle_end_ns,34590.7
+feq_metal1,bench_idle_start_ns,32628.7
+feq_metal1,bench_traffic_end_ns,33082.6
+feq_metal1,bench_traffic_start_ns,30940.1
+feq_metal1,bench_update_latency_cycles,8
+feq_metal1,cell_area_um2,7056.37
+feq_metal1,core_area_um2,12273.8
+feq_metal1,die_area_um2,12846.6
+feq_metal1,die_aspect,1.39831
+feq_metal1,excepted_endpoints,312
+feq_metal1,exceptions,9
+feq_metal1,hold_slack_ns,0.009511
+feq_metal1,max_delays_ns,0.656
+feq_metal1,period_ns,0.656
+feq_metal1,power_mw,112.171
+feq_metal1,setup_slack_ns,0.00931
+feq_metal1,synth_cells,66744
+feq_metal1,timed_endpoints,26136
+feq_metal1,wire_length_um,238409
 feq_spare,bench_bin_latency_cycles,8
 feq_spare,bench_bins_per_cycle,2
 feq_spare,bench_idle_end_ns,34590.7
