@@ -88,6 +88,110 @@ constraints are ``constraints/feq_1525_func.sdc`` and
 ``constraints/feq_1525_shift.sdc``. They scale the register files' setup
 checks by the corner ratio of their read delay, which 1.1's do not.
 
+The spare-cell base and its metal changes
+-----------------------------------------
+
+Release 1.3, ``feq_spare``, lays out the 1.525 GHz grade again with spare
+cells, so that a later logic fix needs new metal and via masks only.
+Release 1.4, ``feq_metal1``, is the first such fix. Both keep the grade's
+pins, their shapes and order, the outline, the layers, the supply pins, the
+port budgets and both latencies. Their figures are from runs spare-rec and
+metal1-rec.
+
+What changes for the chip:
+
+- ID[15:8] is the function revision: 2 in release 1.3 (as 1.1 and 1.2) and
+  3 in release 1.4 (ID 0x4645_0302).
+- Release 1.4 adds STATUS[5] ``saturated`` (interface, section Registers).
+  A host that writes ones to clear STATUS should write bit 5 only where it
+  means to clear the flag.
+- The scan chains hold the 122 spare flops as well: 6,214 flops in 16
+  chains of 388 or 389, the latch of chain 15 as before. A metal change
+  rewires only a spare flop's data input, so the chains and the chain order
+  file of 1.3 hold for 1.4.
+- The views of each release come from its own database
+  (``make spare-views``, ``make metal1-views``).
+
+==================================  ===================  ===================
+Item                                1.3 (spare-rec)      1.4 (metal1-rec)
+==================================  ===================  ===================
+Setup slack, SS                     +12.6 ps             +9.31 ps
+Hold slack, FF (func and shift)     +9.51 ps             +9.51 ps
+Cells, function and spares          47,336 and 862       the same cells
+Cell area, function and spares      6,942.2 and 114.2    the same cells
+                                    um2
+``core_clk`` port skew, SS          6.4 ps               6.4 ps
+Power, TT workload                  112.2 mW             112.2 mW
+Register files in it (estimate)     62.8 mW              62.8 mW
+IR drop VDD / VSS                   1.64 / 1.66%         1.63 / 1.65%
+SLVT share                          12.41%               12.41%
+Idle ratio                          3.97%                3.97%
+==================================  ===================  ===================
+
+The worst hold end of both is ``reg_wdata[0]`` to
+``u_reg_port.core_data[0]`` at FF, 0.49 ps under the flow's 10 ps margin,
+with positive slack. The worst setup end of 1.4 is a U6 end that the change
+taps (``u_tap_b0_x.tap_u6[17]``). The 1.4 power comes from its own bench's
+workload, which adapts at mu 7 to 9 so that it clips no tap. Cells count the placed standard cells (fill, tap and
+decap left out), and the spares are the 61 clusters of 14 cells and the
+eight open revision ties. The register files' power is the kit's figure
+plus the specification's 1.8 mW a macro, as for 1.2.
+
+Spares
+~~~~~~
+
+The base holds 61 clusters: 34 on a 15 um grid over the standard-cell area
+and 27 beside the register groups where fixes land (four beside each tap
+unit's U6 registers, five beside the output registers, three beside the
+status registers and three beside the read-data registers). Each cluster has
+one INVx1, NAND2x1, NOR2x1, AO21x1, AOI22x1, OAI22x1, XOR2x2, XNOR2x2, BUFx2
+and HB1xp67, two SDFHx1 scan flops and a TIELO and a TIEHI, 114.2 um2 in
+all, 1.6% of the function's cell area. The cell figures above count the
+spares apart. ``make spare-report`` lists the clusters and the spares in use
+and checks that every cluster is complete, tied and chained. The picture of
+the base (``make spare-picture``) marks each cluster.
+
+.. figure:: images/feq_spare_overview.png
+
+   The base of release 1.3 (run spare-rec), spare clusters marked.
+
+Making a metal change on the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change is made as release 1.4 was:
+
+#. The RTL change is a patch of the base's sources in a folder of its own,
+   written so that its new registers are flops on the ungated ``core_clk``
+   and its logic reads nets that the base keeps by name
+   (``overflow_u5``, ``update_taken``, ``valid_u6_next``, ``mask_u6_next``,
+   ``status_selected``, ``status_write``, ``register_data``) or register
+   outputs. The model and the bench are patched first.
+#. The patched RTL is synthesized against the spare gate types only
+   (``SYNTH_GATES``). That netlist is the reference for equivalence.
+#. ``scripts/metal_eco_plan.py`` reads it against the base's synthesis and
+   lists the new flops, the gates of their cones, the loads that move to new
+   nets and the revision bits that change. It stops on a gate type that no
+   spare has.
+#. The ECO stage (``flow/metal_eco.tcl``) binds each flop and gate to a free
+   spare near its pins, latest paths first, reuses the layout's inverters
+   that have slack, swaps the revision ties, routes only the touched nets and
+   fails if any cell is added, moved, removed or resized or a shape on M8 or
+   M9 changes. It times the new ends in the four scenes before and after
+   routing. Hold can be repaired only with a spare BUFx2 or HB1xp67.
+#. The configuration holds ``[frozen]`` ports, pins, pin order, outline,
+   base layers and clock tree against the base, and the layers V7 to M9.
+
+What release 1.4 changed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five spare flops and 40 spare gates were wired (14 INVx1, 9 NAND2x1, 10
+NOR2x1, 4 AOI22x1 and 3 AO21x1), 15 inverters of the layout give their
+outputs to the new logic, the loads of ``register_data[5]`` moved to the
+new read value, and revision bit 0 moved from its TIELO to the TIEHI beside
+it. 104 nets were routed again on M2 to M7. No cell was added, moved,
+removed or resized, and M8, M9 and their vias are unchanged. The run record
+"Release 1.4 metal ECO" has the binding table.
+
 Outline and layers
 ------------------
 
@@ -488,6 +592,14 @@ one with the least setup slack at SS, is:
      - clones-1.2
      - slope, +21.7 ps (not cloned)
      - mu, +23.0 ps
+   * - 1.3 (base)
+     - clones-1.3
+     - slope, +32.6 ps (not cloned)
+     - mu, +34.1 ps
+   * - 1.4
+     - clones-1.4
+     - slope, +32.6 ps (not cloned)
+     - mu, +34.1 ps
 
 No group of any release is within 10 ps of failing setup. In 1.1 the
 adapt_en copies drive the new hold gates, and their setup fell from +60.7

@@ -264,6 +264,36 @@ and lane_u0 with +12.7 ps (1.1: +17.0 ps), and the slope port reaches
 ``u_phase.slope`` with +14.0 ps (1.1: +63.5 ps), both against the absolute
 373 ps north budget.
 
+Releases 1.3 and 1.4
+--------------------
+
+Runs clones-1.3 and clones-1.4 are the same report on the base's
+``spare_eco/6_final.odb`` and on 1.4's ``metal1/6_final.odb``, each with its
+own ``6_final.spef`` and ``constraints/feq_1525_func.sdc``, in the base's build
+folder (``make clone-report`` over the base's layout variables, with
+``FINAL_ODB`` and ``CLONE_SPEF`` set for 1.4).
+
+=============  =========  ========  ========  ========  ========
+Signal         Copies     1.3 setup 1.3 hold  1.4 setup 1.4 hold
+=============  =========  ========  ========  ========  ========
+valid F1       2 + 4      +47.3     +28.9     +47.2     +28.9
+valid U0       1 + 2      +185.9    +20.9     +185.8    +21.0
+valid U1       1 + 2 + 4  +53.1     +31.1     +52.9     +31.1
+valid U5       4          +150.7    +42.8     +113.1    +47.0
+valid U6       4          +103.1    +34.5     +103.2    +41.2
+mu             1 + 4      +34.1     +15.1     +34.1     +15.1
+adapt_en       1 + 4      +45.5     +35.1     +45.7     +35.1
+slope          no copy    +32.6     +22.5     +32.6     +22.5
+block start    port       +34.3     +19.8     +34.4     +19.8
+=============  =========  ========  ========  ========  ========
+
+The other groups have over 95 ps of setup and moved by under 0.2 ps from
+1.3 to 1.4. Both reports end "No group is within 10.0 ps of failing setup".
+The closest group of both is the slope at +32.6 ps and the closest cloned
+group mu at +34.1 ps. The change of 1.4 reads ``valid_u6_next``, which
+comes from the U5 valid copies, so valid U5 lost 37.6 ps of setup and
+stays 103 ps clear.
+
 Second timer
 ------------
 
@@ -301,4 +331,4 @@ Left open
 - The slope is not cloned. Its registers are one for both lanes (step_taken) or one a lane
   (start_ready).
 - Only the functional mode at SS and FF was timed. TT and the shift mode were not.
-- The second timer was run on frz-6 only, not on the 1.1 and 1.2 databases.
+- The second timer was run on frz-6 only, not on the 1.1 to 1.4 databases.

@@ -37,3 +37,6 @@ metal1_3,metal1,3.86,0,17.17,0,0,9176.6,layout inverters reused from 30 ps of sl
 clones_1_1,eco1,,,,,,,clone report on the 1.1 database; closest group block start +26.3 ps; closest cloned group mu +31.8 ps
 clones_1_2,g1525_eco,,,,,,,clone report on the 1.2 database; closest group slope +21.7 ps (not cloned); closest cloned group mu +23.0 ps
 host_656,g1525,,,,,,,locked bench host_update at exactly 656 ps on the grade RTL; fails only on its own precondition (no host write before the update read); data and ordering checks pass
+metal1_rec,metal1,9.31,0,9.511,0,0,9176.6,signoff feq_metal1 --record SIGNOFF PASS 29; setup +9.31 ps at u_tap_b0_x.tap_u6[17]; hold +9.511 ps FF at reg_wdata[0]; frozen: base layers clock tree and V7 to M9 unchanged, 104 nets rerouted; power 112.2 mW; IR 1.63/1.65%; own checks and views pass
+clones_1_3,spare_eco,,,,,,,clone report on the 1.3 database; closest group slope +32.6 ps; closest cloned group mu +34.1 ps
+clones_1_4,metal1,,,,,,,clone report on the 1.4 database; closest group slope +32.6 ps; closest cloned group mu +34.1 ps; valid U5 +113.1 ps (1.3: +150.7)

@@ -34,6 +34,7 @@ m1-trial-1   1.4 trial, spare-2  +11.3       0           +26.4 (new)  0         
 spare-rec    1.3, --record       +12.6 (so)  0           +9.51 (so)   0            0      9,177     spare_base.rst
 m1-trial-2   1.4 trial, spare-3  -10.1       ..          +25.3 (new)  0            0      9,177     metal_eco.rst
 metal1-3     1.4 ECO stage       +3.9        0           +17.2 (new)  0            0      9,177     metal_eco.rst
+metal1-rec   1.4, --record       +9.3 (so)   0           +9.51 (so)   0            0      9,177     metal_eco.rst
 ===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
 
 The flow's own table of every run, deciding or not, is runs.csv.
