@@ -842,10 +842,11 @@ chains are stitched, at legal sites:
 
 * one on a 15 um grid over the standard-cell area, none under a macro or
   within its halo;
-* three beside each of these register groups, each at the centre of a
-  third of the group's flops along its longer side: the U6 word of each tap
-  unit (``tap_u6``), the output registers (``ifft_*``) and the status and
-  read-data registers of the register unit.
+* one for every 20 flops of each of these register groups, and at least
+  three, each at the centre of an equal part of the group's flops along its
+  longer side: the U6 registers of each tap unit (``tap_u6``, ``mask_u6``,
+  ``index_u6``, ``valid_u6``), the output registers (``ifft_*``), the status
+  registers and the read-data registers of the register unit.
 
 .. list-table::
    :header-rows: 1
@@ -858,11 +859,12 @@ chains are stitched, at legal sites:
      - 34
      - 15 um pitch, the macros and halos left out
    * - Clusters beside register groups
-     - 18
-     - where status, control and update fixes land
+     - 27
+     - four a U6 group, five at the outputs, three each at the status and
+       read-data registers, where status, control and update fixes land
    * - Spare area
-     - 97.4 um2
-     - under 2% of the function's cell area (1.5%)
+     - 114.2 um2
+     - under 2% of the function's cell area (1.6%)
 
 Every size figure of the base and of later releases gives the spares apart
 from the function's cells. The plan was checked against the first change
