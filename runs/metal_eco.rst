@@ -250,6 +250,30 @@ the flag flops of b0_y and b1_y and STATUS[5] (14 to 26 um), and gates of the
 tap flags' way into the register unit: the flags of four tap units meet there
 20 to 45 um from the units, a distance that clusters cannot shorten.
 
+The new ends of metal1-3, worst of each kind, in ps, before routing (on
+placement estimates of the new wires over sign-off's parasitics of the base)
+and after (on the router's extraction). The shift scenes' setup is over
+9,300 ps and left out.
+
+=========================  =========  ========  ========  ==============  ==============
+Ends (metal1-3)            SS setup   SS hold   FF hold   shift SS hold   shift FF hold
+=========================  =========  ========  ========  ==============  ==============
+Flop D, estimated          +12.80     +88.93    +38.19    +88.93          +38.19
+Flop D, extracted          +11.63     +92.70    +42.09    +92.70          +42.09
+read_data[5], estimated    +181.60    +134.34   +65.86    +134.34         +65.86
+read_data[5], extracted    +209.01    +125.77   +61.81    +125.77         +61.81
+Scan inputs, estimated     +425.17    +43.21    +16.91    +43.21          +16.91
+Scan inputs, extracted     +430.81    +43.84    +17.17    +43.84          +17.17
+=========================  =========  ========  ========  ==============  ==============
+
+The rerouted nets of metal1-3 use M2 to M7 (940, 530, 168, 71, 20 and 5 wire
+shapes). Sign-off's frozen check of the recorded run (metal1-rec) found the
+ports, pins, pin order, outline, base layers, clock tree and the layers V7,
+M8, V8 and M9 unchanged, and gives 104 nets rerouted, 0 cells resized or
+moved, and one cell added and one removed. The DEF components of the base
+and of 1.4 are the same 83,070 names and masters at the same places, so the
+added and removed cell of that count was not traced further.
+
 Open
 ----
 
