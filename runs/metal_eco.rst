@@ -271,8 +271,9 @@ shapes). Sign-off's frozen check of the recorded run (metal1-rec) found the
 ports, pins, pin order, outline, base layers, clock tree and the layers V7,
 M8, V8 and M9 unchanged, and gives 104 nets rerouted, 0 cells resized or
 moved, and one cell added and one removed. The DEF components of the base
-and of 1.4 are the same 83,070 names and masters at the same places, so the
-added and removed cell of that count was not traced further.
+and of 1.4 are the same 83,070 names and masters, and the base-layer check
+finds every cell in its place, so the added and removed cell of that count
+was not traced further.
 
 Open
 ----

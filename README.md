@@ -4,34 +4,36 @@ Ronaldsay-FEQ is one slice of the adaptive 2x2 frequency-domain equalizer of a 7
 two bins a cycle from the FFT, rotates both polarizations by the timing phase, applies the 2x2 butterfly with taps
 from SRAM and sends the result to the IFFT. Error bins return three blocks later and adapt the taps. The slice is
 hardened as one flat ASAP7 macro of 134.028 x 95.85 um with eight register-file macros, in two speed grades with the
-same pins and outline.
+same pins and outline. The 1.525 GHz grade also comes as a base with spare cells (release 1.3), on which release 1.4
+adds a status flag by metal and via edits alone.
 
-![feq_1525, routed](doc/images/feq_1525_overview.png)
+![feq_spare, routed](doc/images/feq_spare_overview.png)
 
-The routed 1.525 GHz block of release 1.2 (run g1525-rec2).
+The routed base of release 1.3 (run spare-rec), spare clusters marked.
 
 ## Targets
 
 Sign-off is at SS, 0.63 V, 100 C, with extracted parasitics and 5% OCV. The 1.475 GHz figures are release 1.1's
-(runs eco1-rec and eco1-own), and the 1.525 GHz figures release 1.2's (run g1525-rec2 and its own checks). The release
-runs repeated both.
+(runs eco1-rec and eco1-own), the 1.525 GHz figures release 1.2's (run g1525-rec2 and its own checks), and the base's
+release 1.3's (run spare-rec and its own checks). The release runs repeated them.
 
-| Item | Target | 1.475 GHz | 1.525 GHz |
-|---|---|---|---|
-| Clock `core_clk` | | 678 ps | 656 ps |
-| Setup slack, func SS | at least 0 | +13.2 ps | +10.5 ps |
-| Hold slack, func FF and shift FF | at least 0 | +9.8 and +7.3 ps | +9.99 and +9.99 ps |
-| Placed cells, cell area | | 46,801, 6,847.2 um2 | 46,533, 6,818.8 um2 |
-| Power at TT, sustained workload | | 108.4 mW | 111.9 mW (bench at 654 ps) |
-| Register files in it (estimate) | | 61.1 mW | 62.8 mW |
-| Static IR drop, VDD and VSS | at most 3% per rail | 1.34% and 1.50% | 1.48% and 1.51% |
-| SLVT share | at most 25% of cells | 11.70% | 15.53% |
-| Idle ratio | at most 15% | 3.17% | 4.24% |
-| Bin and update latency | at most 10 cycles | 8 and 8 | 8 and 8 |
+| Item | Target | 1.475 GHz | 1.525 GHz | 1.525 GHz base |
+|---|---|---|---|---|
+| Clock `core_clk` | | 678 ps | 656 ps | 656 ps |
+| Setup slack, func SS | at least 0 | +13.2 ps | +10.5 ps | +12.6 ps |
+| Hold slack, func FF and shift FF | at least 0 | +9.8 and +7.3 ps | +9.99 and +9.99 ps | +9.51 and +9.51 ps |
+| Placed cells, cell area | | 46,801, 6,847.2 um2 | 46,533, 6,818.8 um2 | 47,336, 6,942.2 um2, and 862 spares, 114.2 um2 |
+| Power at TT, sustained workload | | 108.4 mW | 111.9 mW (bench at 654 ps) | 112.2 mW (bench at 654 ps) |
+| Register files in it (estimate) | | 61.1 mW | 62.8 mW | 62.8 mW |
+| Static IR drop, VDD and VSS | at most 3% per rail | 1.34% and 1.50% | 1.48% and 1.51% | 1.64% and 1.66% |
+| SLVT share | at most 25% of cells | 11.70% | 15.53% | 12.41% |
+| Idle ratio | at most 15% | 3.17% | 4.24% | 3.97% |
+| Bin and update latency | at most 10 cycles | 8 and 8 | 8 and 8 | 8 and 8 |
 
 Cell area leaves out fill, decap and tap. Each register file is counted at the kit's figure plus 1.8 mW, the
-specification's SRAM estimate (section IR drop), so the power holds 14.4 mW that the macro views do not give. Ports,
-clocks and views are in the integration notes, and the run records are in `runs/`.
+specification's SRAM estimate (section IR drop), so the power holds 14.4 mW that the macro views do not give. Release
+1.4's figures are in the integration notes (section The spare-cell base and its metal changes). Ports, clocks and views
+are in the integration notes, and the run records are in `runs/`.
 
 ## Releases
 
@@ -54,10 +56,11 @@ and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` 
 | Command | What it does |
 |---|---|
 | `make test` | the checks that CI runs |
-| `make signoff` | rebuilds and signs off 1.0, 1.1 and 1.2 in turn, each with its own checks and views; `SIGNOFF_ARGS=--release` for a release |
-| `make signoff-1.2` | one release alone (also `signoff-1.0`, `signoff-1.1`); `SIGNOFF_1_2_ARGS=--record` records it |
-| `make eco`, `make eco1`, `make g1525` | the 1.0, 1.1 and 1.525 GHz databases |
-| `make views`, `make eco1-views`, `make g1525-views` | the hand-off views of each release |
+| `make signoff` | rebuilds and signs off 1.0 to 1.4, in three chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4), each with its own checks and views; `SIGNOFF_ARGS=--release` for a release |
+| `make signoff-1.3` | one release alone (also `signoff-1.0` to `signoff-1.4`); `SIGNOFF_1_3_ARGS=--record` records it |
+| `make eco`, `make eco1`, `make g1525`, `make spare`, `make metal1` | the databases of 1.0 to 1.4 |
+| `make views`, `make eco1-views`, `make g1525-views`, `make spare-views`, `make metal1-views` | the hand-off views of each release |
+| `make spare-report`, `make metal1-spare-report` | the spare clusters and the spares in use |
 | `make clone-report` | placed fanout and slack of the broadcast registers |
 
 A failing release does not stop the next one from being signed off. `build/` is the build folder and is never
@@ -66,9 +69,9 @@ committed.
 ## CI
 
 CI runs `bash .ci/run`, which installs the packages the checks use, checks that the tools are present and calls
-`make test`. The bench, coverage and mutants of each release run beside the layout steps of each release, from
-synthesis to the routed-design checks and equivalence. In a clean clone of commit e0a433c it took 28 min 11 s alone
-on the machine.
+`make test`. The bench, coverage and mutants of 1.0, 1.1, 1.3 and 1.4 run beside the layout steps of 1.0, 1.1, the
+1.3 base (with its early check) and the 1.4 ECO, from synthesis to the routed-design checks and equivalence. The
+1.2 layout, which the base repeats with the spare step added, is built only by `make signoff`. @CITIME@
 
 ## Open items
 
@@ -78,6 +81,16 @@ on the machine.
 - The 1.1 shift hold at FF is +7.26 ps, on a 1.0 path, about 2.7 ps below the ECO stages' own timing.
 - The grade's worst hold at FF (`err_start` to `u_err_in.index_u0[5]`) is +9.989 ps, 0.011 ps under the flow's
   10 ps margin. The 2.5 ps between sign-off and the ECO round on that end is not traced.
+- The worst hold of the base and of 1.4 (`reg_wdata[0]` to `u_reg_port.core_data[0]` at FF) is +9.51 ps, 0.49 ps
+  under the flow's 10 ps margin.
+- Nine of the 45 spares that 1.4 wires sit more than 10 um from a load: they carry the tap units' flags 20 to 45 um
+  into the register unit.
+- The project's equivalence check finds no relation between the registers of the 1.4 netlist and its RTL and ends
+  without an answer (`make metal1-equiv-own`, a listed miss). The sign-off command's `equiv` and `rtl` checks prove it (CI runs `equiv`).
+- Sign-off's frozen check of 1.4 counts one cell added and one removed while its base layers and every placed
+  instance are unchanged; the count is not traced.
+- The 1.4 workload adapts at mu 7 to 9 (5 to 9 before), so that its traffic clips no tap. Its power stimulus differs
+  from the earlier releases'.
 - Control mutants 92 and 107 (and 99 in the grade) are caught only by the reset checks of the second bench, so a
   release counts 18 of 20.
 - The router's timer slows full-adder arcs by about 10 ps under case analysis, so the flow leaves `scan_en` open.
