@@ -88,7 +88,7 @@ SIGNOFF_1_4_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_MARKS := $(BUILD)/signoff/marks
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-chain-1.0 signoff-chain-1.2 signoff-chain-1.3
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 
 signoff-1.0: eco
 	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.0-*
@@ -134,27 +134,21 @@ signoff-1.4: spare metal1
 	$(MAKE) metal1-views-check || touch $(SIGNOFF_MARKS)/1.4-views
 	@$(call report_parts,1.4)
 
-# The releases run as three chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4), once the
-# databases that more than one chain reads are built. Each sign-off run takes SIGNOFF_CHAIN_JOBS
-# jobs and each layout its fixed thread count, so results do not depend on the schedule. A
-# failing release never stops another from being signed off.
+# The releases run as three chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4). The databases
+# are built first, each build a make of its own, since the layout's own make may not run in
+# parallel with itself; then the chains sign off, the 1.2 chain reading the 1.1 database and the
+# 1.3 chain the 1.2 database for their frozen boundaries. Each sign-off run takes
+# SIGNOFF_CHAIN_JOBS jobs and each layout its fixed thread count, so results do not depend on the
+# schedule. A failing release never stops another from being signed off.
 SIGNOFF_CHAIN_JOBS ?= 5
 SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4
-
-signoff-chain-1.0: eco1
-	-$(MAKE) signoff-1.0
-	-$(MAKE) signoff-1.1
-
-signoff-chain-1.2: eco1 g1525
-	-$(MAKE) signoff-1.2
-
-signoff-chain-1.3: g1525 spare metal1
-	-$(MAKE) signoff-1.3
-	-$(MAKE) signoff-1.4
+SIGNOFF_CHAIN = $(MAKE) -j1 SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS)
 
 signoff:
 	rm -rf $(SIGNOFF_MARKS)
-	-$(MAKE) -k -j3 SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS) signoff-chain-1.0 signoff-chain-1.2 signoff-chain-1.3
+	$(MAKE) -j1 eco1 & $(MAKE) -j1 g1525 & $(MAKE) -j1 metal1 & wait
+	{ $(SIGNOFF_CHAIN) signoff-1.0; $(SIGNOFF_CHAIN) signoff-1.1; } & $(SIGNOFF_CHAIN) signoff-1.2 & \
+	  { $(SIGNOFF_CHAIN) signoff-1.3; $(SIGNOFF_CHAIN) signoff-1.4; } & wait
 	@failed=""; for release in $(SIGNOFF_RELEASES); do \
 	  if [ -e $(SIGNOFF_MARKS)/$$release-passed ]; then echo "make signoff: release $$release passed"; \
 	  else echo "make signoff: release $$release failed or did not run"; failed="$$failed $$release"; fi; done; \
