@@ -71,7 +71,9 @@ committed.
 CI runs `bash .ci/run`, which installs the packages the checks use, checks that the tools are present and calls
 `make test`. The bench, coverage and mutants of 1.0, 1.1, 1.3 and 1.4 run beside the layout steps of 1.0, 1.1, the
 1.3 base (with its early check) and the 1.4 ECO, from synthesis to the routed-design checks and equivalence. The
-1.2 layout, which the base repeats with the spare step added, is built only by `make signoff`. @CITIME@
+1.2 layout, which the base repeats with the spare step added, is built only by `make signoff`. In a clean clone of commit b55792e with an empty HOME it took 40 min 4 s, for its
+last 10 minutes beside a release run on the same machine (28 min 11 s for e0a433c, which built the grade in place of
+the base and 1.4).
 
 ## Open items
 
