@@ -504,6 +504,10 @@ $(METAL1_PLAN_FILE): $(METAL1_SYNTH_DONE) $(SPARE)/synth/feq.v scripts/metal_eco
 
 metal1-plan: $(METAL1_PLAN_FILE)
 
+# The plan of a small case, and of its copy with a gate type that no spare cell has, which must fail.
+metal1-plan-test:
+	bash scripts/metal_eco_plan_test.sh
+
 # Sign-off's own parasitics of the finished base, which the ECO stage times the new ends on before
 # it routes them.
 METAL1_PARASITICS_DIR := $(abspath $(SPARE))/signoff/final/parasitics
@@ -530,7 +534,7 @@ METAL1_CHECK_ARGS = FINAL_NETLIST=$(abspath $(METAL1_FLOW_RESULTS))/6_final.v FI
 METAL1_VIEW_ARGS = VIEW_ODB=$(abspath $(METAL1_FLOW_RESULTS))/6_final.odb VIEW_GDS=$(abspath $(METAL1_FLOW_RESULTS))/6_final.gds \
   VIEWS=$(abspath $(METAL1))/views VIEWS_CHECK=$(abspath $(METAL1))/views_check
 
-.PHONY: metal1-plan metal1 metal1-ci-signoff metal1-check-route metal1-equiv metal1-equiv-own metal1-own-checks metal1-views metal1-views-check \
+.PHONY: metal1-plan metal1-plan-test metal1 metal1-ci-signoff metal1-check-route metal1-equiv metal1-equiv-own metal1-own-checks metal1-views metal1-views-check \
         metal1-picture metal1-spare-report
 
 metal1-ci-signoff: $(METAL1_SRC)/patched
@@ -630,7 +634,8 @@ sram-check-report-1.1: $(foreach run,$(SRAM_CHECK_RUNS),$(REPORTS_11)/sram_check
 # patched sources of every release are made; they share no build product and no sign-off folder.
 # The base of 1.3 stands in for the grade's layout, which only make signoff builds: it is the
 # grade's flow with the spare step, and 1.4 is made on it.
-CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff spare-model spare-ci-signoff metal1-model metal1-ci-signoff
+CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff spare-model spare-ci-signoff metal1-model metal1-ci-signoff \
+               metal1-plan-test
 CI_LAYOUT := eco check-floorplan check-floorplan-unchained check-route ci-layout vt-share early equiv-final \
              eco1 eco1-check-route eco1-equiv \
              spare spare-early spare-check-floorplan spare-check-route spare-equiv spare-report spare-report-missing \
