@@ -7,6 +7,11 @@ equalizer. Each slice sits between the FFT block on its west side and the
 IFFT block on its east side, takes error bins and the phase slope from the
 north and has its register port on the south edge.
 
+Releases 1.3 and 1.4 are commit a089baf. Release 1.3 is a spare-cell base of
+the 1.525 GHz grade and release 1.4 a metal-only change on it (section The
+spare-cell base and its metal changes); their release run (release-1.4)
+passed the whole sign-off of all five releases with nothing open, and the
+own checks, the views and their read-back check on each release's database.
 Release 1.2 is commit d2db381, release 1.1 is commit b9935de, and release
 1.0 is commit f01e4fb. Release 1.2 adds the 1.525 GHz grade (section The
 1.525 GHz grade); its release run (release-1.2) passed the whole sign-off of

@@ -40,3 +40,4 @@ host_656,g1525,,,,,,,locked bench host_update at exactly 656 ps on the grade RTL
 metal1_rec,metal1,9.31,0,9.511,0,0,9176.6,signoff feq_metal1 --record SIGNOFF PASS 29; setup +9.31 ps at u_tap_b0_x.tap_u6[17]; hold +9.511 ps FF at reg_wdata[0]; frozen: base layers clock tree and V7 to M9 unchanged, 104 nets rerouted; power 112.2 mW; IR 1.63/1.65%; own checks and views pass
 clones_1_3,spare_eco,,,,,,,clone report on the 1.3 database; closest group slope +32.6 ps; closest cloned group mu +34.1 ps
 clones_1_4,metal1,,,,,,,clone report on the 1.4 database; closest group slope +32.6 ps; closest cloned group mu +34.1 ps; valid U5 +113.1 ps (1.3: +150.7)
+release_1_4,metal1,9.31,0,9.511,0,0,9176.6,make signoff --release from a clean clone of a089baf; SIGNOFF PASS for feq feq_eco1 feq_1525 feq_spare and feq_metal1 with release true; fingerprint equal; DEFs of 1.1 to 1.4 equal to the recorded runs; own checks and views check in both modes pass for each release; 153 min

@@ -35,6 +35,7 @@ spare-rec    1.3, --record       +12.6 (so)  0           +9.51 (so)   0         
 m1-trial-2   1.4 trial, spare-3  -10.1       ..          +25.3 (new)  0            0      9,177     metal_eco.rst
 metal1-3     1.4 ECO stage       +3.9        0           +17.2 (new)  0            0      9,177     metal_eco.rst
 metal1-rec   1.4, --record       +9.3 (so)   0           +9.51 (so)   0            0      9,177     metal_eco.rst
+release-1.4  1.3, 1.4 --release   +9.3 (so)   0           +9.51 (so)   0            0      9,177     release_1_3_1_4.rst
 ===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
 
 The flow's own table of every run, deciding or not, is runs.csv.

@@ -42,7 +42,8 @@ are in the integration notes, and the run records are in `runs/`.
 | 1.0 | f01e4fb | the block at 1.475 GHz (`feq`) | release-1 | SIGNOFF PASS, nothing open |
 | 1.1 | b9935de | row holds (CONTROL.hold_x, hold_y) as an ECO of 47 cells on the 1.0 layout (`feq_eco1`) | release-1.1 | SIGNOFF PASS for 1.0 and 1.1, nothing open |
 | 1.2 | d2db381 | the 1.525 GHz grade (`feq_1525`), built again from synthesis | release-1.2 | SIGNOFF PASS for 1.0, 1.1 and 1.2, nothing open |
-<!-- releases 1.3 and 1.4 rows go here -->
+| 1.3 | a089baf | the spare-cell base of the 1.525 GHz grade with a metal-programmable revision field (`feq_spare`) | release-1.4 | SIGNOFF PASS for 1.0 to 1.4, nothing open |
+| 1.4 | a089baf | STATUS[5] saturated and revision 3, by metal and via edits alone on the 1.3 database (`feq_metal1`) | release-1.4 | SIGNOFF PASS for 1.0 to 1.4, nothing open |
 
 Each release run is `make signoff SIGNOFF_ARGS=--release` in a clean clone of its commit, with the own checks and the
 hand-off views read back in both modes on every release database.
