@@ -562,6 +562,15 @@ metal1-equiv-own: metal1
 metal1-spare-report: metal1
 	set -o pipefail; $(PYTHON) scripts/spare_report.py --def $(METAL1_FLOW_RESULTS)/6_final.def | tee $(METAL1)/spare_report.txt
 
+# The ECO stage's cell and M8/M9 checks on the 1.4 database as it is, which must pass, and with a
+# cell moved by one site or an M8 stripe shortened, which must each fail.
+METAL1_FAULTS_DIR := $(METAL1)/eco_faults
+
+.PHONY: metal1-eco-faults
+
+metal1-eco-faults: metal1
+	$(METAL1_FAULTS_ENV) bash scripts/metal_eco_check_faults.sh $(METAL1_FLOW_RESULTS)/6_final.odb $(METAL1_FAULTS_DIR)
+
 metal1-own-checks: metal1
 	$(METAL1_MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report $(METAL1_CHECK_ARGS)
 	$(MAKE) metal1-spare-report
@@ -639,7 +648,7 @@ CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff spare-model spare-ci-
 CI_LAYOUT := eco check-floorplan check-floorplan-unchained check-route ci-layout vt-share early equiv-final \
              eco1 eco1-check-route eco1-equiv \
              spare spare-early spare-check-floorplan spare-check-route spare-equiv spare-report spare-report-missing \
-             metal1 metal1-check-route metal1-equiv
+             metal1 metal1-check-route metal1-equiv metal1-eco-faults
 
 .PHONY: test-function test-layout
 

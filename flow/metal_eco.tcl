@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] metal_eco_changes.tcl]
 load_design 6_final.odb 6_final.sdc
 
 set block [ord::get_db_block]
@@ -6,18 +7,6 @@ set dbu [$block getDbUnitsPerMicron]
 set eco_dir $::env(ECO_RESULTS_DIR)
 file mkdir $eco_dir
 set report [open $eco_dir/metal_eco.rpt w]
-
-proc note {id text} {
-  puts $::report $text
-  flush $::report
-  utl::info FLW $id "METAL ECO: $text"
-}
-
-proc fail {id text} {
-  puts $::report "FAIL: $text"
-  close $::report
-  utl::error FLW $id "METAL ECO: $text"
-}
 
 proc um {value} {
   return [format "%.2f" [expr {double($value) / $::dbu}]]
@@ -142,78 +131,9 @@ foreach gate $plan_gates {
 note 806 "plan: [dict size $plan_flops] flops, [llength $plan_gates] gates ([join [lmap {type count} $gate_types {list $count $type}] {, }]), [llength $plan_moves] moves, [llength $plan_revision] revision bits"
 
 # START STATE
-# Every instance's master, place, orientation and status, and every net's wire, to compare at the end.
-proc instance_state {} {
-  set state {}
-  foreach inst [$::block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-  }
-  return $state
-}
-
-proc shape_text {shape} {
-  if {[$shape isVia]} {
-    set via [$shape getTechVia]
-    if {$via == "NULL"} {
-      set via [$shape getVia]
-    }
-    return "[$via getName]@[$shape xMin],[$shape yMin]"
-  }
-  return "[[$shape getTechLayer] getName]@[$shape xMin],[$shape yMin],[$shape xMax],[$shape yMax]"
-}
-
-# Shapes on M8 and M9, and vias with a metal there, of signal and special nets alike.
-set top_layers {M8 M9}
-proc top_shape {shape} {
-  if {[$shape isVia]} {
-    set via [$shape getTechVia]
-    if {$via == "NULL"} {
-      return 0
-    }
-    return [expr {[[$via getBottomLayer] getName] in $::top_layers || [[$via getTopLayer] getName] in $::top_layers}]
-  }
-  return [expr {[[$shape getTechLayer] getName] in $::top_layers}]
-}
-
-proc wire_state {} {
-  set wires {}
-  set top {}
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  foreach net [$::block getNets] {
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      set text {}
-      $shapes begin $wire
-      while {[$shapes next $shape]} {
-        set item [shape_text $shape]
-        lappend text $item
-        if {[top_shape $shape]} {
-          lappend top "[$net getName] $item"
-        }
-      }
-      dict set wires [$net getName] [join $text " "]
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        set layer [$box getTechLayer]
-        if {$layer == "NULL"} {
-          set via [$box getTechVia]
-          if {$via != "NULL" && ([[$via getBottomLayer] getName] in $::top_layers || [[$via getTopLayer] getName] in $::top_layers)} {
-            lappend top "[$net getName] special [$via getName]@[$box xMin],[$box yMin]"
-          }
-        } elseif {[$layer getName] in $::top_layers} {
-          lappend top "[$net getName] special [$layer getName]@[$box xMin],[$box yMin],[$box xMax],[$box yMax]"
-        }
-      }
-    }
-  }
-  return [list $wires [lsort $top]]
-}
-
-set start_insts [instance_state]
-lassign [wire_state] start_wires start_top
-note 807 "start: [dict size $start_insts] instances, [dict size $start_wires] routed nets, [llength $start_top] shapes on M8 and M9"
+# Every instance and wire, to compare at the end.
+set start_state [layout_state $block]
+note 807 "start: [dict size [dict get $start_state insts]] instances, [dict size [dict get $start_state wires]] routed nets, [llength [dict get $start_state top]] shapes on M8 and M9"
 
 # DATABASE NAMES
 # Names that synthesis escaped keep a backslash before each bracket in the database.
@@ -1407,52 +1327,8 @@ note 856 "after routing, $setup_failing new ends fail setup and $hold_failing ar
 report_scenes "after routing, extracted, other ends"
 
 # CHANGES
-set end_insts [instance_state]
-set added 0
-set removed 0
-set moved 0
-set resized 0
-dict for {name state} $end_insts {
-  if {![dict exists $start_insts $name]} {
-    incr added
-    note 844 "added $name"
-    continue
-  }
-  lassign [dict get $start_insts $name] master location orient status
-  if {$master != [lindex $state 0]} {
-    incr resized
-    note 844 "resized $name $master to [lindex $state 0]"
-  }
-  if {$location != [lindex $state 1] || $orient != [lindex $state 2] || $status != [lindex $state 3]} {
-    incr moved
-    note 844 "moved $name"
-  }
-}
-dict for {name state} $start_insts {
-  if {![dict exists $end_insts $name]} {
-    incr removed
-    note 844 "removed $name"
-  }
-}
-lassign [wire_state] end_wires end_top
-set changed {}
-dict for {name text} $end_wires {
-  if {![dict exists $start_wires $name] || [dict get $start_wires $name] != $text} {
-    lappend changed $name
-  }
-}
-dict for {name text} $start_wires {
-  if {![dict exists $end_wires $name]} {
-    lappend changed $name
-  }
-}
-foreach name $changed {
-  if {![dict exists $touched $name]} {
-    note 845 "wire changed on $name, which the edit did not touch"
-  }
-}
+set changes [compare_layouts $start_state [layout_state $block] $touched]
 puts $report "nets routed again: [lsort [dict keys $touched]]"
-set top_same [expr {$start_top == $end_top}]
 set layers {}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
@@ -1469,16 +1345,9 @@ dict for {name net} $touched {
   }
 }
 note 859 "wire shapes of the nets routed again, by layer: [lsort -stride 2 $layers]"
-note 846 "cells_added $added cells_removed $removed cells_resized $resized cells_moved $moved nets_rerouted [llength $changed] hold_cells $hold_cells"
-note 847 "shapes on M8 and M9: [llength $start_top] before, [llength $end_top] after, [expr {$top_same ? {unchanged} : {CHANGED}}]"
 
 # A failed check leaves no database behind for the flow's next step.
-if {$added || $removed || $resized || $moved} {
-  fail 848 "cells were added, removed, resized or moved"
-}
-if {!$top_same} {
-  fail 849 "wires on M8 or M9 changed"
-}
+check_changes $changes [list hold_cells $hold_cells]
 
 orfs_write_db $eco_dir/6_1_fill.odb
 write_sdc -mode func -no_timestamp $eco_dir/6_1_fill.sdc

@@ -166,7 +166,8 @@ Routing and frozen figures
   other net's wire changed. Router DRC 0.
 - The rerouted nets use M2 to M7 (817, 459, 176, 102, 21 and 4 wire shapes).
   The 41 shapes on M8 and M9, all of the power grid, are the same before and
-  after.
+  after. That run counted the grid's stripes only; the check now counts its
+  vias to M8 and M9 as well (501 shapes, see Checks of the stage on bad input).
 - Every instance keeps its master, place, orientation and status: 0 added,
   removed, resized or moved. Fill was not touched.
 
@@ -272,8 +273,92 @@ ports, pins, pin order, outline, base layers, clock tree and the layers V7,
 M8, V8 and M9 unchanged, and gives 104 nets rerouted, 0 cells resized or
 moved, and one cell added and one removed. The DEF components of the base
 and of 1.4 are the same 83,070 names and masters, and the base-layer check
-finds every cell in its place, so the added and removed cell of that count
-was not traced further.
+finds every cell in its place. The cell added and the cell removed are the
+two ties of revision bit 0 (see Sign-off's cell count).
+
+Sign-off's cell count
+---------------------
+
+Sign-off counts added and removed cells on netlists that it writes from the
+start and final layouts, and a cell with no connected pin is left out of that
+count. We compared the connected instances of the 1.3 DEF (``spare_eco``) and
+the 1.4 DEF, that is every component with at least one signal pin on a net.
+Each side has 48,137 of the 83,070 components, and the two sets differ in the
+two ties of revision bit 0, which the revision change swaps:
+
+==============================================  ========  ================  ================
+Instance                                        Master    1.3               1.4
+==============================================  ========  ================  ================
+``u_regs.u_revision.g_bit[0].g_low.u_tie``      TIELOx1   L on ``_08643_``  open
+``spare_revision0_tie``                         TIEHIx1   open              H on ``_08643_``
+==============================================  ========  ================  ================
+
+The start and final netlists in sign-off's frozen folder of the recorded run
+show the same swap:
+
+::
+
+   start  TIEHIx1_ASAP7_75t_L spare_revision0_tie ();
+   start  TIELOx1_ASAP7_75t_L \u_regs.u_revision.g_bit[0].g_low.u_tie  (.L(_08643_));
+   final  TIEHIx1_ASAP7_75t_L spare_revision0_tie (.H(_08643_));
+   final  TIELOx1_ASAP7_75t_L \u_regs.u_revision.g_bit[0].g_low.u_tie  ();
+
+Sign-off therefore counts ``spare_revision0_tie`` as added and the TIELO of
+bit 0 as removed. Both cells keep their master and place in the DEF, and the
+34,933 cells with no connected pin in each of sign-off's netlists differ in
+these two names alone. The figures come from the open tie of the pair, and 1.4 adds, removes
+and moves no cell.
+
+Checks of the stage on bad input
+--------------------------------
+
+At its end the stage compares every instance and every shape on M8 and M9
+with the state that it took before the edit, and stops without writing a
+database if a cell was added, removed, resized or moved (FLW-848) or a shape
+on M8 or M9 changed (FLW-849). These checks are in
+``flow/metal_eco_changes.tcl``, which the stage sources, so that
+``scripts/metal_eco_check_faults.sh`` runs the same procedures on the 1.4
+database. It takes the start state, changes the block in memory as a bad
+edit would, and checks it. The script passes only if the database as it is
+passes and each fault stops with its own error (``make metal1-eco-faults``,
+about 6 s).
+
+=======  =========================================================  ====  ========
+Case     Change after the start state                               Exit  Error
+=======  =========================================================  ====  ========
+none     none                                                       0     none
+moved    ``spare_grid19_flop0`` one site (54 nm) to the right       1     FLW-0848
+m8       VDD's M8 stripe at y = 84.88 um, 1 um shorter at its end   1     FLW-0849
+=======  =========================================================  ====  ========
+
+::
+
+   fault: spare_grid19_flop0 moved from 69822 53460 to 69876 53460, one site
+   [INFO FLW-0844] METAL ECO: moved spare_grid19_flop0
+   [INFO FLW-0846] METAL ECO: cells_added 0 cells_removed 0 cells_resized 0 cells_moved 1 nets_rerouted 0
+   [INFO FLW-0847] METAL ECO: shapes on M8 and M9: 501 before, 501 after, unchanged
+   [ERROR FLW-0848] METAL ECO: cells were added, removed, resized or moved
+
+   fault: M8 stripe of VDD at 1512 84080 132516 85680 cut back to 131516 at its right end
+   [INFO FLW-0846] METAL ECO: cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0 nets_rerouted 0
+   [INFO FLW-0847] METAL ECO: shapes on M8 and M9: 501 before, 501 after, CHANGED
+   [ERROR FLW-0849] METAL ECO: wires on M8 or M9 changed
+
+The first version of the M8 and M9 check held the grid's 41 stripes but
+not its 460 block vias (``via7_8`` and ``via8_9``), which have no tech via.
+It now takes the block via where there is no tech via, and counts 501
+shapes. The lines above are from that version.
+
+The script itself was seen to fail once. With the move test weakened in a
+copy of the check file (place and orientation both had to differ), it
+reported ``moved: NOT as expected`` and exited 1.
+
+Moving the checks into their own file changed no result. The stage was run
+again on the same base, plan and parasitics into a scratch folder (4 threads
+against the 8 of metal1-3), and its FLW lines, report, bindings, SDC and
+extraction equal those of metal1-3. The flow's final report step on its
+``6_1_fill.odb`` wrote a ``6_final.def`` byte for byte equal to the 1.4 one
+(sha256 8bbf2b7a...), and the same ``6_final.v`` and ``6_final.spef``.
 
 Open
 ----
@@ -284,8 +369,6 @@ Open
   unchanged base netlist alike (no register relation found, with the patched
   synthesis's hints), so equivalence rests on the random check above until
   that job is set up for the base.
-- The frozen and M8/M9 checks of the stage were not seen to fail, because no
-  plan can move a cell or a wire there.
 - On spare-2, spare inverters were short near the tap units (each tap cone
   takes up to six and its three dense clusters held three), and the status
   group's clusters sat between the two halves of ``read_data``. spare-3 has
