@@ -65,6 +65,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 # A layout variant names its own settings file and extra hooks.
 FLOW_FLOORPLAN_HOOKS ?=
 FLOW_PLACE_HOOKS ?=
+FLOW_CTS_HOOKS ?=
 
 $(FLOW_RESULTS)/floorplan.hooks: flow/config.mk $(FLOW_CONFIG) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_FLOORPLAN_HOOKS) | $(FLOW_RESULTS)/1_2_yosys.v
 	rm -f $(FLOW_STAGE_FILES)
@@ -74,7 +75,7 @@ $(FLOW_RESULTS)/place.hooks: flow/scan_stitch.tcl $(FLOW_PLACE_HOOKS) $(FLOW_RES
 	rm -f $(FLOW_RESULTS)/[3-6]_* $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/*.def
 	touch $@
 
-$(FLOW_RESULTS)/cts.hooks: flow/cts.tcl flow/post_cts.tcl $(FLOW_RESULTS)/place.hooks
+$(FLOW_RESULTS)/cts.hooks: flow/cts.tcl flow/post_cts.tcl $(FLOW_CTS_HOOKS) $(FLOW_RESULTS)/place.hooks
 	rm -f $(FLOW_RESULTS)/[4-6]_* $(FLOW_RESULTS)/[4-6]_*.def
 	touch $@
 
@@ -403,7 +404,10 @@ METAL1_PARASITICS ?=
 
 .PHONY: metal1-eco
 
-$(METAL1_RESULTS)/6_1_fill.odb: $(FINAL_ODB) flow/metal_eco.tcl $(METAL1_PLAN) $(ECO_SHIFT_SDC) $(FLOW_OBJECTS)/vars.sh \
+# The stage's change checks, run alone on a database by scripts/metal_eco_check_faults.sh.
+METAL1_FAULTS_ENV = PNR="$(LAYPNR) -threads 1"
+
+$(METAL1_RESULTS)/6_1_fill.odb: $(FINAL_ODB) flow/metal_eco.tcl flow/metal_eco_changes.tcl $(METAL1_PLAN) $(ECO_SHIFT_SDC) $(FLOW_OBJECTS)/vars.sh \
   $(METAL1_PARASITICS)/SS.spef $(METAL1_PARASITICS)/FF.spef
 	@test -n "$(METAL1_PLAN)" -a -n "$(METAL1_PARASITICS)" || { echo "metal1-eco: no plan or parasitics named"; exit 1; }
 	mkdir -p $(METAL1_RESULTS) $(METAL1_REPORTS) $(METAL1_LOGS)
