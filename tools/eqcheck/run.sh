@@ -55,7 +55,33 @@ if [ "${EQCHECK_SCAN:-0}" = 1 ]; then
 else
     cp "$netlist" "$work/in/net.v"
 fi
+
+# HINTS
+# Where a metal ECO put new registers into spare flops, the copy of the ladder names the spares
+# from the ECO's bindings, since the layout keeps the spares' own names and no other pairing of
+# those registers is found.
 cp -r "$stages" "$work/in/stages"
+if [ -n "${EQCHECK_BINDINGS:-}" ]; then
+    if [ ! -s "$EQCHECK_BINDINGS" ]; then
+        echo "eqcheck: missing $EQCHECK_BINDINGS" >&2
+        exit 1
+    fi
+    ladder=$work/in/stages/ladder.txt
+    awk -F '\t' -v OFS='\t' '
+        NR == FNR {
+            split($0, binding, " ")
+            spare[binding[1]] = binding[3]
+            if (binding[2] ~ /DF/) flops[binding[1]] = 1
+            next
+        }
+        $2 == "kept" && ($1 in spare) { $3 = spare[$1]; delete flops[$1] }
+        { print }
+        END {
+            for (name in flops) { print "eqcheck: the ladder has no register " name > "/dev/stderr"; failed = 1 }
+            exit failed
+        }' "$EQCHECK_BINDINGS" "$ladder" > "$ladder.bound" || exit 1
+    mv "$ladder.bound" "$ladder"
+fi
 
 # JOB
 liberty=$(printf "'%s', " "${libraries[@]}")
