@@ -47,6 +47,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STAGE_FILES = $(FLOW_RESULTS)/[2-6]_* $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/*.def
 
 .PHONY: floorplan place cts global-route route final stage-report eco views place-report place-picture route-report route-picture final-picture \
+        congestion-picture \
         clean-flow
 
 # INPUTS
@@ -172,6 +173,17 @@ $(ROUTED_DEF): $(FLOW_RESULTS)/5_route.odb $(FLOW_OBJECTS)/vars.sh
 route-picture: route $(ROUTED_DEF)
 	bash -c '$(FLOW_ENV) && export DEF_FILE=$(ROUTED_DEF) PICTURE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen \
 	  && $(OPENROAD) -no_splash -exit $(abspath flow/picture.tcl)'
+
+# Congestion and placement density maps of a saved stage, from the open router's own global route
+# of that stage with the flow's layer adjustment.
+CONGESTION_DB ?= 5_1_grt
+
+congestion-picture: $(FLOW_OBJECTS)/vars.sh
+	bash -c '$(FLOW_ENV) && echo "read_db $(FLOW_RESULTS)/$(CONGESTION_DB).odb; write_def $(FLOW_RESULTS)/$(CONGESTION_DB).def" \
+	  > $(FLOW_WORK)/write_congestion_def.tcl && $(LAYPNR) -exit $(FLOW_WORK)/write_congestion_def.tcl \
+	  && export DEF_FILE=$(FLOW_RESULTS)/$(CONGESTION_DB).def PICTURE_ROUTING=$(FLOW_REPORTS)/congestion_$(CONGESTION_DB).png \
+	  PICTURE_DENSITY=$(FLOW_REPORTS)/density_$(CONGESTION_DB).png QT_QPA_PLATFORM=offscreen \
+	  && $(OPENROAD) -no_splash -exit $(abspath flow/congestion_picture.tcl)'
 
 # The final database in outline: cells, macros and the upper straps of the grid.
 FINAL_PICTURE := $(ECO_REPORTS)/overview.png
