@@ -551,12 +551,13 @@ metal1-check-route: metal1
 metal1-equiv: metal1
 	signoff run $(METAL1_CONFIG) --only equiv --out $(BUILD)/signoff/ci-metal1-equiv
 
-# The project's equivalence check of the ECO netlist, scan chains stitched, against the patched RTL,
-# a listed miss: it finds no relation between the registers, whose polarity and cones differ
-# between the spare-type synthesis and the base's layout, and ends without an answer (exit 2).
+# The project's equivalence check of the ECO netlist, scan chains stitched, against the patched RTL.
+# The ECO's new registers sit in spare flops under the spares' names, which the check takes from
+# the ECO stage's bindings.
 metal1-equiv-own: metal1
 	$(MAKE) equiv EQUIV_NETLIST=$(METAL1_FLOW_RESULTS)/6_final.v EQUIV_SCAN=1 EQUIV_DIR=$(METAL1)/equiv \
-	  SYNTH_RTL="$(METAL1_SRC_RTL)" SYNTH_DIR=$(METAL1_SYNTH_DIR) SYNTH_STAGES=$(METAL1_SYNTH_DIR)/stages
+	  SYNTH_RTL="$(METAL1_SRC_RTL)" SYNTH_DIR=$(METAL1_SYNTH_DIR) SYNTH_STAGES=$(METAL1_SYNTH_DIR)/stages \
+	  EQUIV_BINDINGS=$(METAL1_FLOW_RESULTS)/metal_eco_bindings.txt
 
 # Spares in use after the ECO, and the base's spares left.
 metal1-spare-report: metal1
@@ -648,7 +649,7 @@ CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff spare-model spare-ci-
 CI_LAYOUT := eco check-floorplan check-floorplan-unchained check-route ci-layout vt-share early equiv-final \
              eco1 eco1-check-route eco1-equiv \
              spare spare-early spare-check-floorplan spare-check-route spare-equiv spare-report spare-report-missing \
-             metal1 metal1-check-route metal1-equiv metal1-eco-faults
+             metal1 metal1-check-route metal1-equiv metal1-equiv-own metal1-eco-faults
 
 .PHONY: test-function test-layout
 

@@ -195,6 +195,38 @@ stage was seen to fail on a plan with an AND2 in place of a NOR2:
 
    [ERROR FLW-0822] METAL ECO: plan gate _100568_ is AND2x2, a type that no spare cell has
 
+Equivalence by the project's own check
+--------------------------------------
+
+The project's own equivalence check proves the 1.4 netlist, chains stitched and ``scan_en`` held
+at 0, equal to the patched RTL (``make metal1-equiv-own``). It first ended without an answer with
+either set of synthesis hints. With the patched synthesis's hints, 6,098 of its 6,103 register
+instances are in the 1.4 netlist. The five new registers sit in spare flops that keep the spares'
+names (``spare_grid19_flop0`` holds ``u_regs.status_saturated``), so they found no partner, the
+point ``u_regs.read_data[5]`` stayed undecided and no register relation was found. With the
+base's hints, ``read_data[5]`` and ``read_data[8]`` (revision bit 0) stayed undecided, because the
+base differs from the 1.4 RTL there. Polarity was not the cause: both syntheses put every register
+on QN.
+
+The check now renames those five registers in its copy of the hints, from the ECO stage's
+bindings file.
+
+========  ============================================  ==================================================  ==========
+Run       Hints                                         Result                                              Time
+========  ============================================  ==================================================  ==========
+before    patched synthesis                             no answer, ``read_data[5]`` undecided, 5 unpaired   103 s
+before    base synthesis                                no answer, ``read_data[5]`` and ``[8]`` undecided   167 s
+after     patched synthesis, spare names from bindings  EQUIVALENT, 1,622 of 1,622 points                  21 to 24 s
+========  ============================================  ==================================================  ==========
+
+On copies of the netlist, putting the revision tie back gave a difference at ``reg_rdata[8]``.
+Changing one bound NAND2 to a NOR2, or tying the D pin of the ``status_saturated`` flop low,
+ended without an answer, which fails the target as well. A bindings file that is missing, or
+that names a flop with no register in the hints, stops the check. The 1.3 base is proved by the
+same check unchanged (``make spare-equiv``, 26 s, 1,622 of 1,622 points), so the 12 compare points
+of ``u_phase.base_product`` that sign-off's own RTL check leaves to random runs are proved for
+1.3 and 1.4 as for 1.0 to 1.2.
+
 How the binding got here
 ------------------------
 
@@ -365,10 +397,6 @@ Open
 
 - Trial-1 timed the base on the router's extraction; trial-2 and metal1-3
   read sign-off's own SS and FF extraction of the finished base.
-- The block's equivalence job was inconclusive on the ECO netlist and on the
-  unchanged base netlist alike (no register relation found, with the patched
-  synthesis's hints), so equivalence rests on the random check above until
-  that job is set up for the base.
 - On spare-2, spare inverters were short near the tap units (each tap cone
   takes up to six and its three dense clusters held three), and the status
   group's clusters sat between the two halves of ``read_data``. spare-3 has

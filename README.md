@@ -80,7 +80,13 @@ the base and 1.4).
 
 - The register files' timing, power and IR drop rest on the kit's typical-only views and the 1.8 mW estimate.
 - The sign-off command's RTL equivalence leaves 12 compare points of `u_phase.base_product` (11 in the grade) to
-  random runs. `make equiv-final`, `make eco1-equiv` and `make g1525-equiv` prove them with `scan_en` held at 0.
+  random runs. `make equiv-final`, `make eco1-equiv`, `make g1525-equiv`, `make spare-equiv` and
+  `make metal1-equiv-own` prove them with `scan_en` held at 0. The 1.4 check names the spare flops that hold the
+  ECO's new registers from the ECO stage's bindings.
+- Sign-off's frozen check of 1.4 counts one cell added and one removed, because it leaves cells with no connected
+  pin out of its count. The revision change of bit 0 leaves the TIELO `u_regs.u_revision.g_bit[0].g_low.u_tie` open
+  and connects the spare TIEHI `spare_revision0_tie` beside it, so no cell is added, removed or moved (run record
+  "Release 1.4 metal ECO", section Sign-off's cell count).
 - The 1.1 shift hold at FF is +7.26 ps, on a 1.0 path, about 2.7 ps below the ECO stages' own timing.
 - The grade's worst hold at FF (`err_start` to `u_err_in.index_u0[5]`) is +9.989 ps, 0.011 ps under the flow's
   10 ps margin. The 2.5 ps between sign-off and the ECO round on that end is not traced.
@@ -88,10 +94,6 @@ the base and 1.4).
   under the flow's 10 ps margin.
 - Nine of the 45 spares that 1.4 wires sit more than 10 um from a load: they carry the tap units' flags 20 to 45 um
   into the register unit.
-- The project's equivalence check finds no relation between the registers of the 1.4 netlist and its RTL and ends
-  without an answer (`make metal1-equiv-own`, a listed miss). The sign-off command's `equiv` and `rtl` checks prove it (CI runs `equiv`).
-- Sign-off's frozen check of 1.4 counts one cell added and one removed while its base layers and every placed
-  instance are unchanged; the count is not traced.
 - The 1.4 workload adapts at mu 7 to 9 (5 to 9 before), so that its traffic clips no tap. Its power stimulus differs
   from the earlier releases'.
 - Control mutants 92 and 107 (and 99 in the grade) are caught only by the reset checks of the second bench, so a
