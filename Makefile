@@ -39,8 +39,11 @@ ci-signoff:
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+# A layout variant with an outline of its own names its settings file.
+FLOORPLAN_CHECK_CONFIG ?= flow/config.mk
+
 check-floorplan: place
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(SCAN_CHAINS)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOORPLAN_CHECK_CONFIG) --chains $(SCAN_CHAINS)
 
 # The same check must fail on the placed design with one flop added outside every chain.
 check-floorplan-unchained: place
@@ -48,7 +51,7 @@ check-floorplan-unchained: place
 	  print "- unchained_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 60000 30000 ) N ;"; done = 1; next } { print }' \
 	  $(PLACED_DEF) > $(BUILD)/unchained.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/unchained.def --netlist $(FLOW_RESULTS)/1_2_yosys.v \
-	  --config flow/config.mk --chains $(SCAN_CHAINS) > $(BUILD)/unchained.txt
+	  --config $(FLOORPLAN_CHECK_CONFIG) --chains $(SCAN_CHAINS) > $(BUILD)/unchained.txt
 	grep 'FAIL  every flop chained' $(BUILD)/unchained.txt | grep -q 'unchained: unchained_flop'
 	echo "check-floorplan fails on a flop outside every chain, as it must"
 
@@ -77,7 +80,7 @@ own-checks: eco
 # SIGN-OFF OF EACH RELEASE
 # Each release is signed off with its own checks, hand-off views and their read-back, from the
 # build, which a clean checkout makes first. Every part runs, and any failing fails the target.
-# SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS to SIGNOFF_1_4_ARGS
+# SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS to SIGNOFF_1_5_ARGS
 # (--record) to one alone, so that recording one release leaves the others' rows as they are.
 SIGNOFF_ARGS ?=
 SIGNOFF_1_0_ARGS ?=
@@ -85,10 +88,11 @@ SIGNOFF_1_1_ARGS ?=
 SIGNOFF_1_2_ARGS ?=
 SIGNOFF_1_3_ARGS ?=
 SIGNOFF_1_4_ARGS ?=
+SIGNOFF_1_5_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_MARKS := $(BUILD)/signoff/marks
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
 
 signoff-1.0: eco
 	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.0-*
@@ -134,21 +138,33 @@ signoff-1.4: spare metal1
 	$(MAKE) metal1-views-check || touch $(SIGNOFF_MARKS)/1.4-views
 	@$(call report_parts,1.4)
 
-# The releases run as three chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4). The databases
-# are built first, each build a make of its own, since the layout's own make may not run in
-# parallel with itself; then the chains sign off, the 1.2 chain reading the 1.1 database and the
-# 1.3 chain the 1.2 database for their frozen boundaries. Each sign-off run takes
+# Release 1.5: the 1.475 GHz block in the compact outline, built from synthesis. Its ports and pin
+# order are held to the 1.1 database.
+signoff-1.5: eco1 compact
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.5-*
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_5_ARGS) --out $(BUILD)/signoff/feq_compact \
+	  || touch $(SIGNOFF_MARKS)/1.5-signoff
+	$(MAKE) compact-own-checks || touch $(SIGNOFF_MARKS)/1.5-own-checks
+	$(MAKE) compact-views-check || touch $(SIGNOFF_MARKS)/1.5-views
+	@$(call report_parts,1.5)
+
+# The releases run as four chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4, and 1.5). The
+# databases are built first, each build a make of its own, since the layout's own make may not run
+# in parallel with itself; the 1.1 synthesis, which the 1.1 ECO and the 1.5 layout both read, is
+# made before them. Then the chains sign off, the 1.2 and 1.5 chains reading the 1.1 database and
+# the 1.3 chain the 1.2 database for their frozen boundaries. Each sign-off run takes
 # SIGNOFF_CHAIN_JOBS jobs and each layout its fixed thread count, so results do not depend on the
 # schedule. A failing release never stops another from being signed off.
-SIGNOFF_CHAIN_JOBS ?= 5
-SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4
+SIGNOFF_CHAIN_JOBS ?= 4
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
 SIGNOFF_CHAIN = $(MAKE) -j1 SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS)
 
 signoff:
 	rm -rf $(SIGNOFF_MARKS)
-	$(MAKE) -j1 eco1 & $(MAKE) -j1 g1525 & $(MAKE) -j1 metal1 & wait
+	$(MAKE) -j1 eco1-synth
+	$(MAKE) -j1 eco1 & $(MAKE) -j1 g1525 & $(MAKE) -j1 metal1 & $(MAKE) -j1 compact & wait
 	{ $(SIGNOFF_CHAIN) signoff-1.0; $(SIGNOFF_CHAIN) signoff-1.1; } & $(SIGNOFF_CHAIN) signoff-1.2 & \
-	  { $(SIGNOFF_CHAIN) signoff-1.3; $(SIGNOFF_CHAIN) signoff-1.4; } & wait
+	  { $(SIGNOFF_CHAIN) signoff-1.3; $(SIGNOFF_CHAIN) signoff-1.4; } & $(SIGNOFF_CHAIN) signoff-1.5 & wait
 	@failed=""; for release in $(SIGNOFF_RELEASES); do \
 	  if [ -e $(SIGNOFF_MARKS)/$$release-passed ]; then echo "make signoff: release $$release passed"; \
 	  else echo "make signoff: release $$release failed or did not run"; failed="$$failed $$release"; fi; done; \
@@ -586,6 +602,89 @@ metal1-picture: metal1
 	$(METAL1_MAKE) final-picture FINAL_DEF=$(abspath $(METAL1_FLOW_RESULTS))/6_final.def FINAL_PICTURE=$(abspath $(METAL1))/overview.png \
 	  PICTURE_SPARES=1
 
+# RELEASE 1.5: THE COMPACT OUTLINE
+# The release 1.1 block laid out again from its synthesis (the 1.1 RTL by the 1.0 script, which
+# release 1.1 also checks its ECO against) in a smaller outline, by its own layout settings and
+# floorplan scripts (flow/compact.mk), as the layout variants compact and compact_eco.
+COMPACT := $(BUILD)/compact
+COMPACT_CONFIG := signoff/feq_compact.toml
+COMPACT_SRC_RTL = $$(ls $(abspath $(ECO1_SRC))/rtl/*.sv | tr '\n' ' ')
+
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) CONFIG=$(COMPACT_CONFIG) \
+  FLOW_CONFIG=$(abspath flow/compact.mk) FLOW_BASE_VARIANT=compact FLOW_ECO_VARIANT=compact_eco \
+  FLOW_FLOORPLAN_HOOKS="$(COMPACT_FLOORPLAN_HOOKS)" FLOW_CTS_HOOKS="$(COMPACT_CTS_HOOKS)" \
+  ECO_SCRIPT=flow/eco_1525.tcl ECO_SIGNOFF_PARASITICS=$(abspath $(COMPACT))/signoff/routed/parasitics \
+  SYNTH_RTL="$(COMPACT_SRC_RTL)" SIM_RTL="$(COMPACT_SRC_RTL)" SYNTH_DIR=$(ECO1_SYNTH_DIR) \
+  SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST) FLOW_NETLIST=$(abspath $(ECO1_SYNTH_NETLIST)) \
+  POWER_BENCH=$(ECO1_SRC)/tb/feq_tb.sv POWER_DESIGN=compact/design.json FLOORPLAN_CHECK_CONFIG=flow/compact.mk
+COMPACT_FLOORPLAN_HOOKS := flow/compact_floorplan.tcl flow/compact_macros.tcl
+COMPACT_CTS_HOOKS := flow/compact_post_cts.tcl
+
+.PHONY: compact-place compact-global-route compact-route compact compact-stage-report compact-place-report \
+        compact-congestion-picture compact-ci-signoff compact-early compact-check-floorplan compact-check-floorplan-outline \
+        compact-check-route compact-equiv compact-own-checks compact-clone-report compact-views compact-views-check \
+        compact-picture signoff-1.5
+
+compact-place: eco1-synth
+	$(COMPACT_MAKE) place
+
+compact-global-route: eco1-synth
+	$(COMPACT_MAKE) global-route
+
+compact-route: eco1-synth
+	$(COMPACT_MAKE) route
+
+compact: eco1-synth
+	$(COMPACT_MAKE) eco
+
+compact-stage-report:
+	$(COMPACT_MAKE) stage-report
+
+compact-place-report: compact-place
+	$(COMPACT_MAKE) place-report
+
+compact-congestion-picture:
+	$(COMPACT_MAKE) congestion-picture
+
+compact-ci-signoff: $(ECO1_SRC)/patched
+	$(COMPACT_MAKE) ci-signoff
+
+compact-early: eco1-synth
+	$(COMPACT_MAKE) early
+
+compact-check-floorplan: eco1-synth
+	$(COMPACT_MAKE) check-floorplan check-floorplan-unchained
+
+# The same check must fail on the compact placement held to 1.0's outline settings.
+compact-check-floorplan-outline: eco1-synth
+	$(COMPACT_MAKE) place
+	! $(PYTHON) scripts/check_floorplan.py --def $(COMPACT)/flow/results/asap7/feq/compact/3_place.odb.def \
+	  --config flow/config.mk --chains $(COMPACT)/flow/results/asap7/feq/compact/scan_chains.txt > $(COMPACT)/outline_1_0.txt
+	grep -q 'FAIL  floorplan utilization' $(COMPACT)/outline_1_0.txt
+	echo "check-floorplan fails on the compact outline held to 1.0's utilization, as it must"
+
+compact-check-route: compact
+	$(COMPACT_MAKE) check-route
+
+compact-equiv: compact
+	$(COMPACT_MAKE) equiv-final
+
+compact-clone-report: compact
+	$(COMPACT_MAKE) clone-report CLONE_DIR=$(abspath $(COMPACT))/clones
+
+compact-own-checks: compact
+	$(COMPACT_MAKE) own-checks
+	$(MAKE) compact-check-floorplan compact-check-floorplan-outline compact-clone-report
+
+compact-views: compact
+	$(COMPACT_MAKE) views
+
+compact-views-check: compact
+	$(COMPACT_MAKE) views-check
+
+compact-picture: compact
+	$(COMPACT_MAKE) final-picture
+
 # Standard-cell power of a whole sign-off run by kind of cell and threshold voltage.
 POWER_INSTANCES ?= $(BUILD)/signoff/feq_1525/power/instances.tsv
 
@@ -640,28 +739,33 @@ sram-check-report-1.1: $(foreach run,$(SRAM_CHECK_RUNS),$(REPORTS_11)/sram_check
 	grep -h '^worst' $^ | tee $(REPORTS_11)/sram_checks_1_1.txt
 
 # CI ENTRY
-# The functional checks and the layout checks run side by side, each list in its order, once the
-# patched sources of every release are made; they share no build product and no sign-off folder.
-# The base of 1.3 stands in for the grade's layout, which only make signoff builds: it is the
-# grade's flow with the spare step, and 1.4 is made on it.
+# The functional checks and two lists of layout checks run side by side, each list in its order,
+# once the patched sources of every release are made; they share no build product and no sign-off
+# folder. The 1.0 list builds 1.1 and then 1.5, which both read the 1.1 synthesis. The base of 1.3
+# stands in for the grade's layout, which only make signoff builds: it is the grade's flow with the
+# spare step, and 1.4 is made on it.
 CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff spare-model spare-ci-signoff metal1-model metal1-ci-signoff \
-               metal1-plan-test
+               metal1-plan-test compact-ci-signoff
 CI_LAYOUT := eco check-floorplan check-floorplan-unchained check-route ci-layout vt-share early equiv-final \
              eco1 eco1-check-route eco1-equiv \
-             spare spare-early spare-check-floorplan spare-check-route spare-equiv spare-report spare-report-missing \
+             compact compact-check-floorplan compact-check-floorplan-outline compact-check-route compact-equiv compact-early
+CI_LAYOUT_SPARE := spare spare-early spare-check-floorplan spare-check-route spare-equiv spare-report spare-report-missing \
              metal1 metal1-check-route metal1-equiv metal1-equiv-own metal1-eco-faults
 
-.PHONY: test-function test-layout
+.PHONY: test-function test-layout test-layout-spare
 
 test:
 	$(MAKE) eco1-src g1525-src spare-src metal1-src
-	$(MAKE) -j2 test-function test-layout
+	$(MAKE) -j3 test-function test-layout test-layout-spare
 
 test-function:
 	$(MAKE) -j1 $(CI_FUNCTION)
 
 test-layout:
 	$(MAKE) -j1 $(CI_LAYOUT)
+
+test-layout-spare:
+	$(MAKE) -j1 $(CI_LAYOUT_SPARE)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -432,3 +432,70 @@ the kit's Liberty tables and earlier runs.
        route check and equivalence, and ``make signoff`` runs the
        independent release chains side by side.
      - CI time on a clean clone (README); the release run's time
+
+Release 1.5
+-----------
+
+The plan for a compact outline of the 1.475 GHz block was read against the
+requirements, the released layouts and their run records. Its rows are
+numbered C1 to C4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At 70% the rows outside the macros and halos fall from 9,478 to
+       8,242 um2 for 6,907 um2 of 1.1 cells and taps, so row density
+       rises from 72.9% to 83.8%. 1.0's global route overflowed at the
+       bank 1 tap macros' pin faces and cleared only with M6 not derated,
+       and its east rows keep 0.71 um over the 14 um floor. A locked 70%
+       outline that cannot route leaves nothing to adjust.
+     - High
+     - The outline is a range, 70% to 67%. 70% is tried first through
+       placement, global route and placed timing against pass marks, the
+       next row only if row density is the cause, and the outline is
+       fixed in the specification before detailed routing.
+     - Trial record "Compact outline trial", with the congestion and
+       density maps and placed timing of each try; the 94% tile mark is
+       recorded against 1.0's own 119%
+   * - C2
+     - The 1.0 floorplan script hard-codes 1.0's core and 63%, the layout
+       settings use it for every build, and the macro and pin scripts
+       place by shares of the core. A 1.5 edit there passes CI if CI drops
+       the 1.0 and 1.1 chains, and the next ``make signoff`` stops at the
+       1.0 fingerprint, with the 1.2 and 1.3 DEFs off their recorded
+       hashes.
+     - Medium
+     - 1.5 has its own layout settings, floorplan, macro and clock-tree
+       scripts; the 1.0 to 1.4 settings and scripts are unchanged. CI
+       keeps the 1.0, 1.1, 1.3 and 1.4 chains with the fingerprint check
+       and adds 1.5.
+     - CI log; release run (fingerprint equal, DEFs of 1.1 to 1.4
+       byte-equal)
+   * - C3
+     - ``err_valid`` to the north port gate's enable is the recurring
+       worst end (-9.4 ps at 678 ps before freeze, -13.8 ps on the first
+       1.3 base). The base fixed it with LVT gates in its RTL, but 1.5
+       keeps the 1.1 RTL and the layout settings bar clock gates from
+       repair.
+     - Medium
+     - A 1.5-only step after the clock tree swaps an RVT clock gate for
+       the LVT gate of the same footprint where its enable reads under
+       20 ps at SS; the RTL is unchanged.
+     - Sign-off setup at SS on the gate enables (run record "Release 1.5
+       closure")
+   * - C4
+     - "1.5 is not declared" after three missed attempts contradicts the
+       requirements, which ship views from the best routed database and
+       say in the README that it is not signed off.
+     - Medium
+     - A miss stays in ``signoff/pending`` with its figure and cause, the
+       views ship from the best database, and the README says that 1.5
+       is not signed off; 1.0 to 1.4 still pass under ``--release``.
+     - Release run

@@ -496,6 +496,95 @@ Buses are in lane-major order along their edge. Each edge has more than
 scripts that find their objects by query, and we refine this picture at
 placement from the congestion map and the worst paths.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 1.5 (``feq_compact``) lays the release 1.1 block out again from the
+synthesis of the 1.1 RTL in a smaller outline, since a line places 64 slices
+and each square micron of the slice counts 64 times. The core is sized by the
+same rule at a higher starting utilization of the frozen synthesis (7,721.0
+um2 of cells and macros), with 1.0's margins. The limits allow 70% to 67%, a
+die of 11,580 to 12,078 um2, and a ratio of 1.39 to 1.41.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 22 10 10
+
+   * - Start
+     - Core (sites x rows)
+     - Core (um)
+     - Die (um)
+     - Die um2
+     - Saving
+   * - 63% (1.0)
+     - 2,426 x 347
+     - 131.004 x 93.69
+     - 134.028 x 95.85
+     - 12,846.6
+     - 
+   * - 70%
+     - 2,301 x 329
+     - 124.254 x 88.83
+     - 127.278 x 90.99
+     - 11,581.0
+     - 9.85%
+   * - 68.5%
+     - 2,326 x 332
+     - 125.604 x 89.64
+     - 128.628 x 91.80
+     - 11,808.1
+     - 8.08%
+   * - 67%
+     - 2,352 x 336
+     - 127.008 x 90.72
+     - 130.032 x 92.88
+     - 12,077.4
+     - 5.99%
+
+The outline was chosen by a trial through placement, the clock tree and
+global route (run record "Compact outline trial"). The 70% row passed with no
+global-route overflow and a placed WNS of -36.9 ps, and is fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - A_core
+     - 7,721.0 / 0.70 = 11,030 um2
+   * - Core height
+     - sqrt(11,030 / 1.4) = 88.76 um, 329 rows of 0.27 um = 88.83 um
+   * - Core width
+     - 1.4 x 88.76 = 124.27 um, 2,301 sites of 0.054 um = 124.254 um
+   * - Margins
+     - 1.512 um east and west, 1.08 um north and south, as 1.0
+   * - Die
+     - 127.278 x 90.99 um (1.399:1), 11,581.0 um2, 9.85% below 1.0
+   * - Utilization at the floorplan
+     - 70.2% for the 1.1 synthesis (5,691.2 um2 of cells)
+   * - Rows outside the macros and halos
+     - 8,242 um2 against 9,478 um2 in 1.0, 83.8% full with 1.1's cells,
+       taps and repair (72.9% in 1.0)
+
+The floorplan keeps 1.0's arrangement (lanes as bands, the two 2 x 2 macro
+groups on the centre line, tap units beside their macros, port registers at
+their pins). The macro script of 1.5 places the groups from the core's edges
+by the rows left beside them (20.57 um west of the delay buffers and 16.87 um
+east of the tap macros), then moves each group to the odd site within 2.7 um
+whose pin faces stand farthest from the core's M5 straps. The rows are then
+22.19 um west, 43.76 um between the groups and 16.22 um east, and every pin
+face stands 2.43 um from a strap (1.7 to 3.0 um in 1.0). The delay group
+keeps 1.0's phase against the core's M6 straps, so that its densest pins
+meet those straps as 1.0's do, and its south edge is at 12.96 um. Above and
+below the tap group 14.04 um and 14.39 um of rows remain (16.20 um and
+17.09 um in 1.0), and 6.63 um and 9.72 um above and below the delay group.
+The pins keep 1.1's edges and
+their order on each edge, and their places follow the shorter edges. The
+grid has 1.0's layers and pitches. After the clock tree, a clock gate whose
+enable reads under 20 ps at SS takes the LVT gate of the same footprint,
+because the RTL keeps 1.1's RVT gates and repair may not change a gate.
+
 Budgets
 -------
 

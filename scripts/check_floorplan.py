@@ -126,6 +126,10 @@ def read_config(path):
     settings = {}
     with open(path) as config:
         for line in config:
+            include = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if include:
+                settings.update(read_config(os.path.join(os.path.dirname(path), include.group(1))))
+                continue
             match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -199,6 +203,7 @@ def main():
     core_ury = max(row[1] for row in design["rows"]) + row_height
     core_width, core_height = core_urx - core_llx, core_ury - core_lly
     aspect = die_width / die_height
+    target_utilization = float(settings.get("FLOORPLAN_UTILIZATION", TARGET_UTILIZATION))
     report.check("outline", abs(aspect / TARGET_ASPECT - 1) <= ASPECT_TOLERANCE,
                  f"die {die_width:.3f} x {die_height:.3f} um, {aspect:.3f}:1 east-west (target {TARGET_ASPECT}:1)")
 
@@ -206,10 +211,10 @@ def main():
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros)
     cell_area, cell_count = read_netlist_area(netlist, sizes)
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    report.check("floorplan utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+    report.check("floorplan utilization", abs(utilization - target_utilization) <= UTILIZATION_TOLERANCE,
                  f"{100 * utilization:.1f}% ({cell_count} synthesized cells {cell_area:.1f} um2, macros "
                  f"{macro_area:.1f} um2, core {core_width:.3f} x {core_height:.3f} um; target "
-                 f"{100 * TARGET_UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%)")
+                 f"{100 * target_utilization:.1f} +- {100 * UTILIZATION_TOLERANCE:.0f}%)")
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"]
                       if c["master"] in sizes and not c["master"].startswith(("FILLER", "DECAP")))
     print(f"INFO  placed utilization: {100 * placed_area / (core_width * core_height):.1f}%")

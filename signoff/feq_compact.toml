@@ -1,0 +1,111 @@
+include = "signoff/feq_compact.limits.toml"
+name = "feq_compact"
+design = "compact/design.json"
+
+# Release 1.5: the 1.1 block laid out again from the synthesis of the 1.1 RTL in a compact outline.
+# RTL, bench, model and constraints are release 1.1's. layout names the flow variant that is
+# judged: the ECO round's, or with -D layout=compact the routed database before it, whose
+# parasitics the ECO round repairs from.
+[vars]
+build = "build"
+layout = "compact_eco"
+
+[files]
+synth = "$build/eco1/synth/feq.v"
+def = "$build/compact/flow/results/asap7/feq/$layout/6_final.def"
+gds = "$build/compact/flow/results/asap7/feq/$layout/6_final.gds"
+
+# FROZEN
+# A new outline of the same block: its ports and the order of the pins on each edge are held to
+# the 1.1 database, so that the slice keeps its place in the line's abutment order.
+[frozen]
+start = "$build/flow/results/asap7/feq/eco1/6_final.def"
+keep = ["ports", "pin_order"]
+
+# POWER
+# The workload run's steady traffic, between the FIGUREs that it prints.
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
+# RESET CHECKS
+# Checkers bound into the clock gates and the register-file models hold two rules of the
+# specification (Resets): a reset reaches every gated flop, and no macro is written during a core
+# reset or before a bin can reach it. The bench itself may not reach inside the design, so the
+# checkers run as a second bench of the same top, on the runs that drive resets in mid-traffic.
+[[extra_bench]]
+top = "feq_tb"
+files = ["build/eco1/src/tb/feq_reset_checks.sv", "build/eco1/src/tb/feq_tb.sv"]
+inc = ["build/eco1/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=resets +seed=7 +reset_checks", "+test=framing +seed=6 +reset_checks"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/feq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/feq_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the 16 chains stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "the lockup latch between the cfg_clk flops and the core_clk flops of scan chain 15"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage", "u_reg_port.u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "core reset pin, asserted at once and released through a two-flop synchronizer in each domain that sees it"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage"]
+modes = ["func"]
+reason = "register-port reset pin, asserted at once and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "four-phase request, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "four-phase acknowledge, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_address", "u_reg_port.core_data", "u_reg_port.core_write"]
+reason = "address, data and direction are held stable while the request is up, and the core reads them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "read data is held stable while the acknowledge is up, and the port captures it only after its synchronized acknowledge rises"
+
+# RESTRUCTURED REGISTERS
+[[retimed]]
+registers = ["u_phase.*", "u_rotator_l*", "u_tap_b*.u_butterfly.*", "u_tap_b*.u_gradient.*"]
+reason = "synthesis restructures the carry-save rows of the multipliers and drops their constant bits; the equivalence check of the routed netlist against the RTL (make equiv-final) proves every output and register"
