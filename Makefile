@@ -623,7 +623,7 @@ COMPACT_CTS_HOOKS := flow/compact_post_cts.tcl
 .PHONY: compact-place compact-global-route compact-route compact compact-stage-report compact-place-report \
         compact-congestion-picture compact-ci-signoff compact-early compact-check-floorplan compact-check-floorplan-outline \
         compact-check-route compact-equiv compact-own-checks compact-clone-report compact-views compact-views-check \
-        compact-picture signoff-1.5
+        compact-picture compact-side-picture signoff-1.5
 
 compact-place: eco1-synth
 	$(COMPACT_MAKE) place
@@ -684,6 +684,19 @@ compact-views-check: compact
 
 compact-picture: compact
 	$(COMPACT_MAKE) final-picture
+
+# 1.5 beside 1.1 at the same scale: the overview gives the die the picture's width less 235 px of
+# labels, so 1.5's width follows from 1.1's 640 px and the two die widths.
+COMPACT_SIDE_PICTURE := doc/images/feq_compact_beside_1_1.png
+
+compact-side-picture: compact eco1
+	$(MAKE) eco1-picture PICTURE_WIDTH=640
+	$(COMPACT_MAKE) final-picture PICTURE_WIDTH=620
+	convert $(ECO1_REPORTS)/overview.png -background black -gravity north -splice 0x22 \
+	  -font /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf -fill white -pointsize 14 -annotate +0+4 '1.1: 134.028 x 95.85 um' /tmp/feq_side_1_1.png
+	convert $(COMPACT)/flow/reports/asap7/feq/compact_eco/overview.png -background black -gravity south -extent 620x367 \
+	  -gravity north -splice 0x22 -font /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf -fill white -pointsize 14 -annotate +0+4 '1.5: 127.278 x 90.99 um' /tmp/feq_side_1_5.png
+	convert /tmp/feq_side_1_1.png /tmp/feq_side_1_5.png +append $(COMPACT_SIDE_PICTURE)
 
 # Standard-cell power of a whole sign-off run by kind of cell and threshold voltage.
 POWER_INSTANCES ?= $(BUILD)/signoff/feq_1525/power/instances.tsv

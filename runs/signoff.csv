@@ -41,6 +41,27 @@ feq_1525,setup_slack_ns,0.010506
 feq_1525,synth_cells,38862
 feq_1525,timed_endpoints,25882
 feq_1525,wire_length_um,230189
+feq_compact,bench_bin_latency_cycles,8
+feq_compact,bench_bins_per_cycle,2
+feq_compact,bench_idle_end_ns,34672.9
+feq_compact,bench_idle_start_ns,32638.9
+feq_compact,bench_traffic_end_ns,33161.7
+feq_compact,bench_traffic_start_ns,30940.5
+feq_compact,bench_update_latency_cycles,8
+feq_compact,cell_area_um2,6882.9
+feq_compact,core_area_um2,11037.5
+feq_compact,die_area_um2,11581
+feq_compact,die_aspect,1.39881
+feq_compact,excepted_endpoints,310
+feq_compact,exceptions,9
+feq_compact,hold_slack_ns,0.009839
+feq_compact,max_delays_ns,0.678
+feq_compact,period_ns,0.678
+feq_compact,power_mw,108.303
+feq_compact,setup_slack_ns,0.018086
+feq_compact,synth_cells,38976
+feq_compact,timed_endpoints,25882
+feq_compact,wire_length_um,223248
 feq_eco1,bench_bin_latency_cycles,8
 feq_eco1,bench_bins_per_cycle,2
 feq_eco1,bench_idle_end_ns,34672.9
