@@ -93,6 +93,49 @@ constraints are ``constraints/feq_1525_func.sdc`` and
 ``constraints/feq_1525_shift.sdc``. They scale the register files' setup
 checks by the corner ratio of their read delay, which 1.1's do not.
 
+The compact outline
+-------------------
+
+Release 1.5 (``feq_compact``) is the 1.475 GHz block of release 1.1 laid
+out again in a smaller outline. Function, register map, ID, constraints,
+clock and both latencies are 1.1's. What changes for the integrator is the
+outline, the pin positions and the views. Its figures are from run
+compact-rec and the views check of the same database.
+
+===============================  ======================  ======================
+Item                             1.1                     1.5
+===============================  ======================  ======================
+Die                              134.028 x 95.85 um      127.278 x 90.99 um
+Core                             131.004 x 93.69 um      124.254 x 88.83 um
+Margins                          1.512 um E/W, 1.08 um   as 1.1
+                                 N/S
+Pin edges and order              as listed below         as 1.1
+``core_clk`` pin (x)             67.02 um                63.564 um
+``core_clk`` insertion, SS       242.7 to 284.7 ps       228.6 to 270.4 ps
+(views, early to late)
+Power, TT workload               108.4 mW                108.3 mW
+IR drop VDD / VSS                1.34 / 1.50%            1.24 / 1.28%
+===============================  ======================  ======================
+
+- The pins stand on the same edges and in the same order on each edge as
+  1.1's, on the same layers (M4 east and west, M5 north and south). Their
+  places follow the shorter edges, so each group sits at the same share of
+  its edge as in 1.1. ``fft_valid`` is at y = 45.516 um (48.012 in 1.1) and
+  ``err_valid`` at x = 44.94 um (48.012). The pin order file of the views
+  gives every position.
+- The supply pins are the M8 and M9 straps at 1.1's pitch of 10.8 um, so
+  the smaller die has fewer of them. Signals use M1 to M7 as in 1.1.
+- ``make compact-views`` writes the views into ``build/compact/views``,
+  with the same files as 1.1's and 1.1's constraints. They were written one
+  corner a session and read back in both modes, with 0.59 ps as the
+  largest difference from the flat block.
+- The two layouts at the same scale (runs 1.1 eco1-rec and 1.5
+  compact-rec, ``make compact-side-picture``):
+
+.. figure:: images/feq_compact_beside_1_1.png
+
+   Release 1.1 (left) and release 1.5 (right), placement density.
+
 The spare-cell base and its metal changes
 -----------------------------------------
 

@@ -497,7 +497,7 @@ scripts that find their objects by query, and we refine this picture at
 placement from the congestion map and the worst paths.
 
 Compact outline
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 Release 1.5 (``feq_compact``) lays the release 1.1 block out again from the
 synthesis of the 1.1 RTL in a smaller outline, since a line places 64 slices

@@ -211,13 +211,13 @@ on QN.
 The check now renames those five registers in its copy of the hints, from the ECO stage's
 bindings file.
 
-========  ============================================  ==================================================  ==========
-Run       Hints                                         Result                                              Time
-========  ============================================  ==================================================  ==========
-before    patched synthesis                             no answer, ``read_data[5]`` undecided, 5 unpaired   103 s
-before    base synthesis                                no answer, ``read_data[5]`` and ``[8]`` undecided   167 s
-after     patched synthesis, spare names from bindings  EQUIVALENT, 1,622 of 1,622 points                  21 to 24 s
-========  ============================================  ==================================================  ==========
+========  ============================================  ====================================================  ==========
+Run       Hints                                         Result                                                Time
+========  ============================================  ====================================================  ==========
+before    patched synthesis                             no answer, ``read_data[5]`` undecided, 5 unpaired     103 s
+before    base synthesis                                no answer, ``read_data[5]`` and ``[8]`` undecided     167 s
+after     patched synthesis, spare names from bindings  EQUIVALENT, 1,622 of 1,622 points                     21 to 24 s
+========  ============================================  ====================================================  ==========
 
 On copies of the netlist, putting the revision tie back gave a difference at ``reg_rdata[8]``.
 Changing one bound NAND2 to a NOR2, or tying the D pin of the ``status_saturated`` flop low,

@@ -41,3 +41,13 @@ metal1_rec,metal1,9.31,0,9.511,0,0,9176.6,signoff feq_metal1 --record SIGNOFF PA
 clones_1_3,spare_eco,,,,,,,clone report on the 1.3 database; closest group slope +32.6 ps; closest cloned group mu +34.1 ps
 clones_1_4,metal1,,,,,,,clone report on the 1.4 database; closest group slope +32.6 ps; closest cloned group mu +34.1 ps; valid U5 +113.1 ps (1.3: +150.7)
 release_1_4,metal1,9.31,0,9.511,0,0,9176.6,make signoff --release from a clean clone of a089baf; SIGNOFF PASS for feq feq_eco1 feq_1525 feq_spare and feq_metal1 with release true; fingerprint equal; DEFs of 1.1 to 1.4 equal to the recorded runs; own checks and views check in both modes pass for each release; 153 min
+c70_t1,grt,-0.9,,,0,,8966,compact 70% trial; 1.0 macro shares; no gate swap; tightest tile 114% 1.5% above 100%; GRT wire 301323 um
+c70_t2,grt,8.0,0,,0,,9021,compact 70% trial; 1.0 macro shares; LVT swap of 13 gates; placed WNS -36.9 ps; tightest tile 116% 1.6% above 100%
+c70_t3,grt,5.7,0,,1,,8898,compact 70% trial; groups from the edges 17.87 west 18.06 east; placed WNS -47.2 ps; 1 track over on M4; tightest 111% 0.5%
+c70_t1b,grt,8.0,0,,0,,9021,compact 70% trial; t2 places made by the compact macro script from the edges; same as t2
+compact_r1,route,,,,0,1334,,compact t1b floorplan routed; 1334 violations left at the delay group's pin faces 0.83 and 1.35 um from M5 straps
+compact_r2,route,,,,0,20,,groups clear of M5 straps (2.43 um); route stopped swinging between 18 and 30 violations at M6 straps across the delay east face
+compact_r3,route,,,,0,28,,as r2 with rows beside pin faces held to 60% density; same violations; stopped
+compact_r4,eco,4.6,0,9.98,0,0,,delay group at 1.0's M6 strap phase (south edge 12.96 um) with the density bands; routed clean; sign-off slack check +11.43 setup +9.935 hold
+compact_1,eco,11.3,0,10.17,0,0,8942.8,as r4 without the density bands; routed clean in 8 rounds; 8 LVT gates; ECO from sign-off parasitics fixed 53 hold ends
+compact_rec,eco,18.09,0,9.839,0,0,8942.8,signoff feq_compact --record SIGNOFF PASS 29; setup +18.09 ps; hold +9.839 ps FF at reg_wdata[7]; power 108.3 mW; IR 1.24/1.28%; port skew 13.4 ps; own checks and views pass

@@ -28,14 +28,24 @@ g1525-1      1.2 grade, 656 ps   +11.4 (so)  0           +9.7 (so)    0         
 g1525-rec    1.2, --record       +10.1 (so)  0           +9.4 (so)    0            0      8,939     grade_1525.rst
 g1525-rec2   1.2, sign-off RC    +10.5 (so)  0           +9.99 (so)   0            0      8,939     grade_1525.rst
 release-1.2  1.2, --release      +10.5 (so)  0           +9.99 (so)   0            0      8,939     release_1_2.rst
-spare-1      1.3 base, RVT gates -13.8       ..          +10.2        0            0      ..        spare_base.rst
-spare-2      1.3 base, LVT gates +13.5 (so)  0           +10.35 (so)  0            0      ..        spare_base.rst
+spare-1      1.3 base RVT gates  -13.8       ..          +10.2        0            0      ..        spare_base.rst
+spare-2      1.3 base LVT gates  +13.5 (so)  0           +10.35 (so)  0            0      ..        spare_base.rst
 m1-trial-1   1.4 trial, spare-2  +11.3       0           +26.4 (new)  0            0      ..        metal_eco.rst
 spare-rec    1.3, --record       +12.6 (so)  0           +9.51 (so)   0            0      9,177     spare_base.rst
 m1-trial-2   1.4 trial, spare-3  -10.1       ..          +25.3 (new)  0            0      9,177     metal_eco.rst
 metal1-3     1.4 ECO stage       +3.9        0           +17.2 (new)  0            0      9,177     metal_eco.rst
 metal1-rec   1.4, --record       +9.3 (so)   0           +9.51 (so)   0            0      9,177     metal_eco.rst
-release-1.4  1.3, 1.4 --release   +9.3 (so)   0           +9.51 (so)   0            0      9,177     release_1_3_1_4.rst
+release-1.4  1.3, 1.4 release    +9.3 (so)   0           +9.51 (so)   0            0      9,177     release_1_3_1_4.rst
+c70-t1       1.5 trial, GRT      -0.9        ..          ..           0            ..     8,966     compact_outline.rst
+c70-t2       1.5 trial, GRT      +8.0        0           ..           0            ..     9,021     compact_outline.rst
+c70-t3       1.5 trial, GRT      +5.7        0           ..           1 track      ..     8,898     compact_outline.rst
+c70-t1b      1.5 trial, GRT      +8.0        0           ..           0            ..     9,021     compact_outline.rst
+compact-r1   1.5 routed          ..          ..          ..           0            1334   ..        compact_outline.rst
+compact-r2   1.5 route, stopped  ..          ..          ..           0            20     ..        compact_outline.rst
+compact-r3   1.5 route, stopped  ..          ..          ..           0            28     ..        compact_outline.rst
+compact-r4   1.5 routed and ECO  +4.6        0           +9.98        0            0      ..        compact_outline.rst
+compact-1    1.5 routed and ECO  +11.3       0           +10.2        0            0      8,943     compact.rst
+compact-rec  1.5, --record       +18.1 (so)  0           +9.84 (so)   0            0      8,943     compact.rst
 ===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
 
 The flow's own table of every run, deciding or not, is runs.csv.
