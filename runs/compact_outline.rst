@@ -123,6 +123,14 @@ routed pins do. The group's south edge moves from 10.80 to 12.96 um, leaving 9.7
 and 6.63 um north of it. The next route (compact-r4) closed with no violation after 9 rounds
 (3,765, 1,143, 623, 511, 347, 11, 2, 2 and 0), and so did the same floorplan without the bands.
 
+The routed floorplan was not taken through the trial's marks again before routing. Measured
+afterwards on its own database (run compact-1), it has no global-route overflow, a tightest tile
+of 119% with 1.5% of the die above 100% (1.0's figures), and +8.8 ps after the global-route
+repair (t2: +8.0 ps), but a placed WNS of -78.5 ps, against -36.9 ps for t2 and the mark of about
+-30 ps. The worst placed group runs from ``u_rotator_l1.xr_i`` to b1_y's butterfly with 43.7 ps of
+wire: the first placement spread those bins farther with the delay group 1.6 um east and 2.2 um
+north. The tree, repair and routing recovered it, and sign-off reads +18.1 ps.
+
 Not checked
 -----------
 
