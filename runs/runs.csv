@@ -51,3 +51,4 @@ compact_r3,route,,,,0,28,,as r2 with rows beside pin faces held to 60% density; 
 compact_r4,eco,4.6,0,9.98,0,0,,delay group at 1.0's M6 strap phase (south edge 12.96 um) with the density bands; routed clean; sign-off slack check +11.43 setup +9.935 hold
 compact_1,eco,11.3,0,10.17,0,0,8942.8,as r4 without the density bands; routed clean in 8 rounds; 8 LVT gates; ECO from sign-off parasitics fixed 53 hold ends
 compact_rec,eco,18.09,0,9.839,0,0,8942.8,signoff feq_compact --record SIGNOFF PASS 29; setup +18.09 ps; hold +9.839 ps FF at reg_wdata[7]; power 108.3 mW; IR 1.24/1.28%; port skew 13.4 ps; own checks and views pass
+release_1_5,compact_eco,18.09,0,9.839,0,0,8942.8,make signoff --release from a clean clone of 2173095; SIGNOFF PASS for feq feq_eco1 feq_1525 feq_spare feq_metal1 and feq_compact with release true; fingerprint equal; DEFs of 1.1 to 1.4 equal to the recorded runs and 1.5 to compact-rec; own checks and views check in both modes pass for each release; 139 min

@@ -46,6 +46,7 @@ compact-r3   1.5 route, stopped  ..          ..          ..           0         
 compact-r4   1.5 routed and ECO  +4.6        0           +9.98        0            0      ..        compact_outline.rst
 compact-1    1.5 routed and ECO  +11.3       0           +10.2        0            0      8,943     compact.rst
 compact-rec  1.5, --record       +18.1 (so)  0           +9.84 (so)   0            0      8,943     compact.rst
+release-1.5  1.0 to 1.5 release  +18.1 (so)  0           +9.84 (so)   0            0      8,943     release_1_5.rst
 ===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
 
 The flow's own table of every run, deciding or not, is runs.csv.
