@@ -67,6 +67,12 @@ Excerpts of feq_compact's report.json
     PASS  ir           VDD 1.2389 %, VSS 1.2811 % (at most 3)
     PASS  record       every figure within its bound of runs/signoff.csv
 
+CI
+--
+
+``bash .ci/run`` in a clean clone of 5707c0d, the commit that declares 1.5, with an empty HOME and
+nothing else running on the machine, passed in 1,695 s (28 min 15 s).
+
 Not checked
 -----------
 

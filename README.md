@@ -78,7 +78,8 @@ CI runs `bash .ci/run`, which installs the packages the checks use, checks that 
 builds 1.0, 1.1 and the 1.5 compact layout, from synthesis to the routed-design checks and equivalence, with the
 early check of 1.0 and 1.5 and the floorplan checks' failing cases. The other builds the 1.3 base (with its early
 check) and the 1.4 ECO with both equivalence checks and the ECO checks' failing cases. The 1.2 layout, which the base
-repeats with the spare step added, is built only by `make signoff`.
+repeats with the spare step added, is built only by `make signoff`. In a clean clone of commit 5707c0d, which declares
+1.5, with an empty HOME and nothing else running on the machine, CI took 28 min 15 s.
 
 ## Open items
 
