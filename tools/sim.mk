@@ -8,7 +8,7 @@ SIM_THREADS    ?= 4
 SIM_SEED       ?= 1
 
 SIM_RTL        ?= $(sort $(wildcard rtl/*.sv))
-SIM_MACROS     := sim/fakeregfile_64x64.sv sim/fakeregfile_128x64.sv
+SIM_MACROS     ?= sim/fakeregfile_64x64.sv sim/fakeregfile_128x64.sv
 POPPY          := poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
 
 # The routed results and the chain file are named by the layout's make include (pnr.mk).

@@ -11,6 +11,7 @@ SYNTH_HINTS    ?= $(SYNTH_DIR)/hints
 SYNTH_THREADS  ?= 4
 SYNTH_SLVT_MAX ?= 25
 SYNTH_GATES    ?=
+SYNTH_MACROS   ?=
 
 .PHONY: synth synth-vt synth-netlist
 
@@ -26,7 +27,7 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl
 	rm -f $(SYNTH_DIR)/run.json
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(SYNTH_TOP) SYNTH_RTL="$(SYNTH_RTL)" \
 	SYNTH_SDC=$(SYNTH_SDC) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_STAGES=$(SYNTH_STAGES) SYNTH_HINTS=$(SYNTH_HINTS) SYNTH_GATES="$(SYNTH_GATES)" \
+	SYNTH_STAGES=$(SYNTH_STAGES) SYNTH_HINTS=$(SYNTH_HINTS) SYNTH_GATES="$(SYNTH_GATES)" SYNTH_MACROS="$(SYNTH_MACROS)" \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl >$(SYNTH_DIR)/synth.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@if grep -q 'SDC-002' $(SYNTH_DIR)/synth.log; then \
@@ -39,7 +40,7 @@ synth-vt: $(SYNTH_NETLIST)
 	@awk -v limit=$(SYNTH_SLVT_MAX) ' \
 	  $$NF ~ /_ASAP7_75t_/ { cells += $$1; \
 	    if ($$NF ~ /_SL$$/) slvt += $$1; else if ($$NF ~ /_L$$/) lvt += $$1; else if ($$NF ~ /_R$$/) rvt += $$1 } \
-	  $$NF ~ /^fakeregfile_/ { macros += $$1 } \
+	  $$NF ~ /^fake(regfile|ram7)_/ { macros += $$1 } \
 	  END { if (cells == 0) { print "synth-vt: no standard cells found"; exit 1 } \
 	    share = 100 * slvt / cells; \
 	    printf "standard cells %d, macros %d\n", cells, macros; \

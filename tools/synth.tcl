@@ -3,7 +3,7 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set out $::env(SYNTH_DIR)
 
-# The first library sets the time unit (ps), so the register files, which are in ns, come last.
+# The first library sets the time unit (ps), so the macros, which are in ns, come last.
 set libraries {}
 foreach vt {LVT RVT SLVT} {
     lappend libraries \
@@ -13,7 +13,14 @@ foreach vt {LVT RVT SLVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-lappend libraries $lib_dir/fakeregfile_64x64.lib $lib_dir/fakeregfile_128x64.lib
+# The macros of the design (SYNTH_MACROS), by default the register files.
+set macro_names {fakeregfile_64x64 fakeregfile_128x64}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+    set macro_names $::env(SYNTH_MACROS)
+}
+foreach macro $macro_names {
+    lappend libraries $lib_dir/$macro.lib
+}
 foreach library $libraries {
     read_liberty $library
 }
@@ -28,8 +35,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeregfile_64x64.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
+foreach macro $macro_names {
+    read_lef $platform/lef/$macro.lef
+}
 source $platform/setRC.tcl
 
 # CELLS
