@@ -499,3 +499,65 @@ numbered C1 to C4.
        views ship from the best database, and the README says that 1.5
        is not signed off; 1.0 to 1.4 still pass under ``--release``.
      - Release run
+
+Release 1.6
+-----------
+
+The plan for a derivative with the delay buffer in single-port SRAM was read
+against the specification's framing and matching rules, the 1.1 reset checks
+and the kit's SRAM abstract. Its rows are numbered D1 to D3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Three complete blocks start at cycles 0, 64 and 128 and their
+       matched error blocks at 192, 256 and 320. From cycle 192 to 383
+       ``fft_valid`` and ``fft_start`` are high in every cycle, so each
+       cycle is a one-bin block cut by the next start. Every write is
+       lane index 0, so all go to half 0 at one address, while the reads
+       alternate halves at every edge. Half 0 is free every second edge
+       and the queue grows by one entry every two edges, to 94 a lane,
+       more flops than the whole design has.
+     - High
+     - The writes of a cut block are squashed in F1 to F3 and in the queue
+       when the cut is seen, since a cut block is never matched and its
+       slot is rewritten. The writes that remain alternate halves as the
+       reads do, and the specification derives a one-entry queue from
+       that (section Memories, "Delay buffer on one port").
+     - Derivative bench cases (one-bin blocks in every cycle during
+       matched reads, odd cuts, odd and even gaps) with the overflow,
+       stale-read and write-order assertions
+   * - D2
+     - The 1.1 reset checks bind their write check to
+       ``fakeregfile_128x64`` by module name and exempt gates named
+       ``u_read_gate`` or ``u_write_gate``. On the derivative they check
+       only the four tap macros, so a waiting write that leaves in the
+       first cycle of a core reset passes every bench, and a gate of
+       another name fails the reset runs for the wrong reason.
+     - Medium
+     - The derivative's second bench binds the write check to
+       ``fakeram7_128x64`` (clock, ``ce_in`` with ``we_in``), handles the
+       wrapper's gate by its own name and reports eight macros.
+     - Derivative second bench, and a broken queue whose waiting write
+       leaves in the first reset cycle
+   * - D3
+     - The SRAM is 16.72 x 21.6 um with its M4 pins on the west face and
+       M4 supply bars running east-west, so R90 or R270 would put the bars
+       beside the M5 straps that must cross them. The 2 x 2 group is
+       33.44 x 43.2 um plus halos, 16.72 um wider than 1.0's in a core
+       about 3 um wider, and with 1.5's strip widths the channel between
+       the groups falls from 43.76 to about 36.8 um, 1.5's fullest rows.
+       The grid and flow macro lists name only the register files.
+     - Medium
+     - R0 and MY only, strip widths derived for the derivative's core
+       before the trial, and the SRAM added to the macro grid and flow
+       macro lists in the derivative's own settings.
+     - Placement and global-route trial on the floorplan that is routed,
+       sign-off IR and LVS

@@ -318,6 +318,81 @@ write clocks are gated separately and the macro would otherwise have to
 resolve the race. The delay buffer does not read and write one address at
 one edge, so its wrapper has no bypass. Memory contents are never reset.
 
+Delay buffer on one port
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.6 (``feq_sram``) is for a memory set with no two-port register file
+of the delay buffer's size. Its four delay macros are the kit's single-port
+SRAM ``fakeram7_128x64`` (one address, ``ce_in`` and ``we_in``, 16.72 x 21.6
+um), which reads or writes one word at an edge. The tap macros stay as they
+are, because each is read at the end of cycle 2 and written at the end of
+cycle 7 for the same bin. Function, registers, latencies and clock are release
+1.1's.
+
+* Each lane still has two macros, now split by the lane index's bit 0
+  (bin[1]) with address {slot[1:0], index[5:1]}. The write of an input bin
+  from cycle c lands at the edge that ends cycle c + 4, and the read for an
+  error bin from cycle e at the edge that ends cycle e + 1. With blocks back
+  to back these are bins j - 3 and j, on different halves.
+* At each edge a half serves the read if one is due on it, else the lane's
+  waiting write if that is for this half, else the new write from F3. A new
+  write whose half is taken waits in a one-entry queue of the lane (half,
+  address, 40 bits of data and an open mark). Reads never wait.
+* A write carries an open mark while its block is still open. The cut of a
+  block is seen in the cycle after it (STATUS.framing's register), when the
+  cut block's last three bins are in F1 to F3. Those writes and a waiting
+  write with the open mark are squashed. The 64th bin of a block clears the
+  mark of every write in flight. A cut block is never matched and its slot is
+  rewritten by the next block, so no squashed write is ever read. The bins of
+  a cut block still go out to the IFFT.
+* A core reset clears the marks and the queue, and every write enable is low
+  during the reset, as in release 1.1. The writes dropped belong to blocks
+  whose error blocks are unmatched after the reset.
+* Each macro has one clock gate, enabled by its read or write, with the test
+  enable on ``scan_en``. Data bits 63:40 are written as zeros and not read.
+
+The queue needs one entry because of two properties of legal traffic.
+
+* Reads on one half are at least two edges apart. Reads come only from
+  matched error blocks. Within one, error bins are on consecutive cycles with
+  consecutive indices, since ``err_valid`` low closes the block, so
+  consecutive reads alternate halves. Matched error blocks start at least 64
+  cycles apart, because their input blocks completed. When the earlier one
+  ran all 64 bins its last read (index 63, half 1) may be followed at the
+  next edge by index 0 on half 0. When it closed early at index k below 63,
+  the next read is at least 64 - k edges later. Unmatched error blocks read
+  nothing.
+* Writes that survive the squash land on one half at least two edges apart.
+  Within a block the bins are on consecutive cycles with consecutive indices.
+  A completed block ends on index 63 (half 1) and the next starts on index 0
+  (half 0). When a block is cut in cycle y, every write of it from cycle y - 3
+  on is squashed, so its last write lands by the edge that ends cycle y and
+  the next block's first write lands at the end of cycle y + 4 or later.
+
+If a write to half h waits at edge t, h was read at t. At t + 1 half h is not
+read and no other write to h arrives, so the waiting write leaves. A new write
+at t + 1 is for the other half and enters the queue only if that half is read
+at t + 1, as the old entry leaves. Two writes never wait at once, because an
+edge has one read a lane. So the queue holds at most one write, and a write
+lands at most one edge late. Without the squash, ``fft_valid`` and
+``fft_start`` in every cycle during the matched reads of three earlier
+complete blocks send every write to half 0 and the queue would grow by one
+entry every two edges (94 entries a lane by the end of the reads).
+
+No read needs a write that is still waiting. Bin j of matched block n, which
+started in cycle s, is written at the end of cycle s + j + 4, or s + j + 5
+after a wait, and read at the end of cycle s + 193 + j. Its slot is written
+again only by the fourth completed block after it, more than 60 cycles after
+the read (interface, section Shared resources), and a write that waits one
+edge does not change that. Two writes to one address are on one half and
+land in their order, because a waiting write leaves before any later write to
+its half.
+
+Bench assertions bound into the delay buffer of release 1.6 fail on a queue
+overflow, on a read of an address whose write is waiting and on a write that
+lands after a newer write to its address, and its reset checks cover all
+eight macros (section Verification).
+
 Clocking
 --------
 
