@@ -751,6 +751,50 @@ $(REPORTS_11)/sram_checks_%.txt: flow/sram_check_report.tcl $(REPORTS_11)/feq_fu
 sram-check-report-1.1: $(foreach run,$(SRAM_CHECK_RUNS),$(REPORTS_11)/sram_checks_$(run).txt)
 	grep -h '^worst' $^ | tee $(REPORTS_11)/sram_checks_1_1.txt
 
+# PORT REGISTER SKEW
+# Clock arrival at the port registers of each port group against the mean of all registers, with
+# the clock driver of the earliest and latest, on a routed database with sign-off's own SPEF of
+# each corner, one corner a session. PORT_SKEW_RELEASE picks the database and sign-off record;
+# PORT_SKEW_DB, PORT_SKEW_SPEF_slow, PORT_SKEW_SPEF_fast and PORT_SKEW_OUT override them.
+# PORT_SKEW_SWAPS, pairs of instance and cell, times the tree with those cells swapped in. The
+# router writes its databases in a schema newer than OpenROAD reads, so the final DEF is read.
+PORT_SKEW_RELEASE ?= 1.5
+PORT_SKEW_DB_1.1 := $(ECO1_FINAL_DEF)
+PORT_SKEW_RECORD_1.1 := $(abspath $(BUILD))/signoff/feq_eco1_record
+PORT_SKEW_DB_1.5 := $(abspath $(COMPACT))/flow/results/asap7/feq/compact_eco/6_final.def
+PORT_SKEW_RECORD_1.5 := $(abspath $(BUILD))/signoff/feq_compact
+
+PORT_SKEW_DB ?= $(PORT_SKEW_DB_$(PORT_SKEW_RELEASE))
+PORT_SKEW_SPEF_slow ?= $(PORT_SKEW_RECORD_$(PORT_SKEW_RELEASE))/parasitics/SS.spef
+PORT_SKEW_SPEF_fast ?= $(PORT_SKEW_RECORD_$(PORT_SKEW_RELEASE))/parasitics/FF.spef
+PORT_SKEW_OUT ?= $(abspath $(BUILD))/port_skew/$(PORT_SKEW_RELEASE)
+PORT_SKEW_THREADS ?= 4
+PORT_SKEW_RUNS := func_slow func_fast
+PORT_SKEW_LIBS_slow = $$SLOW_LIB_FILES
+PORT_SKEW_LIBS_fast = $$FAST_LIB_FILES
+
+.PHONY: port-skew-report port-skew-always
+
+# Never taken as up to date, because the database and SPEF named on the command line change between calls.
+port-skew-always:
+
+$(PORT_SKEW_OUT)/port_skew_%.txt: flow/port_skew_report.tcl port-skew-always
+	mkdir -p $(@D)
+	rm -f $@
+	bash -o pipefail -c '$(FLOW_ENV) \
+	  && export PORT_SKEW_LIBS="$(PORT_SKEW_LIBS_$(lastword $(subst _, ,$*)))" \
+	  PORT_SKEW_DB=$(abspath $(PORT_SKEW_DB)) PORT_SKEW_SPEF=$(abspath $(PORT_SKEW_SPEF_$(lastword $(subst _, ,$*)))) \
+	  PORT_SKEW_SDC=$(abspath constraints/feq_$(firstword $(subst _, ,$*)).sdc) \
+	  PORT_SKEW_MODE=$(firstword $(subst _, ,$*)) PORT_SKEW_CORNER=$(lastword $(subst _, ,$*)) PORT_SKEW_REPORT=$@ \
+	  PORT_SKEW_SWAPS="$(PORT_SKEW_SWAPS)" \
+	  && $(OPENROAD) -no_splash -no_init -threads $(PORT_SKEW_THREADS) -exit $(abspath flow/port_skew_report.tcl) \
+	  > $(PORT_SKEW_OUT)/port_skew_$*.log 2>&1' \
+	  || { rm -f $@; tail -n 5 $(PORT_SKEW_OUT)/port_skew_$*.log; exit 1; }
+
+port-skew-report: $(foreach run,$(PORT_SKEW_RUNS),$(PORT_SKEW_OUT)/port_skew_$(run).txt)
+	for run in $(PORT_SKEW_RUNS); do echo "$$run"; sed -n '/^GROUPS/,/^$$/p' $(PORT_SKEW_OUT)/port_skew_$$run.txt; done \
+	  | tee $(PORT_SKEW_OUT)/port_skew.txt
+
 # CI ENTRY
 # The functional checks and two lists of layout checks run side by side, each list in its order,
 # once the patched sources of every release are made; they share no build product and no sign-off

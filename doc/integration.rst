@@ -180,7 +180,8 @@ The worst hold end of both is ``reg_wdata[0]`` to
 ``u_reg_port.core_data[0]`` at FF, 0.49 ps under the flow's 10 ps margin,
 with positive slack. The worst setup end of 1.4 is a U6 end that the change
 taps (``u_tap_b0_x.tap_u6[17]``). The 1.4 power comes from its own bench's
-workload, which adapts at mu 7 to 9 so that it clips no tap. Cells count the placed standard cells (fill, tap and
+workload, which adapts at mu 7 to 9 (5 to 9 before) so that it clips no
+tap. Its power stimulus therefore differs from the earlier releases'. Cells count the placed standard cells (fill, tap and
 decap left out), and the spares are the 61 clusters of 14 cells and the
 eight open revision ties. The register files' power is the kit's figure
 plus the specification's 1.8 mW a macro, as for 1.2.
@@ -196,7 +197,8 @@ one INVx1, NAND2x1, NOR2x1, AO21x1, AOI22x1, OAI22x1, XOR2x2, XNOR2x2, BUFx2
 and HB1xp67, two SDFHx1 scan flops and a TIELO and a TIEHI, 114.2 um2 in
 all, 1.6% of the function's cell area. The cell figures above count the
 spares apart. ``make spare-report`` lists the clusters and the spares in use
-and checks that every cluster is complete, tied and chained. The picture of
+and checks that every cluster is complete, tied and chained, and ``make
+metal1-spare-report`` lists the spares that 1.4 uses. The picture of
 the base (``make spare-picture``) marks each cluster.
 
 .. figure:: images/feq_spare_overview.png
@@ -401,6 +403,66 @@ BUFx2 driver and a 4 fF load assumed at each port.
 
 The minimum delay outside is 0 for all of them.
 
+Port register skew
+~~~~~~~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival over all registers of the
+clock, while each port register sees its own edge a little earlier or later,
+as the table gives. The block meets its budgets with these offsets included,
+so a chip that balances its neighbours to the mean arrival, as section
+Clocks asks, needs no margin of its own for them. They show how far each
+group's registers stand from the edge that the neighbours are balanced to,
+and so how much of each budget the block spends on its own clock tree.
+
+.. list-table:: Port register arrival against the mean, earliest to latest (ps)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Ports (registers)
+     - 1.1, SS
+     - 1.5, SS
+     - 1.1, FF
+     - 1.5, FF
+   * - ``fft_``, west (162)
+     - -7.9 to +0.9
+     - -5.8 to +3.5
+     - -4.7 to +1.4
+     - -5.8 to +3.1
+   * - ``err_``, north (92)
+     - -6.1 to +1.4
+     - -13.4 to +2.5
+     - -2.3 to +3.3
+     - -6.2 to +3.3
+   * - ``slope_``, north (17)
+     - -5.1 to -1.7
+     - -1.1 to +1.4
+     - -1.9 to -0.2
+     - -2.5 to +1.5
+   * - ``ifft_``, east (81)
+     - -4.4 to -1.0
+     - -1.1 to +0.4
+     - 0.0 to +3.1
+     - -2.6 to +1.4
+   * - ``scan_``, south (31)
+     - -6.1 to +3.9
+     - -4.2 to +2.5
+     - -6.1 to +3.4
+     - -2.3 to +3.2
+   * - ``reg_``, south (81, ``cfg_clk``)
+     - -2.0 to +0.9
+     - -4.7 to +4.0
+     - -1.5 to +1.6
+     - -2.0 to +2.1
+
+In 1.5 the ``err_`` registers arrive up to 13.4 ps early at SS. They sit
+behind the five clock gates of ``u_err_in``, which the layout swaps to LVT
+after the tree is built (run record "Release 1.5 closure", section Port
+skew). Every other group stays within 7.9 ps of the mean in both releases. The
+figures come from port-skew-report on eco1-rec and on compact-rec (``make
+port-skew-report`` with ``PORT_SKEW_RELEASE`` 1.1 or 1.5), one corner a
+session on sign-off's parasitics, and they match sign-off's port skew of
+7.9 and 13.4 ps at SS.
+
 Streams
 -------
 
@@ -514,7 +576,9 @@ so each chain inverts once per flop, and a chain of odd length inverts from
 ``scan_in`` to ``scan_out``. The latch adds no cycle and no inversion. The
 chain order file lists every element of each chain from ``scan_in`` to
 ``scan_out``, and the scan shift check reads each flop by name at its place.
-The clock gates are open while ``scan_en`` is high.
+The clock gates are open while ``scan_en`` is high. Since release 1.1 the
+longest chain (chain 5) has 386 flops, so a shift takes 5 cycles more than
+with release 1.0.
 
 Required results
 ----------------
@@ -614,10 +678,16 @@ On the release 1.1 database (eco1-rec), ``equiv`` proved all 6,114
 registers equal to the patched RTL's synthesis and ``rtl`` 6,424 of 6,436
 equal to the patched RTL, the same 12 resting on random runs, and ``make
 eco1-equiv`` proves the routed ECO netlist equal to the patched RTL. The
-table above is release 1.0's. Release 1.1 adds one copy of each row's hold
+grade leaves 11 of these compare points to random runs and the compact
+layout 10. The project's own checks prove every register of each release,
+these included, with ``scan_en`` held at 0: ``make equiv-final``, ``make
+eco1-equiv``, ``make g1525-equiv``, ``make spare-equiv``, ``make
+metal1-equiv-own`` and ``make compact-equiv``. The 1.4 check takes the names
+of the spare flops that hold the change's new registers from the ECO stage's
+bindings. The table above is release 1.0's. Release 1.1 adds one copy of each row's hold
 for each tap unit, placed beside that unit's adapt_en copy.
 
-The clone report is run on each release database. The closest group, the
+The clone report (``make clone-report``) is run on each release database. The closest group, the
 one with the least setup slack at SS, is:
 
 .. list-table::

@@ -92,6 +92,50 @@ Row density is the cell area over the rows outside the macros and their halos; u
 counts the macros over the whole core. Both power figures hold the 14.4 mW of the register-file
 estimate (eight macros at 1.8 mW).
 
+Port skew
+~~~~~~~~~
+
+The rise from 7.9 to 13.4 ps comes from the LVT swap of the post-tree step. We ran
+``make port-skew-report`` on the final databases of eco1-rec and compact-rec with sign-off's
+SPEF of each corner, one corner a session (runs port-skew-report on eco1-rec and on compact-rec).
+It repeats sign-off's figures, with 383 ``core_clk`` port registers in both and at SS 7.9 ps at
+``u_bin_in.y_q[10]`` in 1.1 and 13.4 ps at ``u_err_in.error_x_q_u0[13]`` in 1.5.
+
+==================  =====================  =====================  ====================  ====================
+Group (registers)   1.1 SS                 1.5 SS                 1.1 FF                1.5 FF
+==================  =====================  =====================  ====================  ====================
+fft\_ west (162)    -4.1 (-7.9 to +0.9)    -3.2 (-5.8 to +3.5)    -2.3 (-4.7 to +1.4)   -3.0 (-5.8 to +3.1)
+err\_ north (92)    -1.5 (-6.1 to +1.4)    -8.0 (-13.4 to +2.5)   +0.6 (-2.3 to +3.3)   -3.1 (-6.2 to +3.3)
+slope\_ north (17)  -2.1 (-5.1 to -1.7)    +0.9 (-1.1 to +1.4)    -0.6 (-1.9 to -0.2)   +0.9 (-2.5 to +1.5)
+ifft\_ east (81)    -2.9 (-4.4 to -1.0)    -0.1 (-1.1 to +0.4)    +1.4 (0.0 to +3.1)    +0.9 (-2.6 to +1.4)
+scan\_ south (31)   +0.1 (-6.1 to +3.9)    -1.8 (-4.2 to +2.5)    -0.2 (-6.1 to +3.4)   -0.4 (-2.3 to +3.2)
+reg\_ south (81)    -0.1 (-2.0 to +0.9)    +0.2 (-4.7 to +4.0)    +0.1 (-1.5 to +1.6)   +0.2 (-2.0 to +2.1)
+==================  =====================  =====================  ====================  ====================
+
+Each entry is the group's mean, earliest and latest clock arrival in ps against the mean of all
+registers of the clock (``core_clk`` 301.9 and 306.3 ps at SS, 160.0 and 157.3 ps at FF, and
+``cfg_clk`` for ``reg_``).
+
+Only the ``err_`` group moved by more than 3 ps. Its early registers are the 86 behind the four field gates and the
+port gate of ``u_err_in``, which are 4.0 to 13.4 ps early at SS in 1.5 against -6.1 to +1.4 ps
+in 1.1. These are five of the eight gates that the post-tree step swapped to LVT, after the tree
+had been balanced on their RVT delay. The earliest register hangs from the leaf buffer
+``clkbuf_0__06687_`` (BUFx12f at (45.47, 80.86) um, seventh cell from the ``core_clk`` pin) behind
+``u_err_in.g_field_gate[1].u_gate.u_icg`` (ICGx1 LVT at (45.36, 80.06) um, sixth cell). At SS that
+gate takes 24.0 ps from its clock input to its output, against 31.0 ps as RVT, and its leaf buffer
+gains 2 ps more on the sharper slew. In 1.1 the same gate, as RVT, puts the ``err_`` group's
+earliest register at -6.1 ps, and the block's earliest is ``u_bin_in.y_q[10]`` behind
+``u_bin_in.g_field_gate[3]`` at the west edge (leaf ``clkbuf_0__06691_``, BUFx16f at
+(2.21, 36.05) um, seventh cell). The latest port registers sit within +4.0 ps in both
+releases.
+
+Timed again with the five gates as RVT (``PORT_SKEW_SWAPS``, run port-skew-report on compact-rec
+with RVT gates), the ``err_`` group reads -0.5 ps (-4.5 to +3.0) at SS, and the largest offset
+of any port register is 5.9 ps at SS and 5.8 ps at FF, both in ``fft_``. At FF the LVT gates gain
+less, so the FF figure stayed at 6.2 ps against 1.1's 6.1 ps. The swap moves the mean arrival by
+0.1 ps. The 13.4 ps stays well inside sign-off's bar of 33.9 ps. Swapping the gates before the
+tree is built, so that the tree balances their LVT delay, was not tried.
+
 Notes
 -----
 

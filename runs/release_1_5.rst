@@ -73,6 +73,13 @@ CI
 ``bash .ci/run`` in a clean clone of 5707c0d, the commit that declares 1.5, with an empty HOME and
 nothing else running on the machine, passed in 1,695 s (28 min 15 s).
 
+CI runs the bench, coverage and mutants of 1.0, 1.1, 1.3, 1.4 and 1.5 beside two lists of layout
+steps. One builds 1.0, 1.1 and the 1.5 compact layout, from synthesis to the routed-design checks
+and equivalence, with the early check of 1.0 and 1.5 and the floorplan checks' failing cases. The
+other builds the 1.3 base (with its early check) and the 1.4 ECO, with both equivalence checks and
+the ECO checks' failing cases. The 1.2 layout, which the base repeats with the spare step added, is
+built only by ``make signoff``.
+
 Not checked
 -----------
 
