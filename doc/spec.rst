@@ -388,10 +388,16 @@ edge does not change that. Two writes to one address are on one half and
 land in their order, because a waiting write leaves before any later write to
 its half.
 
-Bench assertions bound into the delay buffer of release 1.6 fail on a queue
-overflow, on a read of an address whose write is waiting and on a write that
-lands after a newer write to its address, and its reset checks cover all
-eight macros (section Verification).
+The bench checks of release 1.6 follow the delay buffer at its macros. A
+probe bound into each SRAM posts its accesses to a model of the delay buffer
+bound into the top, which works from the design's ports as this section gives
+it, since the mutant runs read the design flat and keep only the top, the
+macros and the cells. The checks fail on a queue overflow, on a write that
+lands later than the policy allows, on a read of an address whose write is
+waiting, on a write that lands after a newer write to its address or after
+its block was cut, and on read data that differ from a two-port shadow
+written at c + 4. The reset checks of the same bench cover all eight macros
+and the new gates (section Verification).
 
 Clocking
 --------
@@ -926,6 +932,38 @@ model of the flag that is checked on every STATUS read:
 The 1.4 workload draws mu from 7 to 9 instead of 5 to 9, so that its
 traffic makes no clip and its final STATUS read stays exact. Its power
 stimulus differs from the earlier releases' for that reason.
+
+Release 1.6 runs release 1.1's bench unchanged as its main bench. Its second
+bench (top ``feq_sram_tb``) drives the traffic that breaks the phase of the
+two delay-buffer halves, with rotation off so that the port model knows the
+data written. The checks of section Memories ("Delay buffer on one port")
+and the reset checks are bound into every run of it, and into the 1.1
+bench's ``resets``, ``framing`` and ``workload`` runs, where only the reset
+rules and the order of writes are judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Traffic
+   * - ``+test=gaps``
+     - Odd and even gaps between complete blocks, with their matched error
+       blocks.
+   * - ``+test=cuts``
+     - One-bin blocks in every cycle and runs of odd cuts without a gap,
+       during the matched reads of three earlier complete blocks.
+   * - ``+test=errors``
+     - Unmatched and early-closed error blocks, and error starts inside
+       open error blocks.
+   * - ``+test=resets``
+     - Core and register-port resets with a write waiting in the queue.
+   * - ``+test=mixed``
+     - All of the above drawn at random.
+
+Each run prints the deepest queue occupancy reached (``FIGURE
+sram_queue_depth``). A broken copy of the RTL for each check
+(``tests/cases/sram_*.patch``) must fail with the check's own message.
 
 Release 1.1 ECO
 ---------------
