@@ -83,7 +83,7 @@
   "flow": {
     "config": "flow/sram.mk",
     "sdc": [
-      "constraints/feq_func.sdc"
+      "constraints/feq_sram_func.sdc"
     ]
   },
   "goal": {
