@@ -80,7 +80,7 @@ own-checks: eco
 # SIGN-OFF OF EACH RELEASE
 # Each release is signed off with its own checks, hand-off views and their read-back, from the
 # build, which a clean checkout makes first. Every part runs, and any failing fails the target.
-# SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS to SIGNOFF_1_5_ARGS
+# SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS to SIGNOFF_1_6_ARGS
 # (--record) to one alone, so that recording one release leaves the others' rows as they are.
 SIGNOFF_ARGS ?=
 SIGNOFF_1_0_ARGS ?=
@@ -89,10 +89,11 @@ SIGNOFF_1_2_ARGS ?=
 SIGNOFF_1_3_ARGS ?=
 SIGNOFF_1_4_ARGS ?=
 SIGNOFF_1_5_ARGS ?=
+SIGNOFF_1_6_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_MARKS := $(BUILD)/signoff/marks
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
 
 signoff-1.0: eco
 	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.0-*
@@ -148,23 +149,34 @@ signoff-1.5: eco1 compact
 	$(MAKE) compact-views-check || touch $(SIGNOFF_MARKS)/1.5-views
 	@$(call report_parts,1.5)
 
-# The releases run as four chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4, and 1.5). The
+# Release 1.6: the delay buffer in single-port SRAM, built from the synthesis of its patched RTL.
+# Its ports and pin order are held to the 1.1 database.
+signoff-1.6: eco1 sram
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.6-*
+	signoff run $(SRAM_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_6_ARGS) --out $(BUILD)/signoff/feq_sram \
+	  || touch $(SIGNOFF_MARKS)/1.6-signoff
+	$(MAKE) sram-own-checks || touch $(SIGNOFF_MARKS)/1.6-own-checks
+	$(MAKE) sram-views-check || touch $(SIGNOFF_MARKS)/1.6-views
+	@$(call report_parts,1.6)
+
+# The releases run as five chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4, 1.5 and 1.6). The
 # databases are built first, each build a make of its own, since the layout's own make may not run
 # in parallel with itself; the 1.1 synthesis, which the 1.1 ECO and the 1.5 layout both read, is
-# made before them. Then the chains sign off, the 1.2 and 1.5 chains reading the 1.1 database and
+# made before them. Then the chains sign off, the 1.2, 1.5 and 1.6 chains reading the 1.1 database and
 # the 1.3 chain the 1.2 database for their frozen boundaries. Each sign-off run takes
 # SIGNOFF_CHAIN_JOBS jobs and each layout its fixed thread count, so results do not depend on the
 # schedule. A failing release never stops another from being signed off.
 SIGNOFF_CHAIN_JOBS ?= 4
-SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
 SIGNOFF_CHAIN = $(MAKE) -j1 SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS)
 
 signoff:
 	rm -rf $(SIGNOFF_MARKS)
 	$(MAKE) -j1 eco1-synth
-	$(MAKE) -j1 eco1 & $(MAKE) -j1 g1525 & $(MAKE) -j1 metal1 & $(MAKE) -j1 compact & wait
+	$(MAKE) -j1 eco1 & $(MAKE) -j1 g1525 & $(MAKE) -j1 metal1 & $(MAKE) -j1 compact & $(MAKE) -j1 sram & wait
 	{ $(SIGNOFF_CHAIN) signoff-1.0; $(SIGNOFF_CHAIN) signoff-1.1; } & $(SIGNOFF_CHAIN) signoff-1.2 & \
-	  { $(SIGNOFF_CHAIN) signoff-1.3; $(SIGNOFF_CHAIN) signoff-1.4; } & $(SIGNOFF_CHAIN) signoff-1.5 & wait
+	  { $(SIGNOFF_CHAIN) signoff-1.3; $(SIGNOFF_CHAIN) signoff-1.4; } & $(SIGNOFF_CHAIN) signoff-1.5 & \
+	  $(SIGNOFF_CHAIN) signoff-1.6 & wait
 	@failed=""; for release in $(SIGNOFF_RELEASES); do \
 	  if [ -e $(SIGNOFF_MARKS)/$$release-passed ]; then echo "make signoff: release $$release passed"; \
 	  else echo "make signoff: release $$release failed or did not run"; failed="$$failed $$release"; fi; done; \
@@ -698,6 +710,164 @@ compact-side-picture: compact eco1
 	  -gravity north -splice 0x22 -font /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf -fill white -pointsize 14 -annotate +0+4 '1.5: 127.278 x 90.99 um' /tmp/feq_side_1_5.png
 	convert /tmp/feq_side_1_1.png /tmp/feq_side_1_5.png +append $(COMPACT_SIDE_PICTURE)
 
+# RELEASE 1.6: THE DELAY BUFFER IN SINGLE-PORT SRAM
+# The 1.1 RTL with the patches of sram/ applied in a copy of its own: the delay buffer on the kit's
+# single-port SRAM with its write queue. The locked 1.1 bench runs on it unpatched. The copy is
+# synthesized with the SRAM in the macro list and laid out by its own layout settings
+# (flow/sram.mk), as the layout variants sram and sram_eco.
+SRAM := $(BUILD)/sram
+SRAM_SRC := $(SRAM)/src
+SRAM_PATCHES := $(sort $(wildcard sram/*.patch))
+SRAM_CONFIG := signoff/feq_sram.toml
+SRAM_SRC_RTL = $$(ls $(abspath $(SRAM_SRC))/rtl/*.sv | tr '\n' ' ')
+SRAM_MACRO_NAMES := fakeregfile_64x64 fakeram7_128x64
+SRAM_SIM_MACROS := sim/fakeregfile_64x64.sv sim/fakeram7_128x64.sv
+
+.PHONY: sram-src sram-synth
+
+$(SRAM_SRC)/patched: $(ECO1_PATCHES) $(SRAM_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
+	rm -rf $(SRAM)/patching
+	mkdir -p $(SRAM)/patching $(SRAM_SRC)
+	cp -r rtl tb model tests $(SRAM)/patching/
+	for patch in $(ECO1_PATCHES) $(SRAM_PATCHES); do \
+	  patch -d $(SRAM)/patching -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(SRAM)/patching && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "$(abspath $(SRAM_SRC))/$$file" || { mkdir -p "$(abspath $(SRAM_SRC))/$${file%/*}"; \
+	    cp "$$file" "$(abspath $(SRAM_SRC))/$$file"; }; done
+	rm -rf $(SRAM)/patching
+	touch $@
+
+sram-src: $(SRAM_SRC)/patched
+
+SRAM_MAKE = $(MAKE) --no-print-directory BUILD=$(SRAM) CONFIG=$(SRAM_CONFIG) \
+  FLOW_CONFIG=$(abspath flow/sram.mk) FLOW_BASE_VARIANT=sram FLOW_ECO_VARIANT=sram_eco \
+  ECO_SCRIPT=flow/eco_1525.tcl ECO_SIGNOFF_PARASITICS=$(abspath $(SRAM))/signoff/routed/parasitics \
+  FUNC_SDC=constraints/feq_sram_func.sdc SHIFT_SDC=constraints/feq_sram_shift.sdc \
+  SYNTH_SDC=constraints/feq_sram_func.sdc FLOW_SDC=$(abspath constraints/feq_sram_flow.sdc) \
+  SYNTH_RTL="$(SRAM_SRC_RTL)" SIM_RTL="$(SRAM_SRC_RTL)" SYNTH_MACROS="$(SRAM_MACRO_NAMES)" \
+  SIM_MACROS="$(SRAM_SIM_MACROS)" POWER_BENCH=$(ECO1_SRC)/tb/feq_tb.sv POWER_DESIGN=sram/design.json \
+  FLOORPLAN_CHECK_CONFIG=flow/sram.mk FLOW_FLOORPLAN_HOOKS="$(SRAM_FLOORPLAN_HOOKS)" FLOW_CTS_HOOKS="$(SRAM_CTS_HOOKS)"
+SRAM_FLOORPLAN_HOOKS := flow/sram_floorplan.tcl flow/sram_macros.tcl flow/sram_pdn.tcl
+SRAM_CTS_HOOKS := flow/sram_cts.tcl flow/compact_post_cts.tcl
+
+# The derivative's synthesis is a file of this make, since its layout and equivalence read it. It
+# follows the patched RTL's content, so that a bench edit does not start it again.
+SRAM_RTL := $(patsubst rtl/%,$(SRAM_SRC)/rtl/%,$(wildcard rtl/*.sv))
+$(SRAM_RTL): $(SRAM_SRC)/patched ;
+
+$(SRAM)/synth/feq.v: $(SRAM_RTL) constraints/feq_sram_func.sdc tools/synth.tcl
+	$(SRAM_MAKE) synth
+
+sram-synth: $(SRAM)/synth/feq.v
+
+# SRAM LAYOUT
+.PHONY: sram-place sram-global-route sram-route sram sram-stage-report sram-congestion-picture sram-early \
+        sram-check-floorplan sram-check-floorplan-delay sram-check-route sram-equiv sram-clone-report \
+        sram-own-checks sram-views sram-views-check sram-picture sram-side-picture
+
+sram-place: sram-synth
+	$(SRAM_MAKE) place
+
+sram-global-route: sram-synth
+	$(SRAM_MAKE) global-route
+
+sram-route: sram-synth
+	$(SRAM_MAKE) route
+
+sram: sram-synth
+	$(SRAM_MAKE) eco
+
+sram-stage-report:
+	$(SRAM_MAKE) stage-report
+
+sram-congestion-picture:
+	$(SRAM_MAKE) congestion-picture
+
+sram-early: sram-synth
+	$(SRAM_MAKE) early
+
+sram-check-floorplan: sram-synth
+	$(SRAM_MAKE) check-floorplan check-floorplan-unchained
+
+# The same check must fail on the SRAM placement held to 1.0's settings, which name the register
+# file as the delay macro.
+sram-check-floorplan-delay: sram-synth
+	$(SRAM_MAKE) place
+	! $(PYTHON) scripts/check_floorplan.py --def $(SRAM)/flow/results/asap7/feq/sram/3_place.odb.def \
+	  --config flow/config.mk --chains $(SRAM)/flow/results/asap7/feq/sram/scan_chains.txt > $(SRAM)/delay_1_0.txt
+	grep -q 'FAIL  macro count' $(SRAM)/delay_1_0.txt
+	echo "check-floorplan fails on the SRAM placement held to 1.0's delay macro, as it must"
+
+sram-check-route: sram
+	$(SRAM_MAKE) check-route
+
+sram-equiv: sram
+	$(SRAM_MAKE) equiv-final
+
+sram-clone-report: sram
+	$(SRAM_MAKE) clone-report CLONE_DIR=$(abspath $(SRAM))/clones
+
+sram-own-checks: sram
+	$(SRAM_MAKE) own-checks
+	$(MAKE) sram-check-floorplan sram-check-floorplan-delay sram-clone-report
+
+sram-views: sram
+	$(SRAM_MAKE) views
+
+sram-views-check: sram
+	$(SRAM_MAKE) views-check
+
+sram-picture: sram
+	$(SRAM_MAKE) final-picture
+
+# 1.6 beside 1.1 at the same scale, as compact-side-picture: 405 px for 1.1's 134.028 um die give
+# 1.6's 137.214 um 415 px, and 235 px of labels make the overview 650 px wide. 1.6's die is also
+# taller, so 1.1's overview is padded at the top to the same height.
+SRAM_SIDE_PICTURE := doc/images/feq_sram_beside_1_1.png
+SRAM_OVERVIEW := $(SRAM)/flow/reports/asap7/feq/sram_eco/overview.png
+
+sram-side-picture: sram eco1
+	$(MAKE) eco1-picture PICTURE_WIDTH=640
+	$(SRAM_MAKE) final-picture PICTURE_WIDTH=650
+	height=$$(identify -format '%h\n' $(ECO1_REPORTS)/overview.png $(SRAM_OVERVIEW) | sort -n | tail -n 1); \
+	convert $(ECO1_REPORTS)/overview.png -background black -gravity south -extent 640x$$height \
+	  -gravity north -splice 0x22 -font /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf -fill white -pointsize 14 -annotate +0+4 '1.1: 134.028 x 95.85 um' /tmp/feq_side_1_1.png && \
+	convert $(SRAM_OVERVIEW) -background black -gravity south -extent 650x$$height \
+	  -gravity north -splice 0x22 -font /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf -fill white -pointsize 14 -annotate +0+4 '1.6: 137.214 x 98.01 um' /tmp/feq_side_1_6.png
+	convert /tmp/feq_side_1_1.png /tmp/feq_side_1_6.png +append $(SRAM_SIDE_PICTURE)
+
+# SRAM BENCH
+# The derivative's own bench: traffic that breaks the write and read phases of the two halves,
+# judged by checkers bound into the delay buffer, its macros and the clock gates. Sign-off runs it
+# as an extra bench too. Each broken copy of the sources (tests/cases/sram_*.patch) must fail with
+# every message named on an "Expected failure:" line of its patch, and the unbroken copy must pass.
+SRAM_BENCH := $(BUILD)/sram_bench
+SRAM_BENCH_RUNS := gaps,1 cuts,2 errors,3 resets,4 mixed,5
+SRAM_BENCH_PATCHES := $(sort $(wildcard tests/cases/sram_*.patch))
+SRAM_BENCH_RUN = $(MAKE) --no-print-directory bench-run CHECKS_DIR=$(abspath $(SRAM_BENCH))/checks \
+  BENCH_DIR=tb BENCH_TOP=feq_sram_tb
+SRAM_BENCH_ENV = SIM_MACROS="$(SRAM_SIM_MACROS)" BENCH_FILES="tb/feq_sram_checks.sv tb/feq_sram_tb.sv"
+
+.PHONY: sram-bench sram-bench-faults sram-ci-signoff
+
+sram-bench: $(SRAM_SRC)/patched
+	mkdir -p $(SRAM_BENCH)/runs
+	for run in $(SRAM_BENCH_RUNS); do \
+	  log=$(SRAM_BENCH)/runs/$${run%,*}.log; \
+	  $(SRAM_BENCH_ENV) $(SRAM_BENCH_RUN) SIM_RTL="$(SRAM_SRC_RTL)" \
+	    BENCH_ARGS="+test=$${run%,*} +seed=$${run#*,} +period_ns=0.678" > $$log 2>&1; \
+	  grep -h '^FIGURE\|^BENCH' $$log; \
+	  grep -qx 'BENCH PASS' $$log || { echo "sram-bench: run $$run fails, see $$log"; exit 1; }; done
+
+sram-bench-faults: $(SRAM_SRC)/patched
+	$(SRAM_BENCH_ENV) SRAM_BENCH_RUN="$(SRAM_BENCH_RUN)" SRAM_BENCH_RUNS="$(SRAM_BENCH_RUNS)" \
+	  scripts/sram_faults.sh $(SRAM_SRC) $(SRAM_BENCH)/faults $(SRAM_BENCH_PATCHES)
+
+SRAM_BENCH_JOBS ?= 4
+
+sram-ci-signoff: $(SRAM_SRC)/patched $(ECO1_SRC)/patched
+	signoff run $(SRAM_CONFIG) -j $(SRAM_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(SRAM_BENCH)/ci
+
 # Standard-cell power of a whole sign-off run by kind of cell and threshold voltage.
 POWER_INSTANCES ?= $(BUILD)/signoff/feq_1525/power/instances.tsv
 
@@ -796,24 +966,25 @@ port-skew-report: $(foreach run,$(PORT_SKEW_RUNS),$(PORT_SKEW_OUT)/port_skew_$(r
 	  | tee $(PORT_SKEW_OUT)/port_skew.txt
 
 # CI ENTRY
-# The functional checks and two lists of layout checks run side by side, each list in its order,
+# The functional checks and three lists of layout checks run side by side, each list in its order,
 # once the patched sources of every release are made; they share no build product and no sign-off
 # folder. The 1.0 list builds 1.1 and then 1.5, which both read the 1.1 synthesis. The base of 1.3
 # stands in for the grade's layout, which only make signoff builds: it is the grade's flow with the
-# spare step, and 1.4 is made on it.
+# spare step, and 1.4 is made on it. The 1.6 list builds the derivative from its own synthesis.
 CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff spare-model spare-ci-signoff metal1-model metal1-ci-signoff \
-               metal1-plan-test compact-ci-signoff
+               metal1-plan-test compact-ci-signoff sram-ci-signoff sram-bench-faults
 CI_LAYOUT := eco check-floorplan check-floorplan-unchained check-route ci-layout vt-share early equiv-final \
              eco1 eco1-check-route eco1-equiv \
              compact compact-check-floorplan compact-check-floorplan-outline compact-check-route compact-equiv compact-early
 CI_LAYOUT_SPARE := spare spare-early spare-check-floorplan spare-check-route spare-equiv spare-report spare-report-missing \
              metal1 metal1-check-route metal1-equiv metal1-equiv-own metal1-eco-faults
+CI_LAYOUT_SRAM := sram sram-early sram-check-floorplan sram-check-route sram-equiv
 
-.PHONY: test-function test-layout test-layout-spare
+.PHONY: test-function test-layout test-layout-spare test-layout-sram
 
 test:
-	$(MAKE) eco1-src g1525-src spare-src metal1-src
-	$(MAKE) -j3 test-function test-layout test-layout-spare
+	$(MAKE) eco1-src g1525-src spare-src metal1-src sram-src
+	$(MAKE) -j4 test-function test-layout test-layout-spare test-layout-sram
 
 test-function:
 	$(MAKE) -j1 $(CI_FUNCTION)
@@ -823,6 +994,9 @@ test-layout:
 
 test-layout-spare:
 	$(MAKE) -j1 $(CI_LAYOUT_SPARE)
+
+test-layout-sram:
+	$(MAKE) -j1 $(CI_LAYOUT_SRAM)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -666,6 +666,63 @@ grid has 1.0's layers and pitches. After the clock tree, a clock gate whose
 enable reads under 20 ps at SS takes the LVT gate of the same footprint,
 because the RTL keeps 1.1's RVT gates and repair may not change a gate.
 
+Single-port SRAM outline
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.6 (``feq_sram``) is sized by 1.0's rule, 63% starting utilization
+of its frozen synthesis at 1.4:1 with 1.0's margins. The kit's SRAM is larger
+than the register file it replaces (361.2 against 280.9 um2), so the die is
+5.3% above 1.1's. The limits allow a die of 13,300 to 14,050 um2 and a ratio
+of 1.39 to 1.41.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - Frozen synthesis
+     - 5,779.4 um2 of cells (39,946, the write queues in), and 4 x 8.36 x
+       28.0 + 4 x 16.72 x 21.6 = 2,380.9 um2 of macros, 8,160.3 um2 in all
+   * - A_core
+     - 8,160.3 / 0.63 = 12,952.9 um2
+   * - Core height
+     - sqrt(12,952.9 / 1.4) = 96.187 um, 356 rows of 0.27 um = 96.12 um
+   * - Core width
+     - 1.4 x 96.187 = 134.66 um, 2,494 sites of 0.054 um = 134.676 um
+   * - Margins
+     - 1.512 um east and west, 1.08 um north and south, as 1.0
+   * - Die
+     - 137.70 x 98.28 um (1.401:1), 13,533.2 um2, 5.3% above 1.1
+
+The SRAM is 16.72 um wide and 21.6 um tall, with its 138 signal pins on M4
+along the west face and its supply bars on M4 running east-west. It stands
+only in R0 or MY, because rotated its bars would run beside the M5 straps
+that must cross them. Each lane's pair stands back to back, the half 0 macro
+in R0 with its pins towards the rotators and the half 1 macro in MY with its
+pins towards the tap units, so the group is 33.44 um wide. The two rows
+cannot abut: at 21.6 um the upper macro's ``rd_out[0]`` lies 0.048 um from
+the lower macro's M4 blockage, which left two M4 spacing violations in the
+first route. The rows are 23.76 um apart, the next 2.16 um step, with lane 1
+below and lane 0 above.
+
+The strips are derived for this core. The core leaves 75.88 um of rows
+beside the two groups and their halos. The east strip keeps 1.5's 16.87 um
+for the tap units and the ``ifft_`` registers, and the channel between the
+groups keeps about 1.5's routed 43.76 um, where 1.5's trial found its
+fullest rows. The west strip takes what is left, 14.76 um, because 1.5 found
+it the least full and the delay group's rows above and below now lie in the
+lanes' bands. The macro script places the groups from the core's edges by
+the west and east strips, then moves each group to the site whose pin faces
+stand farthest from the M5 straps, so the rows are 16.47 um west, 43.56 um
+between the groups and 15.84 um east, with the pin faces 2.13 um (delay
+group) and 2.43 um (tap group) from a strap. With the rows 23.76 um apart the two rows
+cannot meet the M6 straps in one phase, so the script takes the place within
+three 2.16 um steps of the centre line that puts the fewest connected pins
+under M6 strap pairs (66 pins, the lower row at 1.0's phase of 0.567 um).
+The grid is 1.0's with the SRAM added to the macro grid. The pins keep 1.1's
+edges and order, and the LVT clock-gate step after the tree is 1.5's.
+
 Budgets
 -------
 

@@ -66,7 +66,12 @@ foreach index {0 1 2 3} {
   add_copy "valid F0" "u_bin_in.tap_valid\[$index\]" reg "u_bin_in.tap_valid\[$index\]"
 }
 
-foreach stage {1 2 3} {
+# Release 1.6's delay buffers keep their own write valids, so its lane copies end at F2.
+set lane_stages {1 2 3}
+if {[info exists ::env(CLONE_LANE_STAGES)]} {
+  set lane_stages $::env(CLONE_LANE_STAGES)
+}
+foreach stage $lane_stages {
   foreach lane $lanes {
     add_copy "valid F$stage" "lane_valid_f$stage\[$lane\]" reg "lane_valid_f$stage\[$lane\]"
   }

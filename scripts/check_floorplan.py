@@ -34,6 +34,7 @@ RESET_SYNCHRONIZER = re.compile(r"(^|\.)u_\w*reset_sync\.stage")
 
 TAP_MACRO = "fakeregfile_64x64"
 DELAY_MACRO = "fakeregfile_128x64"
+MACRO_PREFIX = "fake"
 
 
 class Report:
@@ -144,7 +145,7 @@ def read_netlist_area(path, sizes):
             match = re.match(r"\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
             if match and match.group(1) in sizes:
                 width, height = sizes[match.group(1)]
-                if match.group(1).startswith("fakeregfile"):
+                if match.group(1).startswith(MACRO_PREFIX):
                     continue
                 area += width * height
                 cells += 1
@@ -192,6 +193,7 @@ def main():
     settings = read_config(args.config)
     chains = read_chains(args.chains)
     report = Report()
+    delay_macro = settings.get("FLOORPLAN_DELAY_MACRO", DELAY_MACRO)
 
     # OUTLINE AND UTILIZATION
     die_llx, die_lly, die_urx, die_ury = design["die"]
@@ -207,7 +209,7 @@ def main():
     report.check("outline", abs(aspect / TARGET_ASPECT - 1) <= ASPECT_TOLERANCE,
                  f"die {die_width:.3f} x {die_height:.3f} um, {aspect:.3f}:1 east-west (target {TARGET_ASPECT}:1)")
 
-    macros = [c for c in design["components"] if c["master"].startswith("fakeregfile")]
+    macros = [c for c in design["components"] if c["master"].startswith(MACRO_PREFIX)]
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros)
     cell_area, cell_count = read_netlist_area(netlist, sizes)
     utilization = (cell_area + macro_area) / (core_width * core_height)
@@ -221,11 +223,11 @@ def main():
 
     # MACROS
     report.check("macro count", len([m for m in macros if m["master"] == TAP_MACRO]) == 4
-                 and len([m for m in macros if m["master"] == DELAY_MACRO]) == 4,
+                 and len([m for m in macros if m["master"] == delay_macro]) == 4 and len(macros) == 8,
                  f"{len(macros)} macros")
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
-    for master in (DELAY_MACRO, TAP_MACRO):
+    for master in (delay_macro, TAP_MACRO):
         width, height = sizes[master]
         group = sorted((m for m in macros if m["master"] == master), key=lambda m: (m["y"], m["x"]))
         rows = [group[i:i + 2] for i in range(0, len(group), 2)]
@@ -243,8 +245,10 @@ def main():
             north, south = rows[1][0]["name"], rows[0][0]["name"]
             bank_order = re.search(r"(?:tap_b|delay_l)0", north) and re.search(r"(?:tap_b|delay_l)1", south)
             report.check(f"{master} banks", bool(bank_order), f"north row {north}, south row {south}")
-    delay_x = max(m["x"] + sizes[DELAY_MACRO][0] for m in macros if m["master"] == DELAY_MACRO)
-    tap_x = min(m["x"] for m in macros if m["master"] == TAP_MACRO)
+    delay_ends = [m["x"] + sizes[delay_macro][0] for m in macros if m["master"] == delay_macro]
+    tap_starts = [m["x"] for m in macros if m["master"] == TAP_MACRO]
+    delay_x = max(delay_ends) if delay_ends else math.inf
+    tap_x = min(tap_starts) if tap_starts else -math.inf
     report.check("delay buffers west of taps", delay_x < tap_x,
                  f"delay buffers end at x {delay_x:.2f}, tap macros start at x {tap_x:.2f}")
 
@@ -254,7 +258,7 @@ def main():
         left, bottom = macro["x"] - halo_x, macro["y"] - halo_y
         right, top = macro["x"] + width + halo_x, macro["y"] + height + halo_y
         for cell in design["components"]:
-            if cell["master"].startswith("fakeregfile") or cell["master"] not in sizes:
+            if cell["master"].startswith(MACRO_PREFIX) or cell["master"] not in sizes:
                 continue
             cell_width, cell_height = sizes[cell["master"]]
             if (cell["x"] < right - 1e-6 and cell["x"] + cell_width > left + 1e-6

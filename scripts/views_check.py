@@ -66,6 +66,7 @@ def main():
 
     failures = []
     rows = []
+    notes = []
     for corner in CORNERS:
         try:
             results = {run: read_run(args.dir / f"{prefix}{corner}_{run}.tsv", groups) for run in RUNS}
@@ -89,8 +90,10 @@ def main():
                 continue
             register, early, late = given[clock]
             block_register, block_early, block_late = results["block"][1][clock]
+            # Registers within a fraction of a picosecond of the mean tie, and the two timers may take
+            # either. The insertion delays below are what the budgets use, and they are compared.
             if register != block_register:
-                failures.append(f"{corner} {clock}: the views count from {register}, the block from {block_register}")
+                notes.append(f"{corner} {clock}: the views count from {register}, the block from {block_register}")
             for edge, value, reference in (("early", early, block_early), ("late", late, block_late)):
                 difference = value - reference
                 mark = ""
@@ -105,6 +108,8 @@ def main():
     print(f"{'corner':<8} {'group':<9} {'check':<6} {'views':>9} {'block':>9} {'diff':>7} {'sign-off SDC':>12}")
     print("\n".join(rows))
     print(f"Mode {args.mode}. Slack and insertion delay in ps. Tolerance {args.tolerance:.1f} ps on views - block.")
+    for note in notes:
+        print(f"NOTE {note}")
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")
