@@ -821,19 +821,19 @@ sram-picture: sram
 	$(SRAM_MAKE) final-picture
 
 # 1.6 beside 1.1 at the same scale, as compact-side-picture: 405 px for 1.1's 134.028 um die give
-# 1.6's 137.214 um 415 px, and 235 px of labels make the overview 650 px wide. 1.6's die is also
+# 1.6's 137.70 um 416 px, and 235 px of labels make the overview 651 px wide. 1.6's die is also
 # taller, so 1.1's overview is padded at the top to the same height.
 SRAM_SIDE_PICTURE := doc/images/feq_sram_beside_1_1.png
 SRAM_OVERVIEW := $(SRAM)/flow/reports/asap7/feq/sram_eco/overview.png
 
 sram-side-picture: sram eco1
 	$(MAKE) eco1-picture PICTURE_WIDTH=640
-	$(SRAM_MAKE) final-picture PICTURE_WIDTH=650
+	$(SRAM_MAKE) final-picture PICTURE_WIDTH=651
 	height=$$(identify -format '%h\n' $(ECO1_REPORTS)/overview.png $(SRAM_OVERVIEW) | sort -n | tail -n 1); \
 	convert $(ECO1_REPORTS)/overview.png -background black -gravity south -extent 640x$$height \
 	  -gravity north -splice 0x22 -font /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf -fill white -pointsize 14 -annotate +0+4 '1.1: 134.028 x 95.85 um' /tmp/feq_side_1_1.png && \
-	convert $(SRAM_OVERVIEW) -background black -gravity south -extent 650x$$height \
-	  -gravity north -splice 0x22 -font /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf -fill white -pointsize 14 -annotate +0+4 '1.6: 137.214 x 98.01 um' /tmp/feq_side_1_6.png
+	convert $(SRAM_OVERVIEW) -background black -gravity south -extent 651x$$height \
+	  -gravity north -splice 0x22 -font /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf -fill white -pointsize 14 -annotate +0+4 '1.6: 137.70 x 98.28 um' /tmp/feq_side_1_6.png
 	convert /tmp/feq_side_1_1.png /tmp/feq_side_1_6.png +append $(SRAM_SIDE_PICTURE)
 
 # SRAM BENCH
@@ -933,17 +933,20 @@ PORT_SKEW_DB_1.1 := $(ECO1_FINAL_DEF)
 PORT_SKEW_RECORD_1.1 := $(abspath $(BUILD))/signoff/feq_eco1_record
 PORT_SKEW_DB_1.5 := $(abspath $(COMPACT))/flow/results/asap7/feq/compact_eco/6_final.def
 PORT_SKEW_RECORD_1.5 := $(abspath $(BUILD))/signoff/feq_compact
+PORT_SKEW_DB_1.6 := $(abspath $(SRAM))/flow/results/asap7/feq/sram_eco/6_final.def
+PORT_SKEW_RECORD_1.6 := $(abspath $(BUILD))/signoff/feq_sram
 
 PORT_SKEW_DB ?= $(PORT_SKEW_DB_$(PORT_SKEW_RELEASE))
 PORT_SKEW_SPEF_slow ?= $(PORT_SKEW_RECORD_$(PORT_SKEW_RELEASE))/parasitics/SS.spef
 PORT_SKEW_SPEF_fast ?= $(PORT_SKEW_RECORD_$(PORT_SKEW_RELEASE))/parasitics/FF.spef
 PORT_SKEW_OUT ?= $(abspath $(BUILD))/port_skew/$(PORT_SKEW_RELEASE)
 PORT_SKEW_THREADS ?= 4
+PORT_SKEW_SDC_func ?= constraints/feq_func.sdc
 PORT_SKEW_RUNS := func_slow func_fast
 PORT_SKEW_LIBS_slow = $$SLOW_LIB_FILES
 PORT_SKEW_LIBS_fast = $$FAST_LIB_FILES
 
-.PHONY: port-skew-report port-skew-always
+.PHONY: port-skew-report port-skew-always sram-port-skew-report
 
 # Never taken as up to date, because the database and SPEF named on the command line change between calls.
 port-skew-always:
@@ -954,7 +957,7 @@ $(PORT_SKEW_OUT)/port_skew_%.txt: flow/port_skew_report.tcl port-skew-always
 	bash -o pipefail -c '$(FLOW_ENV) \
 	  && export PORT_SKEW_LIBS="$(PORT_SKEW_LIBS_$(lastword $(subst _, ,$*)))" \
 	  PORT_SKEW_DB=$(abspath $(PORT_SKEW_DB)) PORT_SKEW_SPEF=$(abspath $(PORT_SKEW_SPEF_$(lastword $(subst _, ,$*)))) \
-	  PORT_SKEW_SDC=$(abspath constraints/feq_$(firstword $(subst _, ,$*)).sdc) \
+	  PORT_SKEW_SDC=$(abspath $(PORT_SKEW_SDC_$(firstword $(subst _, ,$*)))) \
 	  PORT_SKEW_MODE=$(firstword $(subst _, ,$*)) PORT_SKEW_CORNER=$(lastword $(subst _, ,$*)) PORT_SKEW_REPORT=$@ \
 	  PORT_SKEW_SWAPS="$(PORT_SKEW_SWAPS)" \
 	  && $(OPENROAD) -no_splash -no_init -threads $(PORT_SKEW_THREADS) -exit $(abspath flow/port_skew_report.tcl) \
@@ -964,6 +967,12 @@ $(PORT_SKEW_OUT)/port_skew_%.txt: flow/port_skew_report.tcl port-skew-always
 port-skew-report: $(foreach run,$(PORT_SKEW_RUNS),$(PORT_SKEW_OUT)/port_skew_$(run).txt)
 	for run in $(PORT_SKEW_RUNS); do echo "$$run"; sed -n '/^GROUPS/,/^$$/p' $(PORT_SKEW_OUT)/port_skew_$$run.txt; done \
 	  | tee $(PORT_SKEW_OUT)/port_skew.txt
+
+# Release 1.6 is read in its own layout's settings, which know the SRAM, with its own constraints.
+sram-port-skew-report:
+	$(SRAM_MAKE) port-skew-report PORT_SKEW_RELEASE=1.6 PORT_SKEW_DB=$(PORT_SKEW_DB_1.6) \
+	  PORT_SKEW_SPEF_slow=$(PORT_SKEW_RECORD_1.6)/parasitics/SS.spef PORT_SKEW_SPEF_fast=$(PORT_SKEW_RECORD_1.6)/parasitics/FF.spef \
+	  PORT_SKEW_OUT=$(abspath $(BUILD))/port_skew/1.6 PORT_SKEW_SDC_func=constraints/feq_sram_func.sdc
 
 # CI ENTRY
 # The functional checks and three lists of layout checks run side by side, each list in its order,

@@ -10,9 +10,12 @@ side, clocked by ``cfg_clk``, carries the taps and the control registers.
 
 This note describes release 1.4. Release 1.1 added a hold of each output
 row's tap updates (CONTROL.hold_x and CONTROL.hold_y), and release 1.4 adds
-the sticky flag STATUS.saturated. Releases 1.2 and 1.3 behave as 1.1 at the
-ports and registers. Each release also sets the function revision in ID.
-Release 1.0 differs only there, as sections Registers and Row holds mark.
+the sticky flag STATUS.saturated. Releases 1.2, 1.3, 1.5 and 1.6 behave as
+1.1 at the ports and registers, ID included. Release 1.6 holds its delay
+buffer in single-port SRAM, which is not seen at the ports: its bins, error
+blocks, latencies and registers are 1.1's. Each release also sets the
+function revision in ID. Release 1.0 differs only there, as sections
+Registers and Row holds mark.
 
 This note says what is seen at the ports and registers. The arithmetic that
 turns input bins into output bins and updates the taps is given bit-exact in

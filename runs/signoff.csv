@@ -125,3 +125,24 @@ feq_spare,setup_slack_ns,0.012626
 feq_spare,synth_cells,39242
 feq_spare,timed_endpoints,26126
 feq_spare,wire_length_um,237832
+feq_sram,bench_bin_latency_cycles,8
+feq_sram,bench_bins_per_cycle,2
+feq_sram,bench_idle_end_ns,34672.9
+feq_sram,bench_idle_start_ns,32638.9
+feq_sram,bench_traffic_end_ns,33161.7
+feq_sram,bench_traffic_start_ns,30940.5
+feq_sram,bench_update_latency_cycles,8
+feq_sram,cell_area_um2,6933.29
+feq_sram,core_area_um2,12945.1
+feq_sram,die_area_um2,13533.2
+feq_sram,die_aspect,1.4011
+feq_sram,excepted_endpoints,310
+feq_sram,exceptions,9
+feq_sram,hold_slack_ns,0.010081
+feq_sram,max_delays_ns,0.678
+feq_sram,period_ns,0.678
+feq_sram,power_mw,108.809
+feq_sram,setup_slack_ns,0.013604
+feq_sram,synth_cells,39946
+feq_sram,timed_endpoints,26262
+feq_sram,wire_length_um,245594
