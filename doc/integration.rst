@@ -136,6 +136,61 @@ IR drop VDD / VSS                1.34 / 1.50%            1.24 / 1.28%
 
    Release 1.1 (left) and release 1.5 (right), placement density.
 
+The single-port SRAM derivative
+-------------------------------
+
+Release 1.6 (``feq_sram``) is release 1.1's block for a memory set without a
+two-port register file of the delay buffer's size. Its four delay-buffer
+macros are the kit's single-port SRAM ``fakeram7_128x64``, and the tap
+macros stay ``fakeregfile_64x64``. Function, register map, ID, constraints,
+clock and both latencies are 1.1's, and nothing of the change is seen at
+the ports. What changes for the integrator is the outline, the pin
+positions, the clock insertion and the views. Its figures are from run
+sram-rec and the views check of the same database.
+
+===============================  ======================  ======================
+Item                             1.1                     1.6
+===============================  ======================  ======================
+Die                              134.028 x 95.85 um      137.70 x 98.28 um
+Core                             131.004 x 93.69 um      134.676 x 96.12 um
+Margins                          1.512 um E/W, 1.08 um   as 1.1
+                                 N/S
+Pin edges and order              as listed below         as 1.1
+``core_clk`` pin (x)             67.02 um                68.94 um
+``core_clk`` insertion, SS       242.7 to 284.7 ps       288.9 to 338.1 ps
+(views, early to late)
+Port skew, SS                    7.9 ps                  15.4 ps
+Power, TT workload               108.4 mW                108.8 mW
+IR drop VDD / VSS                1.34 / 1.50%            1.38 / 1.17%
+===============================  ======================  ======================
+
+- The pins stand on the same edges and in the same order on each edge as
+  1.1's, on the same layers. ``fft_valid`` is at y = 49.164 um and
+  ``err_valid`` at x = 49.74 um. The pin order file of the views gives
+  every position.
+- The clock arrives about 50 ps later than in 1.1 at SS. The leaf buffers
+  of the port registers stand at tree levels 8 and 9, against 6 to 8 in
+  1.1 and 6 and 7 in 1.5. The cause was not traced.
+  The views carry the insertion delay, and the port budgets count from the
+  block's own mean arrival, so the chip balances to the views' figures.
+- The block's own SRAM and register-file abstracts are black boxes in its
+  GDS, as in 1.1. A chip that merges layout needs the kit's
+  ``fakeram7_128x64`` and ``fakeregfile_64x64`` views, and no longer
+  ``fakeregfile_128x64``.
+- The SRAMs have a typical timing view only and take the register files'
+  scaling (1.43 late at SS, 0.74 early at FF), and the same 1.8 mW estimate
+  each in the power figure.
+- ``make sram-views`` writes the views into ``build/sram/views``, with the
+  derivative's own constraints. They were written one corner a session and
+  read back in both modes, with 0.44 ps as the largest difference from the
+  flat block.
+- The two layouts at the same scale (runs 1.1 eco1-rec and 1.6 sram-rec,
+  ``make sram-side-picture``):
+
+.. figure:: images/feq_sram_beside_1_1.png
+
+   Release 1.1 (left) and release 1.6 (right), placement density.
+
 The spare-cell base and its metal changes
 -----------------------------------------
 
@@ -416,43 +471,57 @@ and so how much of each budget the block spends on its own clock tree.
 
 .. list-table:: Port register arrival against the mean, earliest to latest (ps)
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 22 13 13 13 13 13 13
 
    * - Ports (registers)
      - 1.1, SS
      - 1.5, SS
+     - 1.6, SS
      - 1.1, FF
      - 1.5, FF
+     - 1.6, FF
    * - ``fft_``, west (162)
      - -7.9 to +0.9
      - -5.8 to +3.5
+     - -15.4 to +0.6
      - -4.7 to +1.4
      - -5.8 to +3.1
+     - -5.3 to +2.3
    * - ``err_``, north (92)
      - -6.1 to +1.4
      - -13.4 to +2.5
+     - -9.1 to +0.6
      - -2.3 to +3.3
      - -6.2 to +3.3
+     - -7.3 to -2.5
    * - ``slope_``, north (17)
      - -5.1 to -1.7
      - -1.1 to +1.4
+     - -12.8 to -1.2
      - -1.9 to -0.2
      - -2.5 to +1.5
+     - -5.8 to -1.3
    * - ``ifft_``, east (81)
      - -4.4 to -1.0
      - -1.1 to +0.4
+     - -3.4 to +1.7
      - 0.0 to +3.1
      - -2.6 to +1.4
+     - -3.3 to +0.6
    * - ``scan_``, south (31)
      - -6.1 to +3.9
      - -4.2 to +2.5
+     - -3.3 to +3.9
      - -6.1 to +3.4
      - -2.3 to +3.2
+     - -4.6 to +3.5
    * - ``reg_``, south (81, ``cfg_clk``)
      - -2.0 to +0.9
      - -4.7 to +4.0
+     - -1.3 to +1.2
      - -1.5 to +1.6
      - -2.0 to +2.1
+     - -2.5 to +3.0
 
 In 1.5 the ``err_`` registers arrive up to 13.4 ps early at SS. They sit
 behind the five clock gates of ``u_err_in``, which the layout swaps to LVT
@@ -462,6 +531,13 @@ figures come from port-skew-report on eco1-rec and on compact-rec (``make
 port-skew-report`` with ``PORT_SKEW_RELEASE`` 1.1 or 1.5), one corner a
 session on sign-off's parasitics, and they match sign-off's port skew of
 7.9 and 13.4 ps at SS.
+
+1.6 reads 15.4 ps at SS for the same cause. Its step after the tree swaps
+ten gates to LVT, among them ``u_phase.u_gate_accumulate`` and
+``u_phase.u_gate_slope``, so the ``fft_`` registers of the phase
+accumulator and the ``slope_`` registers arrive early as well as the
+``err_`` ones (run record "Release 1.6 closure", section Port skew, from
+``make sram-port-skew-report`` on sram-rec).
 
 Streams
 -------

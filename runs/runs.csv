@@ -52,3 +52,12 @@ compact_r4,eco,4.6,0,9.98,0,0,,delay group at 1.0's M6 strap phase (south edge 1
 compact_1,eco,11.3,0,10.17,0,0,8942.8,as r4 without the density bands; routed clean in 8 rounds; 8 LVT gates; ECO from sign-off parasitics fixed 53 hold ends
 compact_rec,eco,18.09,0,9.839,0,0,8942.8,signoff feq_compact --record SIGNOFF PASS 29; setup +18.09 ps; hold +9.839 ps FF at reg_wdata[7]; power 108.3 mW; IR 1.24/1.28%; port skew 13.4 ps; own checks and views pass
 release_1_5,compact_eco,18.09,0,9.839,0,0,8942.8,make signoff --release from a clean clone of 2173095; SIGNOFF PASS for feq feq_eco1 feq_1525 feq_spare feq_metal1 and feq_compact with release true; fingerprint equal; DEFs of 1.1 to 1.4 equal to the recorded runs and 1.5 to compact-rec; own checks and views check in both modes pass for each release; 139 min
+port_skew_1_1,report,,,,,,,make port-skew-report PORT_SKEW_RELEASE=1.1 on eco1-rec with sign-off parasitics; largest offset 7.9 ps SS (fft_) and 6.1 ps FF
+port_skew_1_5,report,,,,,,,make port-skew-report PORT_SKEW_RELEASE=1.5 on compact-rec; largest offset 13.4 ps SS at the err_ registers behind u_err_in's five LVT-swapped gates; 6.2 ps FF
+port_skew_1_5_rvt,report,,,,,,,as port_skew_1_5 with PORT_SKEW_SWAPS timing u_err_in's five gates as RVT; largest offset 5.9 ps SS and 5.8 ps FF
+sram_t1,grt,6.6,,,0,2,,1.6 trial on the first synthesis; SRAM rows abutted at y 25.92; placed WNS -26.0; tightest tile 118%; 2 M4 spacing violations left at the abutment after routing
+sram_t2,route,4.5,,,0,0,,1.6 trial; rows 23.76 um apart at y 23.76 (fewest pins under M6 strap pairs); placed WNS -47.9; tightest tile 118%; routed clean
+sram_t3,grt,-5.3,,,0,,,1.6 trial; t2's pitch centred at y 25.92; placed WNS -61.1; tightest tile 118%; not routed
+sram_try1,eco,6.78,0,8.21,0,0,9299.1,first routed 1.6 on the first synthesis; sign-off FAIL on sdc (SRAMs at the 5% derate) and frozen (start database not readable) and record
+sram_rec,eco,13.60,0,10.08,0,0,9314.2,signoff feq_sram --record SIGNOFF PASS 29; own constraints; placed WNS -43.9; GRT +8.1 ps tightest tile 118%; power 108.8 mW; IR 1.38/1.17%; port skew 15.4 ps; own checks and views pass
+port_skew_1_6,report,,,,,,,make sram-port-skew-report on sram-rec; largest offset 15.4 ps SS at u_phase.accumulator behind u_phase.u_gate_accumulate (LVT after the tree); 7.3 ps FF

@@ -47,6 +47,11 @@ compact-r4   1.5 routed and ECO  +4.6        0           +9.98        0         
 compact-1    1.5 routed and ECO  +11.3       0           +10.2        0            0      8,943     compact.rst
 compact-rec  1.5, --record       +18.1 (so)  0           +9.84 (so)   0            0      8,943     compact.rst
 release-1.5  1.0 to 1.5 release  +18.1 (so)  0           +9.84 (so)   0            0      8,943     release_1_5.rst
+sram-t1      1.6 trial, routed   +6.6        0           ..           0            2      ..        sram_trial.rst
+sram-t2      1.6 trial, routed   +4.5        0           ..           0            0      ..        sram_trial.rst
+sram-t3      1.6 trial, GRT      -5.3        ..          ..           0            ..     ..        sram_trial.rst
+sram-try1    1.6 routed and ECO  +6.78 (so)  0           +8.21 (so)   0            0      9,299     sram.rst
+sram-rec     1.6, --record       +13.6 (so)  0           +10.08 (so)  0            0      9,314     sram.rst
 ===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
 
 The flow's own table of every run, deciding or not, is runs.csv.
