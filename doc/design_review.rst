@@ -531,9 +531,10 @@ and the kit's SRAM abstract. Its rows are numbered D1 to D3.
        slot is rewritten. The writes that remain alternate halves as the
        reads do, and the specification derives a one-entry queue from
        that (section Memories, "Delay buffer on one port").
-     - Derivative bench cases (one-bin blocks in every cycle during
-       matched reads, odd cuts, odd and even gaps) with the overflow,
-       stale-read and write-order assertions
+     - Second bench runs gaps, cuts, errors and mixed with the overflow,
+       stall, write-order, stale-read and shadow checks (run sram-rec,
+       one waiting write at most), and the broken copies without the
+       squash (``make sram-bench-faults``)
    * - D2
      - The 1.1 reset checks bind their write check to
        ``fakeregfile_128x64`` by module name and exempt gates named
@@ -545,8 +546,9 @@ and the kit's SRAM abstract. Its rows are numbered D1 to D3.
      - The derivative's second bench binds the write check to
        ``fakeram7_128x64`` (clock, ``ce_in`` with ``we_in``), handles the
        wrapper's gate by its own name and reports eight macros.
-     - Derivative second bench, and a broken queue whose waiting write
-       leaves in the first reset cycle
+     - Second bench's reset checks, 8 macros and 13 memory gates (run
+       sram-rec), and the broken copy whose waiting write leaves in the
+       first reset cycle (``make sram-bench-faults``)
    * - D3
      - The SRAM is 16.72 x 21.6 um with its M4 pins on the west face and
        M4 supply bars running east-west, so R90 or R270 would put the bars
@@ -559,5 +561,5 @@ and the kit's SRAM abstract. Its rows are numbered D1 to D3.
      - R0 and MY only, strip widths derived for the derivative's core
        before the trial, and the SRAM added to the macro grid and flow
        macro lists in the derivative's own settings.
-     - Placement and global-route trial on the floorplan that is routed,
-       sign-off IR and LVS
+     - Trial record "Single-port SRAM outline trial" on the floorplan that
+       is routed, and sign-off's grid, IR and LVS checks of sram-rec
