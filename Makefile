@@ -979,15 +979,16 @@ sram-port-skew-report:
 # once the patched sources of every release are made; they share no build product and no sign-off
 # folder. The 1.0 list builds 1.1 and then 1.5, which both read the 1.1 synthesis. The base of 1.3
 # stands in for the grade's layout, which only make signoff builds: it is the grade's flow with the
-# spare step, and 1.4 is made on it. The 1.6 list builds the derivative from its own synthesis.
+# spare step, and 1.4 is made on it. The 1.6 list runs the derivative's benches, coverage, mutants
+# and broken copies, then builds it from its own synthesis.
 CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff spare-model spare-ci-signoff metal1-model metal1-ci-signoff \
-               metal1-plan-test compact-ci-signoff sram-ci-signoff sram-bench-faults
+               metal1-plan-test compact-ci-signoff
 CI_LAYOUT := eco check-floorplan check-floorplan-unchained check-route ci-layout vt-share early equiv-final \
              eco1 eco1-check-route eco1-equiv \
              compact compact-check-floorplan compact-check-floorplan-outline compact-check-route compact-equiv compact-early
 CI_LAYOUT_SPARE := spare spare-early spare-check-floorplan spare-check-route spare-equiv spare-report spare-report-missing \
              metal1 metal1-check-route metal1-equiv metal1-equiv-own metal1-eco-faults
-CI_LAYOUT_SRAM := sram sram-early sram-check-floorplan sram-check-route sram-equiv
+CI_LAYOUT_SRAM := sram-ci-signoff sram-bench-faults sram sram-early sram-check-floorplan sram-check-route sram-equiv
 
 .PHONY: test-function test-layout test-layout-spare test-layout-sram
 
