@@ -61,3 +61,4 @@ sram_t3,grt,-5.3,,,0,,,1.6 trial; t2's pitch centred at y 25.92; placed WNS -61.
 sram_try1,eco,6.78,0,8.21,0,0,9299.1,first routed 1.6 on the first synthesis; sign-off FAIL on sdc (SRAMs at the 5% derate) and frozen (start database not readable) and record
 sram_rec,eco,13.60,0,10.08,0,0,9314.2,signoff feq_sram --record SIGNOFF PASS 29; own constraints; placed WNS -43.9; GRT +8.1 ps tightest tile 118%; power 108.8 mW; IR 1.38/1.17%; port skew 15.4 ps; own checks and views pass
 port_skew_1_6,report,,,,,,,make sram-port-skew-report on sram-rec; largest offset 15.4 ps SS at u_phase.accumulator behind u_phase.u_gate_accumulate (LVT after the tree); 7.3 ps FF
+release_1_6,sram_eco,13.60,0,10.08,0,0,9314.2,make signoff --release from a fresh clone of 1a9d427; SIGNOFF PASS for feq feq_eco1 feq_1525 feq_spare feq_metal1 feq_compact and feq_sram with release true; fingerprint equal; DEFs of 1.1 to 1.5 equal to the recorded runs and 1.6 to sram-rec; own checks and views check in both modes pass for each release; 152 min

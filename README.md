@@ -7,9 +7,9 @@ hardened as one flat ASAP7 macro with eight memory macros, in two speed grades w
 grade also comes as a spare-cell base with a metal-only change on it, release 1.5 lays the 1.475 GHz block out in a
 smaller outline, and release 1.6 holds its delay buffer in single-port SRAM.
 
-![feq_eco1 and feq_compact, routed, at one scale](doc/images/feq_compact_beside_1_1.png)
+![feq_eco1 and feq_sram, routed, at one scale](doc/images/feq_sram_beside_1_1.png)
 
-Release 1.1 (run eco1-rec) and release 1.5 (run compact-rec) at the same scale, placement density.
+Release 1.1 (run eco1-rec) and release 1.6 (run sram-rec) at one scale, placement density.
 
 ## Targets
 
@@ -44,15 +44,15 @@ and the run records are in `runs/`.
 | 1.3 | a089baf | the spare-cell base of the 1.525 GHz grade (`feq_spare`) | release-1.4 | SIGNOFF PASS for 1.0 to 1.4, nothing open |
 | 1.4 | a089baf | STATUS[5] saturated and revision 3, by metal and via edits alone (`feq_metal1`) | release-1.4 | SIGNOFF PASS for 1.0 to 1.4, nothing open |
 | 1.5 | 2173095 | the 1.475 GHz block in an outline 9.85% smaller, with 1.1's pins in the same order (`feq_compact`) | release-1.5 | SIGNOFF PASS for 1.0 to 1.5, nothing open |
+| 1.6 | 1a9d427 | 1.1's block with its delay buffer in single-port SRAM, 5.3% larger, same pins (`feq_sram`) | release-1.6 | SIGNOFF PASS for 1.0 to 1.6, nothing open |
 
 A release run is `make signoff SIGNOFF_ARGS=--release` in a clean clone of its commit.
 
 ## Building and signing off
 
 The machine needs the design tools listed in `tools/` (synthesis, the router, the simulator and the equivalence
-checker, with their versions and steps), the OpenROAD flow scripts, OpenROAD and OpenSTA, Verilator,
-ImageMagick for the side-by-side picture, and the `signoff` command, which is the project's sign-off. Only
-`SIGNOFF PASS` from `signoff` counts as signed off. `build/` is the build folder and is never committed.
+checker), the OpenROAD flow scripts, OpenROAD, OpenSTA, Verilator, ImageMagick, and the `signoff` command, which is
+the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off. `build/` is never committed.
 
 | Command | What it does |
 |---|---|
@@ -66,8 +66,7 @@ A failing release does not stop the others from being signed off.
 ## CI
 
 CI runs `bash .ci/run`, which installs the packages the checks use, checks that the tools are present and calls
-`make test`, which builds every layout but the 1.2 grade's. The run record "Release 1.5 (release-1.5)" gives its
-contents and time.
+`make test`, which runs the benches and builds every layout but the 1.2 grade's, in four lists side by side.
 
 ## Open items
 
