@@ -89,9 +89,16 @@ Own checks and views of 1.6
 figures and its failing case on 1.0's settings, and the clone report with no group within 10 ps
 of failing setup. ``make sram-views-check`` read the views back in both modes (VIEWS CHECK PASS).
 
+CI
+--
+
+``bash .ci/run`` in a clean clone of 8b886d1, the commit that declares 1.6, with an empty HOME and
+nothing else running on the machine, passed in 2,178 s (36 min 18 s). The 1.6 list (its benches,
+coverage, mutants and broken copies, then its synthesis, layout, early check, floorplan and route
+checks and equivalence) ended last.
+
 Not checked
 -----------
 
 - The release run's own reports stay in its clean clone and are not committed.
 - The commits after 1a9d427 change documents, the CI lists and the port skew target only.
-- CI time on a quiet clean clone of the declaring commit was not measured in this session.
