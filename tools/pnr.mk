@@ -68,6 +68,12 @@ FLOW_FLOORPLAN_HOOKS ?=
 FLOW_PLACE_HOOKS ?=
 FLOW_CTS_HOOKS ?=
 
+# A variant that keeps another variant's placement names that variant's results folder in
+# FLOW_PLACE_FROM. Its files up to the placed database are copied with their dates, so that the
+# flow builds only from the clock tree on, and a new placement there starts the copy again.
+FLOW_PLACE_FROM ?=
+
+ifeq ($(FLOW_PLACE_FROM),)
 $(FLOW_RESULTS)/floorplan.hooks: flow/config.mk $(FLOW_CONFIG) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_FLOORPLAN_HOOKS) | $(FLOW_RESULTS)/1_2_yosys.v
 	rm -f $(FLOW_STAGE_FILES)
 	touch $@
@@ -75,8 +81,17 @@ $(FLOW_RESULTS)/floorplan.hooks: flow/config.mk $(FLOW_CONFIG) flow/floorplan.tc
 $(FLOW_RESULTS)/place.hooks: flow/scan_stitch.tcl $(FLOW_PLACE_HOOKS) $(FLOW_RESULTS)/floorplan.hooks
 	rm -f $(FLOW_RESULTS)/[3-6]_* $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/*.def
 	touch $@
+else
+$(FLOW_RESULTS)/floorplan.hooks $(FLOW_RESULTS)/place.hooks &: $(FLOW_PLACE_FROM)/3_place.odb $(FLOW_PLACE_FROM)/scan_chains.txt
+	rm -rf $(FLOW_RESULTS)
+	mkdir -p $(FLOW_RESULTS)
+	cp -p $(FLOW_PLACE_FROM)/1_2_yosys.* $(FLOW_PLACE_FROM)/1_synth.* $(FLOW_PLACE_FROM)/2_* $(FLOW_PLACE_FROM)/3_* \
+	  $(FLOW_PLACE_FROM)/scan_chains.txt $(FLOW_RESULTS)/
+	touch $(FLOW_RESULTS)/floorplan.hooks $(FLOW_RESULTS)/place.hooks
+endif
 
-$(FLOW_RESULTS)/cts.hooks: flow/cts.tcl flow/post_cts.tcl $(FLOW_CTS_HOOKS) $(FLOW_RESULTS)/place.hooks
+# A variant that keeps another's placement differs from it in the settings from here on.
+$(FLOW_RESULTS)/cts.hooks: flow/cts.tcl flow/post_cts.tcl $(FLOW_CTS_HOOKS) $(if $(FLOW_PLACE_FROM),$(FLOW_CONFIG)) $(FLOW_RESULTS)/place.hooks
 	rm -f $(FLOW_RESULTS)/[4-6]_* $(FLOW_RESULTS)/[4-6]_*.def
 	touch $@
 
@@ -123,6 +138,36 @@ route: cts $(FLOW_RESULTS)/route.hooks
 
 final: route $(FLOW_RESULTS)/final.hooks
 	$(FLOW_MAKE) finish
+
+# LVT GATE ROUNDS
+# Up to three trees are built from the placed database by GATE_ROUND_SCRIPT, each with the gates
+# chosen so far swapped to LVT first; each round adds the RVT gates whose enables read under the
+# margin on its tree, and the rounds stop at one that adds none. GATE_ROUNDS_DIR keeps each
+# round's log, tree report and gates, and lvt_gates.txt the final set.
+GATE_ROUND_SCRIPT ?= flow/sram2_gate_round.tcl
+GATE_ROUNDS_DIR ?= $(FLOW_WORK)/gate_rounds
+GATE_ROUNDS_HEADER ?= \# Clock gates that take LVT before the tree is built, written by make sram2-gate-rounds.
+
+.PHONY: gate-rounds
+
+gate-rounds: place $(FLOW_OBJECTS)/vars.sh
+	rm -rf $(GATE_ROUNDS_DIR)
+	mkdir -p $(GATE_ROUNDS_DIR)
+	echo '$(GATE_ROUNDS_HEADER)' > $(GATE_ROUNDS_DIR)/round_0.txt
+	for round in 1 2 3; do \
+	  rm -f $(GATE_ROUNDS_DIR)/added_$$round.txt; \
+	  bash -o pipefail -c '$(FLOW_ENV) && export RESULTS_DIR=$(FLOW_RESULTS) \
+	    SRAM2_LVT_GATES=$(GATE_ROUNDS_DIR)/round_'$$((round - 1))'.txt SRAM2_GATE_ROUND=$(GATE_ROUNDS_DIR)/added_'$$round'.txt \
+	    TREE_REPORT_FILE=$(GATE_ROUNDS_DIR)/tree_'$$round'.txt \
+	    && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath $(GATE_ROUND_SCRIPT)) > $(GATE_ROUNDS_DIR)/round_'$$round'.log 2>&1' \
+	    || { tail -n 5 $(GATE_ROUNDS_DIR)/round_$$round.log; exit 1; }; \
+	  test -e $(GATE_ROUNDS_DIR)/added_$$round.txt || { echo "round $$round wrote no gate list"; exit 1; }; \
+	  cat $(GATE_ROUNDS_DIR)/round_$$((round - 1)).txt $(GATE_ROUNDS_DIR)/added_$$round.txt > $(GATE_ROUNDS_DIR)/round_$$round.txt; \
+	  echo "round $$round: $$(grep -c . $(GATE_ROUNDS_DIR)/added_$$round.txt) gates added:" $$(cat $(GATE_ROUNDS_DIR)/added_$$round.txt); \
+	  grep -m1 'CTS-0901' $(GATE_ROUNDS_DIR)/round_$$round.log; \
+	  if [ ! -s $(GATE_ROUNDS_DIR)/added_$$round.txt ]; then break; fi; done
+	cp $(GATE_ROUNDS_DIR)/round_$$(ls $(GATE_ROUNDS_DIR) | sed -n 's/^round_\([0-9]\)\.txt$$/\1/p' | sort -n | tail -n 1).txt \
+	  $(GATE_ROUNDS_DIR)/lvt_gates.txt
 
 # REPORTS
 # The flow's variables, for scripts run outside its stages.
