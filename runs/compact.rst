@@ -136,13 +136,88 @@ less, so the FF figure stayed at 6.2 ps against 1.1's 6.1 ps. The swap moves the
 0.1 ps. The 13.4 ps stays well inside sign-off's bar of 33.9 ps. Swapping the gates before the
 tree is built, so that the tree balances their LVT delay, was not tried.
 
+IR drop against 1.1
+-------------------
+
+We read sign-off's drop maps (voltage and current of each rail) from the records of runs eco1-rec
+(``feq_eco1``, the 1.1 ECO on the 1.0 database) and compact-rec (``feq_compact``), and the special
+nets of each final DEF. Both report PASS. The 1.1 record gives:
+
+::
+
+   drop/VDD  1.3436 % (at most 3), 9.4 mV at clkbuf_leaf_1_core_clk (92.448, 69.39)
+   drop/VSS  1.5023 % (at most 3), 10.5 mV at clkbuf_leaf_1_core_clk (92.448, 69.66)
+
+Both grids come from the same grid script, so every strap has the same width, pitch and offset from
+the core's corner. Neither configuration names sources. Sign-off therefore feeds each rail at its M9
+straps over their whole length (12 VDD and 12 VSS in 1.1, 11 VDD and 12 VSS in 1.5), and the M9
+column is also the distance to the nearest source.
+
+=======  ====  =======  ==============================  =================  ===========  ====  ====  ====  ====  ========
+Release  Rail  Drop     Worst instance                  Place (um)         M5           M6    M7    M8    M9    Die edge
+=======  ====  =======  ==============================  =================  ===========  ====  ====  ====  ====  ========
+1.1      VDD   1.3436%  ``clkbuf_leaf_1_core_clk``      (92.448, 69.390)   1.36 (4.04)  2.61  0.97  4.69  3.66  26.46 N
+1.1      VSS   1.5023%  ``clkbuf_leaf_1_core_clk``      (92.448, 69.660)   1.16 (4.24)  2.13  1.84  1.62  0.86  26.19 N
+1.5      VDD   1.2389%  ``u_tap_b0_y.u_sram.u_macro``   (103.206, 59.280)  0.56         2.10  1.86  4.00  3.71  24.07 E
+1.5      VSS   1.2811%  ``output1008``                  (125.523, 22.140)  4.91         2.47  2.51  4.86  0.19  1.76 E
+=======  ====  =======  ==============================  =================  ===========  ====  ====  ====  ====  ========
+
+Distances are in um, from the worst pin to the centre line of the nearest strap of the same rail.
+The 1.1 cell is a BUFx16f, the 1.5 VSS cell a BUFx2 at the end of its row, 0.24 um from the core's
+east edge. The 1.5 VDD worst is the tap macro's single supply node, and its M5 and M7 straps are the
+macro grid's. In 1.1 the nearest core M5 pair (x = 93.804 and 93.612 um) lies in the macro halo
+beyond the end of the rails and has no via to them, so the rail is tied up at the distance in
+brackets.
+
+The drop did not fall because the die is smaller. The M9 sources stand 10.8 um apart in both, and
+the worst pins lie as close to one in 1.1 as in 1.5 (3.66 against 3.71 um on VDD, and on VSS 0.06 um
+outside a strap's edge in 1.1 and under one in 1.5). The current density did rise, and the average
+drop with it (3.36 to 3.57 mV on VDD, 2.78 to 3.02 mV on VSS). The 1.1 worst lies at the ends of the
+112 row rails that stop at the halo west of the b0_x and b1_x tap macros (x = 93.15 um, 2.16 um
+short of their faces at 95.31 um). The last rail-to-M5 stacks on those rails stand at x = 88.404
+(VDD) and 88.212 um (VSS), and the next core M5 pair falls inside the halo. So the last 4.75 and
+4.94 um of M1 and M2 rail are fed from one side only, and they carry up to 43 and 52 uW of cells
+(the leaf clock buffer, the read-data flops and the clock gates of ``u_tap_b0_x``). Their stacks
+already read 6.0 and 5.6 mV, because the tap macros' current loads the grid around them. In 1.5 the
+tap group's west face is at x = 90.666 um, so the same rails end at 88.506 um, only 0.10 and 0.29 um
+past that M5 pair. Those rails are tied up at their ends, and no cell within 6 um of a tap macro
+reads above 7.32 and 6.20 mV. The narrower core adds a rail end of its own at the east edge: the
+last core M5 pair stands at x = 120.804 and 120.612 um, 4.96 and 5.15 um short of the rail ends
+(0.91 and 1.10 um in 1.1). This is where the 1.5 VSS worst lies. Those rails carry less (up to 31
+and 43 uW, 7 uW on average against 13 uW at 1.1's tap face), and they end 18 um east of the tap
+group, with their last stacks at 5.85 and 5.13 mV. Their ends read 8.58 and 8.97 mV, so the tap
+macro b0_y becomes the VDD worst at 8.67 mV. The lower figure thus comes from where the tap group
+falls against the fixed strap grid, not from the outline.
+
+================================================  ==========================  ==========================
+Figure (VDD / VSS)                                1.1 (eco1-rec)              1.5 (compact-rec)
+================================================  ==========================  ==========================
+Rail past the last M5 stack, tap group west face  4.75 / 4.94 um              0.10 / 0.29 um
+Worst cell within 6 um of a tap macro             9.41 / 10.52 mV             7.32 / 6.20 mV
+Rail past the last M5 stack, core east edge       0.91 / 1.10 um              4.96 / 5.15 um
+Worst pin on those east rail ends                 4.47 / 4.53 mV              8.58 / 8.97 mV
+Tap macros' own worst pin                         8.00-8.18 / 7.56-9.43 mV    8.44-8.67 / 7.13-7.36 mV
+Average drop (solver log)                         3.36 / 2.78 mV              3.57 / 3.02 mV
+================================================  ==========================  ==========================
+
+Not determined:
+
+- How the drop splits between the layers. The maps hold only pin voltages and segment currents,
+  and we did not run the solver again to get node voltages, so the share of the rail ends against
+  the grid around the tap macros comes from the pins beside the last stack.
+- Why the tap macros' own ground drop fell (worst 9.43 mV at b1_y in 1.1, 7.36 mV at b0_y in 1.5).
+  Their centres stand 3.74 to 4.62 um from a VSS M9 strap in 1.1 and 0.91 to 1.53 um in 1.5, but
+  the VDD figures do not follow that distance, so we do not give it as the cause.
+- No layout was changed to confirm the cause. Neither a 1.1 floorplan with the tap group moved nor
+  a core M5 strap at the rail ends was tried.
+
 Notes
 -----
 
 - The worst hold is +9.84 ps at ``reg_wdata[7]``, 0.16 ps under the flow's 10 ps margin, on the
   register port's input as in 1.3 and 1.4. The ECO round's worst hold after routing was +10.37 ps
   at another end, so its own extraction put this one above the margin.
-- IR drop fell against 1.1 although the current density rose; the straps keep 1.0's pitch on a
-  smaller die, so no cell stands farther from a strap. We did not trace it further.
+- IR drop fell against 1.1 although the current density rose. The cause is where the tap group
+  falls against the strap grid (section "IR drop against 1.1" above).
 - The run repeats exactly at 8 threads: a second build of the same floorplan gave the same route
   (3,501 violations in the first round, none after 8).
