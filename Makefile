@@ -80,7 +80,7 @@ own-checks: eco
 # SIGN-OFF OF EACH RELEASE
 # Each release is signed off with its own checks, hand-off views and their read-back, from the
 # build, which a clean checkout makes first. Every part runs, and any failing fails the target.
-# SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS to SIGNOFF_1_6_ARGS
+# SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS to SIGNOFF_1_7_ARGS
 # (--record) to one alone, so that recording one release leaves the others' rows as they are.
 SIGNOFF_ARGS ?=
 SIGNOFF_1_0_ARGS ?=
@@ -90,10 +90,11 @@ SIGNOFF_1_3_ARGS ?=
 SIGNOFF_1_4_ARGS ?=
 SIGNOFF_1_5_ARGS ?=
 SIGNOFF_1_6_ARGS ?=
+SIGNOFF_1_7_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_MARKS := $(BUILD)/signoff/marks
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7
 
 signoff-1.0: eco
 	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.0-*
@@ -159,7 +160,17 @@ signoff-1.6: eco1 sram
 	$(MAKE) sram-views-check || touch $(SIGNOFF_MARKS)/1.6-views
 	@$(call report_parts,1.6)
 
-# The releases run as five chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4, 1.5 and 1.6). The
+# Release 1.7: 1.6 with its clock tree built again. Its ports, pins, outline and top grid layers
+# are held to the 1.6 database.
+signoff-1.7: sram sram2
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.7-*
+	signoff run $(SRAM2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_7_ARGS) --out $(BUILD)/signoff/feq_sram2 \
+	  || touch $(SIGNOFF_MARKS)/1.7-signoff
+	$(MAKE) sram2-own-checks || touch $(SIGNOFF_MARKS)/1.7-own-checks
+	$(MAKE) sram2-views-check || touch $(SIGNOFF_MARKS)/1.7-views
+	@$(call report_parts,1.7)
+
+# The releases run as five chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4, 1.5, 1.6 then 1.7). The
 # databases are built first, each build a make of its own, since the layout's own make may not run
 # in parallel with itself; the 1.1 synthesis, which the 1.1 ECO and the 1.5 layout both read, is
 # made before them. Then the chains sign off, the 1.2, 1.5 and 1.6 chains reading the 1.1 database and
@@ -167,16 +178,17 @@ signoff-1.6: eco1 sram
 # SIGNOFF_CHAIN_JOBS jobs and each layout its fixed thread count, so results do not depend on the
 # schedule. A failing release never stops another from being signed off.
 SIGNOFF_CHAIN_JOBS ?= 4
-SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
 SIGNOFF_CHAIN = $(MAKE) -j1 SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS)
 
 signoff:
 	rm -rf $(SIGNOFF_MARKS)
 	$(MAKE) -j1 eco1-synth
-	$(MAKE) -j1 eco1 & $(MAKE) -j1 g1525 & $(MAKE) -j1 metal1 & $(MAKE) -j1 compact & $(MAKE) -j1 sram & wait
+	$(MAKE) -j1 eco1 & $(MAKE) -j1 g1525 & $(MAKE) -j1 metal1 & $(MAKE) -j1 compact & \
+	  { $(MAKE) -j1 sram && $(MAKE) -j1 sram2; } & wait
 	{ $(SIGNOFF_CHAIN) signoff-1.0; $(SIGNOFF_CHAIN) signoff-1.1; } & $(SIGNOFF_CHAIN) signoff-1.2 & \
 	  { $(SIGNOFF_CHAIN) signoff-1.3; $(SIGNOFF_CHAIN) signoff-1.4; } & $(SIGNOFF_CHAIN) signoff-1.5 & \
-	  $(SIGNOFF_CHAIN) signoff-1.6 & wait
+	  { $(SIGNOFF_CHAIN) signoff-1.6; $(SIGNOFF_CHAIN) signoff-1.7; } & wait
 	@failed=""; for release in $(SIGNOFF_RELEASES); do \
 	  if [ -e $(SIGNOFF_MARKS)/$$release-passed ]; then echo "make signoff: release $$release passed"; \
 	  else echo "make signoff: release $$release failed or did not run"; failed="$$failed $$release"; fi; done; \
@@ -868,6 +880,58 @@ SRAM_BENCH_JOBS ?= 4
 sram-ci-signoff: $(SRAM_SRC)/patched $(ECO1_SRC)/patched
 	signoff run $(SRAM_CONFIG) -j $(SRAM_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(SRAM_BENCH)/ci
 
+# RELEASE 1.7: THE SINGLE-PORT SRAM DERIVATIVE WITH ITS CLOCK TREE BUILT AGAIN
+# 1.6's synthesis, floorplan and placement, with the tree stage and the steps after it run again by
+# the layout settings of flow/sram2.mk, as the layout variants sram2 and sram2_eco in a build
+# folder of its own. The placed database is 1.6's, copied.
+SRAM2 := $(BUILD)/sram2
+SRAM2_CONFIG := signoff/feq_sram2.toml
+SRAM2_CTS_HOOKS := flow/sram2_cts.tcl flow/sram2_post_cts.tcl flow/sram2_lvt_gates.txt
+SRAM_PLACED := $(abspath $(SRAM))/flow/results/asap7/feq/sram
+SRAM2_PLACED := $(abspath $(SRAM2))/flow/results/asap7/feq/sram2
+
+SRAM2_MAKE = $(SRAM_MAKE) BUILD=$(SRAM2) CONFIG=$(SRAM2_CONFIG) FLOW_CONFIG=$(abspath flow/sram2.mk) \
+  FLOW_BASE_VARIANT=sram2 FLOW_ECO_VARIANT=sram2_eco ECO_SIGNOFF_PARASITICS=$(abspath $(SRAM2))/signoff/routed/parasitics \
+  SYNTH_DIR=$(abspath $(SRAM))/synth FLOW_PLACE_FROM=$(SRAM_PLACED) FLOW_CTS_HOOKS="$(SRAM2_CTS_HOOKS)"
+
+.PHONY: sram2-place sram2-place-check sram2-gate-rounds sram2 sram2-check-route sram2-equiv sram2-own-checks \
+        sram2-views sram2-views-check sram2-picture sram2-port-skew-report
+
+sram2-place: sram-place
+	$(SRAM2_MAKE) place
+
+# The placement output that the tree stage starts from, before any gate swap, is 1.6's.
+sram2-place-check: sram2-place
+	a=$$(sha256sum < $(SRAM_PLACED)/3_place.odb); b=$$(sha256sum < $(SRAM2_PLACED)/3_place.odb); \
+	  echo "3_place.odb 1.6 $${a%% *}"; echo "3_place.odb 1.7 $${b%% *}"; [ "$$a" = "$$b" ]
+
+# The LVT gate choice again, from the placed database, which must give the committed list.
+sram2-gate-rounds: sram2-place
+	$(SRAM2_MAKE) gate-rounds GATE_ROUNDS_DIR=$(abspath $(SRAM2))/gate_rounds
+	diff flow/sram2_lvt_gates.txt $(SRAM2)/gate_rounds/lvt_gates.txt
+
+sram2: sram2-place
+	$(SRAM2_MAKE) eco
+
+sram2-check-route: sram2
+	$(SRAM2_MAKE) check-route
+
+sram2-equiv: sram2
+	$(SRAM2_MAKE) equiv-final
+
+sram2-own-checks: sram2
+	$(SRAM2_MAKE) own-checks
+	$(MAKE) sram2-place-check
+
+sram2-views: sram2
+	$(SRAM2_MAKE) views
+
+sram2-views-check: sram2
+	$(SRAM2_MAKE) views-check
+
+sram2-picture: sram2
+	$(SRAM2_MAKE) final-picture
+
 # Standard-cell power of a whole sign-off run by kind of cell and threshold voltage.
 POWER_INSTANCES ?= $(BUILD)/signoff/feq_1525/power/instances.tsv
 
@@ -974,13 +1038,61 @@ sram-port-skew-report:
 	  PORT_SKEW_SPEF_slow=$(PORT_SKEW_RECORD_1.6)/parasitics/SS.spef PORT_SKEW_SPEF_fast=$(PORT_SKEW_RECORD_1.6)/parasitics/FF.spef \
 	  PORT_SKEW_OUT=$(abspath $(BUILD))/port_skew/1.6 PORT_SKEW_SDC_func=constraints/feq_sram_func.sdc
 
+# Release 1.7 the same way, on its own database and sign-off record.
+PORT_SKEW_DB_1.7 := $(abspath $(SRAM2))/flow/results/asap7/feq/sram2_eco/6_final.def
+PORT_SKEW_RECORD_1.7 := $(abspath $(BUILD))/signoff/feq_sram2
+
+sram2-port-skew-report:
+	$(SRAM2_MAKE) port-skew-report PORT_SKEW_RELEASE=1.7 PORT_SKEW_DB=$(PORT_SKEW_DB_1.7) \
+	  PORT_SKEW_SPEF_slow=$(PORT_SKEW_RECORD_1.7)/parasitics/SS.spef PORT_SKEW_SPEF_fast=$(PORT_SKEW_RECORD_1.7)/parasitics/FF.spef \
+	  PORT_SKEW_OUT=$(abspath $(BUILD))/port_skew/1.7 PORT_SKEW_SDC_func=constraints/feq_sram_func.sdc
+
+# CLOCK TREE REPORT
+# The core_clk tree of a routed database with sign-off's own SPEF at SS, one corner a session:
+# cells, fanout and arrival at each level, the trunk to the first branch, registers and port
+# groups by level, leaf buffers, gated branches and every clock gate. TREE_REPORT_RELEASE picks
+# the database and sign-off record among those of the port skew report and the 1.2 grade's.
+TREE_REPORT_RELEASE ?= 1.6
+TREE_REPORT_DB_1.2 := $(abspath $(G1525))/flow/results/asap7/feq/g1525_eco/6_final.def
+TREE_REPORT_RECORD_1.2 := $(abspath $(BUILD))/signoff/feq_1525
+TREE_REPORT_SDC_1.1 := constraints/feq_func.sdc
+TREE_REPORT_SDC_1.2 := constraints/feq_1525_func.sdc
+TREE_REPORT_SDC_1.5 := constraints/feq_func.sdc
+TREE_REPORT_SDC_1.6 := constraints/feq_sram_func.sdc
+TREE_REPORT_SDC_1.7 := constraints/feq_sram_func.sdc
+TREE_REPORT_DB ?= $(or $(TREE_REPORT_DB_$(TREE_REPORT_RELEASE)),$(PORT_SKEW_DB_$(TREE_REPORT_RELEASE)))
+TREE_REPORT_RECORD ?= $(or $(TREE_REPORT_RECORD_$(TREE_REPORT_RELEASE)),$(PORT_SKEW_RECORD_$(TREE_REPORT_RELEASE)))
+TREE_REPORT_OUT ?= $(abspath $(BUILD))/clock_tree/clock_tree_$(TREE_REPORT_RELEASE).txt
+
+.PHONY: clock-tree-report sram-tree-report sram2-tree-report
+
+clock-tree-report: $(FLOW_OBJECTS)/vars.sh
+	mkdir -p $(dir $(TREE_REPORT_OUT))
+	rm -f $(TREE_REPORT_OUT)
+	bash -o pipefail -c '$(FLOW_ENV) && export TREE_REPORT_LIBS="$$SLOW_LIB_FILES" TREE_REPORT_DB=$(abspath $(TREE_REPORT_DB)) \
+	  TREE_REPORT_SPEF=$(TREE_REPORT_RECORD)/parasitics/SS.spef TREE_REPORT_SDC=$(abspath $(TREE_REPORT_SDC_$(TREE_REPORT_RELEASE))) \
+	  TREE_REPORT_CORNER=slow TREE_REPORT_FILE=$(TREE_REPORT_OUT) \
+	  && $(OPENROAD) -no_splash -no_init -threads 4 -exit $(abspath flow/clock_tree_report.tcl) > $(TREE_REPORT_OUT:.txt=.log) 2>&1' \
+	  || { rm -f $(TREE_REPORT_OUT); tail -n 5 $(TREE_REPORT_OUT:.txt=.log); exit 1; }
+	sed -n '/^LEVELS/,/^tree:/p' $(TREE_REPORT_OUT)
+
+# 1.6 and 1.7 are read in their own layout's settings, which know the SRAM.
+sram-tree-report:
+	$(SRAM_MAKE) clock-tree-report TREE_REPORT_RELEASE=1.6 TREE_REPORT_DB=$(PORT_SKEW_DB_1.6) \
+	  TREE_REPORT_RECORD=$(PORT_SKEW_RECORD_1.6) TREE_REPORT_OUT=$(abspath $(BUILD))/clock_tree/clock_tree_1.6.txt
+
+sram2-tree-report:
+	$(SRAM2_MAKE) clock-tree-report TREE_REPORT_RELEASE=1.7 TREE_REPORT_DB=$(PORT_SKEW_DB_1.7) \
+	  TREE_REPORT_RECORD=$(PORT_SKEW_RECORD_1.7) TREE_REPORT_OUT=$(abspath $(BUILD))/clock_tree/clock_tree_1.7.txt
+
 # CI ENTRY
 # The functional checks and three lists of layout checks run side by side, each list in its order,
 # once the patched sources of every release are made; they share no build product and no sign-off
 # folder. The 1.0 list builds 1.1 and then 1.5, which both read the 1.1 synthesis. The base of 1.3
 # stands in for the grade's layout, which only make signoff builds: it is the grade's flow with the
 # spare step, and 1.4 is made on it. The 1.6 list runs the derivative's benches, coverage, mutants
-# and broken copies, then builds it from its own synthesis.
+# and broken copies, places 1.6 from its own synthesis and routes 1.7 from that placement; 1.6's
+# own route is left to make signoff, as the grade's is.
 CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff spare-model spare-ci-signoff metal1-model metal1-ci-signoff \
                metal1-plan-test compact-ci-signoff
 CI_LAYOUT := eco check-floorplan check-floorplan-unchained check-route ci-layout vt-share early equiv-final \
@@ -988,7 +1100,8 @@ CI_LAYOUT := eco check-floorplan check-floorplan-unchained check-route ci-layout
              compact compact-check-floorplan compact-check-floorplan-outline compact-check-route compact-equiv compact-early
 CI_LAYOUT_SPARE := spare spare-early spare-check-floorplan spare-check-route spare-equiv spare-report spare-report-missing \
              metal1 metal1-check-route metal1-equiv metal1-equiv-own metal1-eco-faults
-CI_LAYOUT_SRAM := sram-ci-signoff sram-bench-faults sram sram-early sram-check-floorplan sram-check-route sram-equiv
+CI_LAYOUT_SRAM := sram-ci-signoff sram-bench-faults sram-place sram-early sram-check-floorplan \
+             sram2-place-check sram2-gate-rounds sram2 sram2-check-route sram2-equiv
 
 .PHONY: test-function test-layout test-layout-spare test-layout-sram
 

@@ -563,3 +563,59 @@ and the kit's SRAM abstract. Its rows are numbered D1 to D3.
        macro lists in the derivative's own settings.
      - Trial record "Single-port SRAM outline trial" on the floorplan that
        is routed, and sign-off's grid, IR and LVS checks of sram-rec
+
+Release 1.7
+-----------
+
+The plan to build 1.6's clock tree again was read against 1.6's run records,
+integration notes and tree scripts. Its rows are numbered T1 to T4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The step after the tree swaps clock gates whose enables read under
+       20 ps, and which gates those are depends on the tree (five in 1.5,
+       ten in 1.6). A gate chosen on one tree and swapped after another is
+       balanced puts its registers about 8 ps early, past the 7.9 ps port
+       skew target (the ``slope_`` group of 1.6).
+     - High
+     - The gates are chosen on trees built with the final settings, in up
+       to three rounds in which the set only grows, and swapped to LVT as
+       the first step of the tree stage. On the final tree the step after
+       it fails on any RVT gate under the margin and swaps nothing.
+     - ``make sram2-gate-rounds`` (three rounds, 10, 1 and 1 gates, the
+       final tree adds none), the tree stage's log, the port skew report
+       and setup at SS of sram2-rec
+   * - T2
+     - 1.6's CI list already ends last at 36 min 18 s, and 1.7 repeats the
+       steps after placement, so a 40 minute cap leaves under 4 minutes
+       for them.
+     - High
+     - The cap stays at 45 minutes. CI routes 1.7 in place of 1.6 and keeps
+       1.6 through placement, its early check and floorplan check. 1.6's
+       route stays in ``make signoff``.
+     - CI time on a quiet clean clone in the release record
+   * - T3
+     - The locked die range admits about 17 outlines on the site and row
+       grid, and a frozen check of ports and pin order alone would pass
+       any of them with every pin moved.
+     - Medium
+     - The frozen check against the 1.6 database keeps ports, pins, pin
+       order and outline, and the M8 and M9 layers.
+     - Sign-off's frozen check of sram2-rec (six items, 0 changes)
+   * - T4
+     - The placed database compared with 1.6's would hold ten LVT gates
+       that 1.6's placement does not, if the swap were made before it was
+       written.
+     - Medium
+     - The compared file is the placement output before any swap, and the
+       swap is the first step of the tree stage.
+     - ``make sram2-place-check`` (equal hashes of ``3_place.odb``) in the
+       release record

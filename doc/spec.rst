@@ -723,6 +723,37 @@ under M6 strap pairs (66 pins, the lower row at 1.0's phase of 0.567 um).
 The grid is 1.0's with the SRAM added to the macro grid. The pins keep 1.1's
 edges and order, and the LVT clock-gate step after the tree is 1.5's.
 
+Clock tree of release 1.7
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.7 (``feq_sram2``) keeps 1.6's synthesis, floorplan, grid and placed
+database and builds the clock tree again. The tree settings are 1.0's
+(``-max_skew 25``, clock wires estimated on M5), and only the tree hook and the
+step after the tree differ.
+
+- The SRAM clock pins are held off while the tree is built, as in 1.6, and
+  their wrapper gates stay sinks of the register tree. The gates stand as x3
+  cells while the tree is built and are sized to x8 when their pins are joined
+  again. An x8 gate's clock pin is 5.56 fF, as much as twelve flops, and with
+  twelve of them as sinks 1.6's tree was balanced two levels deeper.
+- The register clock gates are sized from x1 to x3 of their threshold
+  voltage. Behind x1 gates the tree eased its leaf slew aim to 45 ps and grew
+  leaves of up to 64 registers.
+- The gates that need LVT are swapped before the tree is built. They are
+  chosen by ``make sram2-gate-rounds``: a tree is built from the placed
+  database with the gates chosen so far, every RVT gate whose enable reads
+  under 20 ps at SS joins the set, and the rounds stop when one adds none, at
+  the third at most. The set only grows. The list is committed
+  (``flow/sram2_lvt_gates.txt``) and CI checks that the rounds give it again.
+- After the final tree, any RVT gate whose enable reads under 20 ps fails the
+  stage. No gate is swapped after the tree, so no gate's registers move off
+  the balanced arrival.
+
+The rounds chose 10, 1 and 1 gates. The final tree has every register at
+level 7 or 8, with two levels below each register gate as in 1.1. The run
+record "Clock tree of release 1.6 beside 1.1, 1.2 and 1.5" gives the trace
+and the tries, and "Release 1.7 closure" the routed figures.
+
 Budgets
 -------
 
