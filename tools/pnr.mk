@@ -169,6 +169,20 @@ gate-rounds: place $(FLOW_OBJECTS)/vars.sh
 	cp $(GATE_ROUNDS_DIR)/round_$$(ls $(GATE_ROUNDS_DIR) | sed -n 's/^round_\([0-9]\)\.txt$$/\1/p' | sort -n | tail -n 1).txt \
 	  $(GATE_ROUNDS_DIR)/lvt_gates.txt
 
+# The post-tree step must fail on a tree built with GATE_CHECK_LIST, a list that leaves out gates
+# that need LVT.
+GATE_CHECK_LIST ?= $(GATE_ROUNDS_DIR)/round_0.txt
+
+.PHONY: gate-check-fails
+
+gate-check-fails: place $(FLOW_OBJECTS)/vars.sh
+	mkdir -p $(GATE_ROUNDS_DIR)
+	echo '$(GATE_ROUNDS_HEADER)' > $(GATE_ROUNDS_DIR)/round_0.txt
+	! bash -o pipefail -c '$(FLOW_ENV) && export RESULTS_DIR=$(FLOW_RESULTS) SRAM2_LVT_GATES=$(GATE_CHECK_LIST) SRAM2_GATE_ROUND= \
+	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath $(GATE_ROUND_SCRIPT)) > $(GATE_ROUNDS_DIR)/check_fails.log 2>&1'
+	grep 'FLW-0980' $(GATE_ROUNDS_DIR)/check_fails.log
+	echo "the post-tree step fails on a tree built without the chosen LVT gates, as it must"
+
 # REPORTS
 # The flow's variables, for scripts run outside its stages.
 $(FLOW_OBJECTS)/vars.sh: $(FLOW_INPUTS)
