@@ -892,9 +892,9 @@ SRAM2_PLACED := $(abspath $(SRAM2))/flow/results/asap7/feq/sram2
 
 SRAM2_MAKE = $(SRAM_MAKE) BUILD=$(SRAM2) CONFIG=$(SRAM2_CONFIG) FLOW_CONFIG=$(abspath flow/sram2.mk) \
   FLOW_BASE_VARIANT=sram2 FLOW_ECO_VARIANT=sram2_eco ECO_SIGNOFF_PARASITICS=$(abspath $(SRAM2))/signoff/routed/parasitics \
-  SYNTH_DIR=$(abspath $(SRAM))/synth FLOW_PLACE_FROM=$(SRAM_PLACED) FLOW_CTS_HOOKS="$(SRAM2_CTS_HOOKS)"
+  SYNTH_DIR=$(abspath $(SRAM))/synth SYNTH_NETLIST=$(abspath $(SRAM))/synth/feq.v FLOW_PLACE_FROM=$(SRAM_PLACED) FLOW_CTS_HOOKS="$(SRAM2_CTS_HOOKS)"
 
-.PHONY: sram2-place sram2-place-check sram2-gate-rounds sram2 sram2-check-route sram2-equiv sram2-own-checks \
+.PHONY: sram2-place sram2-place-check sram2-gate-rounds sram2-gate-check-fails sram2 sram2-check-route sram2-equiv sram2-own-checks \
         sram2-views sram2-views-check sram2-picture sram2-port-skew-report
 
 sram2-place: sram-place
@@ -909,6 +909,10 @@ sram2-place-check: sram2-place
 sram2-gate-rounds: sram2-place
 	$(SRAM2_MAKE) gate-rounds GATE_ROUNDS_DIR=$(abspath $(SRAM2))/gate_rounds
 	diff flow/sram2_lvt_gates.txt $(SRAM2)/gate_rounds/lvt_gates.txt
+
+# The same step must fail on the tree built with no gate in LVT.
+sram2-gate-check-fails: sram2-place
+	$(SRAM2_MAKE) gate-check-fails GATE_ROUNDS_DIR=$(abspath $(SRAM2))/gate_check
 
 sram2: sram2-place
 	$(SRAM2_MAKE) eco
@@ -1101,7 +1105,7 @@ CI_LAYOUT := eco check-floorplan check-floorplan-unchained check-route ci-layout
 CI_LAYOUT_SPARE := spare spare-early spare-check-floorplan spare-check-route spare-equiv spare-report spare-report-missing \
              metal1 metal1-check-route metal1-equiv metal1-equiv-own metal1-eco-faults
 CI_LAYOUT_SRAM := sram-ci-signoff sram-bench-faults sram-place sram-early sram-check-floorplan \
-             sram2-place-check sram2-gate-rounds sram2 sram2-check-route sram2-equiv
+             sram2-place-check sram2-gate-rounds sram2-gate-check-fails sram2 sram2-check-route sram2-equiv
 
 .PHONY: test-function test-layout test-layout-spare test-layout-sram
 
