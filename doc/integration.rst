@@ -170,9 +170,9 @@ IR drop VDD / VSS                1.34 / 1.50%            1.38 / 1.17%
   every position.
 - The clock arrives about 50 ps later than in 1.1 at SS. The leaf buffers
   of the port registers stand at tree levels 8 and 9, against 6 to 8 in
-  1.1 and 6 and 7 in 1.5. The cause was not traced.
-  The views carry the insertion delay, and the port budgets count from the
-  block's own mean arrival, so the chip balances to the views' figures.
+  1.1 and 6 and 7 in 1.5. The views carry the insertion delay, and the port
+  budgets count from the block's own mean arrival, so the chip balances to
+  the views' figures. Release 1.7 builds the tree again (below).
 - The block's own SRAM and register-file abstracts are black boxes in its
   GDS, as in 1.1. A chip that merges layout needs the kit's
   ``fakeram7_128x64`` and ``fakeregfile_64x64`` views, and no longer
@@ -190,6 +190,35 @@ IR drop VDD / VSS                1.34 / 1.50%            1.38 / 1.17%
 .. figure:: images/feq_sram_beside_1_1.png
 
    Release 1.1 (left) and release 1.6 (right), placement density.
+
+The derivative with its clock tree built again
+---------------------------------------------
+
+Release 1.7, ``feq_sram2``, is 1.6's block with the same synthesis, outline,
+pins, grid and placement, and a new clock tree. The pins, their shapes and
+order, the outline and the M8 and M9 grid are held to the 1.6 database by
+sign-off's frozen check, so a chip placed for 1.6 takes 1.7 in the same
+place. What differs for the integrator is the clock:
+
+=====================================  ===================  ===================  ===================
+Item (run)                             1.1 (eco1-rec)       1.6 (sram-rec)       1.7 (sram2-rec)
+=====================================  ===================  ===================  ===================
+``core_clk`` insertion, SS (views)     242.7 to 284.7 ps    288.9 to 338.1 ps    241.8 to 283.6 ps
+Port skew, SS                          7.9 ps               15.4 ps              5.6 ps
+Setup slack, func SS                   +13.2 ps             +13.6 ps             +19.0 ps
+Hold slack, func and shift FF          +9.8 and +7.3 ps     +10.08 ps            +10.16 ps
+Clock network power, TT workload       6.55 mW              6.29 mW              6.38 mW
+Power, TT workload                     108.4 mW             108.8 mW             108.7 mW
+=====================================  ===================  ===================  ===================
+
+- A chip that balanced its tree to 1.6's views takes about 50 ps off the
+  block's insertion at SS with 1.7, which is back at 1.1's figure.
+- Every port group lies within 5.6 ps of the block's mean arrival at SS
+  (``err_`` latest, +5.6 ps) and 5.5 ps at FF (``ifft_``). The per-group table
+  is under "Port register skew".
+- ``make sram2-views`` writes the views into ``build/sram2/views``. They were
+  read back in both modes (``make sram2-views-check``), within 0.57 ps of
+  the flat block.
 
 The spare-cell base and its metal changes
 -----------------------------------------
@@ -538,6 +567,36 @@ ten gates to LVT, among them ``u_phase.u_gate_accumulate`` and
 accumulator and the ``slope_`` registers arrive early as well as the
 ``err_`` ones (run record "Release 1.6 closure", section Port skew, from
 ``make sram-port-skew-report`` on sram-rec).
+
+1.7 builds its tree with the chosen gates already LVT, so no group moves off
+the balanced arrival after the tree (``make sram2-port-skew-report`` on
+sram2-rec, which matches sign-off's 5.6 ps):
+
+.. list-table:: Release 1.7 port register arrival against the mean (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports (registers)
+     - 1.7, SS
+     - 1.7, FF
+   * - ``fft_``, west (162)
+     - -3.9 to +1.5
+     - -1.1 to +2.9
+   * - ``err_``, north (92)
+     - -4.0 to +5.6
+     - -0.2 to +2.6
+   * - ``slope_``, north (17)
+     - -4.3 to -0.5
+     - -0.2 to +2.1
+   * - ``ifft_``, east (81)
+     - -2.0 to +2.7
+     - -5.5 to -1.6
+   * - ``scan_``, south (31)
+     - -2.4 to +4.2
+     - -3.8 to +4.7
+   * - ``reg_``, south (81, ``cfg_clk``)
+     - -1.4 to +0.8
+     - -2.7 to +3.0
 
 Streams
 -------

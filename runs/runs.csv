@@ -62,3 +62,8 @@ sram_try1,eco,6.78,0,8.21,0,0,9299.1,first routed 1.6 on the first synthesis; si
 sram_rec,eco,13.60,0,10.08,0,0,9314.2,signoff feq_sram --record SIGNOFF PASS 29; own constraints; placed WNS -43.9; GRT +8.1 ps tightest tile 118%; power 108.8 mW; IR 1.38/1.17%; port skew 15.4 ps; own checks and views pass
 port_skew_1_6,report,,,,,,,make sram-port-skew-report on sram-rec; largest offset 15.4 ps SS at u_phase.accumulator behind u_phase.u_gate_accumulate (LVT after the tree); 7.3 ps FF
 release_1_6,sram_eco,13.60,0,10.08,0,0,9314.2,make signoff --release from a fresh clone of 1a9d427; SIGNOFF PASS for feq feq_eco1 feq_1525 feq_spare feq_metal1 feq_compact and feq_sram with release true; fingerprint equal; DEFs of 1.1 to 1.5 equal to the recorded runs and 1.6 to sram-rec; own checks and views check in both modes pass for each release; 152 min
+tree_1_6,report,,,,,,,make sram-tree-report on sram-rec; registers at levels 8 to 10; centre buffer fanout 2; 6 of 12 macro gates at level 10; leaves up to 64 registers with 45 ps slew
+tree_try_1_6,cts,,,,,,,1.6's placement and tree settings rebuilt at the tree stage only; 1.6 as built 331.1-343.3 ps; macro gates held off 306.7-322.2; x3 register and macro gates 296.1-303.7; max_skew 40 278.0-300.3 with port registers 11.4 ps off
+sram2_rounds,cts,,,,,,,make sram2-gate-rounds; rounds add 10 then 1 then 1 LVT gates; tree latency 303.7 312.4 344.2 ps; final tree with 12 gates 286.6-295.0 ps and no RVT gate under 20 ps
+sram2_try1,eco,19.02,0,10.16,0,0,9380.8,signoff feq_sram2 --record; FAIL on frozen alone (base_layers holds every cell, meant for metal-only changes); port skew 5.6 ps; views insertion SS 241.8-283.6 ps; own checks and views pass
+sram2_rec,eco,19.02,0,10.16,0,0,9380.8,signoff feq_sram2 --record SIGNOFF PASS 29; frozen keeps ports pins order outline and M8 M9 against 1.6; port skew 5.6 ps; power 108.7 mW; clock 6.38 mW; IR 1.38/1.17%; SLVT 8.84%; idle 3.04%

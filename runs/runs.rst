@@ -53,6 +53,8 @@ sram-t3      1.6 trial, GRT      -5.3        ..          ..           0         
 sram-try1    1.6 routed and ECO  +6.78 (so)  0           +8.21 (so)   0            0      9,299     sram.rst
 sram-rec     1.6, --record       +13.6 (so)  0           +10.08 (so)  0            0      9,314     sram.rst
 release-1.6  1.0 to 1.6 release  +13.6 (so)  0           +10.08 (so)  0            0      9,314     release_1_6.rst
+sram2-try1   1.7 routed and ECO  +19.0 (so)  0           +10.16 (so)  0            0      9,381     sram2.rst
+sram2-rec    1.7, --record       +19.0 (so)  0           +10.16 (so)  0            0      9,381     sram2.rst
 ===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
 
 The flow's own table of every run, deciding or not, is runs.csv.

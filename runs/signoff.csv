@@ -146,3 +146,24 @@ feq_sram,setup_slack_ns,0.013604
 feq_sram,synth_cells,39946
 feq_sram,timed_endpoints,26262
 feq_sram,wire_length_um,245594
+feq_sram2,bench_bin_latency_cycles,8
+feq_sram2,bench_bins_per_cycle,2
+feq_sram2,bench_idle_end_ns,34672.9
+feq_sram2,bench_idle_start_ns,32638.9
+feq_sram2,bench_traffic_end_ns,33161.7
+feq_sram2,bench_traffic_start_ns,30940.5
+feq_sram2,bench_update_latency_cycles,8
+feq_sram2,cell_area_um2,6999.89
+feq_sram2,core_area_um2,12945.1
+feq_sram2,die_area_um2,13533.2
+feq_sram2,die_aspect,1.4011
+feq_sram2,excepted_endpoints,310
+feq_sram2,exceptions,9
+feq_sram2,hold_slack_ns,0.010159
+feq_sram2,max_delays_ns,0.678
+feq_sram2,period_ns,0.678
+feq_sram2,power_mw,108.659
+feq_sram2,setup_slack_ns,0.019021
+feq_sram2,synth_cells,39946
+feq_sram2,timed_endpoints,26262
+feq_sram2,wire_length_um,247383

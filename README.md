@@ -5,7 +5,8 @@ two bins a cycle from the FFT, rotates both polarizations by the timing phase, a
 from SRAM and sends the result to the IFFT. Error bins return three blocks later and adapt the taps. The slice is
 hardened as one flat ASAP7 macro with eight memory macros, in two speed grades with the same pins. The 1.525 GHz
 grade also comes as a spare-cell base with a metal-only change on it, release 1.5 lays the 1.475 GHz block out in a
-smaller outline, and release 1.6 holds its delay buffer in single-port SRAM.
+smaller outline, release 1.6 holds its delay buffer in single-port SRAM, and release 1.7 is 1.6 with its clock tree
+built again.
 
 ![feq_eco1 and feq_sram, routed, at one scale](doc/images/feq_sram_beside_1_1.png)
 
@@ -14,25 +15,27 @@ Release 1.1 (run eco1-rec) and release 1.6 (run sram-rec) at one scale, placemen
 ## Targets
 
 Sign-off is at SS, 0.63 V, 100 C, with extracted parasitics and 5% OCV. Each column comes from a record run and its
-own checks: eco1-rec and eco1-own (1.1), g1525-rec2 (1.2), spare-rec (1.3), compact-rec (1.5) and sram-rec (1.6).
+own checks: eco1-rec and eco1-own (1.1), g1525-rec2 (1.2), spare-rec (1.3), compact-rec (1.5), sram-rec (1.6) and
+sram2-rec (1.7).
 
-| Item | Target | 1.475 GHz | 1.525 GHz | 1.525 GHz base | 1.475 GHz compact | 1.475 GHz SRAM |
-|---|---|---|---|---|---|---|
-| Clock `core_clk` | | 678 ps | 656 ps | 656 ps | 678 ps | 678 ps |
-| Die | | 134.028 x 95.85 um | 134.028 x 95.85 um | 134.028 x 95.85 um | 127.278 x 90.99 um | 137.70 x 98.28 um |
-| Setup slack, func SS | at least 0 | +13.2 ps | +10.5 ps | +12.6 ps | +18.1 ps | +13.6 ps |
-| Hold slack, func FF and shift FF | at least 0 | +9.8 and +7.3 ps | +9.99 and +9.99 ps | +9.51 and +9.51 ps | +9.84 and +9.84 ps | +10.08 and +10.08 ps |
-| Placed cells, cell area | | 46,801, 6,847.2 um2 | 46,533, 6,818.8 um2 | 47,336, 6,942.2 um2, and 862 spares, 114.2 um2 | 46,870, 6,882.9 um2 | 47,510, 6,933.3 um2 |
-| Power at TT, sustained workload | | 108.4 mW | 111.9 mW (bench at 654 ps) | 112.2 mW (bench at 654 ps) | 108.3 mW | 108.8 mW |
-| Memory macros in it (estimate) | | 61.1 mW | 62.8 mW | 62.8 mW | 61.1 mW | 61.3 mW |
-| Static IR drop, VDD and VSS | at most 3% per rail | 1.34% and 1.50% | 1.48% and 1.51% | 1.64% and 1.66% | 1.24% and 1.28% | 1.38% and 1.17% |
-| SLVT share | at most 25% of cells | 11.70% | 15.53% | 12.41% | 12.26% | 12.49% |
-| Idle ratio | at most 15% | 3.17% | 4.24% | 3.97% | 3.76% | 3.59% |
-| Bin and update latency | at most 10 cycles | 8 and 8 | 8 and 8 | 8 and 8 | 8 and 8 | 8 and 8 |
+| Item | Target | 1.1 | 1.2 | 1.3 base | 1.5 compact | 1.6 SRAM | 1.7 new tree |
+|---|---|---|---|---|---|---|---|
+| Clock `core_clk` | | 678 ps | 656 ps | 656 ps | 678 ps | 678 ps | 678 ps |
+| Die | | 134.028 x 95.85 um | 134.028 x 95.85 um | 134.028 x 95.85 um | 127.278 x 90.99 um | 137.70 x 98.28 um | as 1.6 |
+| Setup slack, func SS | at least 0 | +13.2 ps | +10.5 ps | +12.6 ps | +18.1 ps | +13.6 ps | +19.0 ps |
+| Hold slack, func FF and shift FF | at least 0 | +9.8 and +7.3 ps | +9.99 and +9.99 ps | +9.51 and +9.51 ps | +9.84 and +9.84 ps | +10.08 and +10.08 ps | +10.16 and +10.16 ps |
+| `core_clk` insertion at SS, late (views) | | 284.7 ps | 318.9 ps | .. | 270.4 ps | 338.1 ps | 283.6 ps |
+| Port skew at SS | | 7.9 ps | 7.0 ps | 6.4 ps | 13.4 ps | 15.4 ps | 5.6 ps |
+| Placed cells, cell area | | 46,801, 6,847.2 um2 | 46,533, 6,818.8 um2 | 47,336, 6,942.2 um2, and 862 spares, 114.2 um2 | 46,870, 6,882.9 um2 | 47,510, 6,933.3 um2 | 48,090, 6,999.9 um2 |
+| Power at TT, sustained workload | | 108.4 mW | 111.9 mW (bench at 654 ps) | 112.2 mW (bench at 654 ps) | 108.3 mW | 108.8 mW | 108.7 mW |
+| Memory macros in it (estimate) | | 61.1 mW | 62.8 mW | 62.8 mW | 61.1 mW | 61.3 mW | 61.3 mW |
+| Static IR drop, VDD and VSS | at most 3% per rail | 1.34% and 1.50% | 1.48% and 1.51% | 1.64% and 1.66% | 1.24% and 1.28% | 1.38% and 1.17% | 1.38% and 1.17% |
+| SLVT share | at most 25% of cells | 11.70% | 15.53% | 12.41% | 12.26% | 12.49% | 8.84% |
+| Idle ratio | at most 15% | 3.17% | 4.24% | 3.97% | 3.76% | 3.59% | 3.04% |
+| Bin and update latency | at most 10 cycles | 8 and 8 | 8 and 8 | 8 and 8 | 8 and 8 | 8 and 8 | 8 and 8 |
 
-Cell area leaves out fill, decap and tap. Power counts each memory macro at the kit's figure plus the specification's
-1.8 mW estimate (section IR drop). Release 1.4's figures, the ports, clocks and views are in the integration notes,
-and the run records are in `runs/`.
+Cell area leaves out fill, decap and tap. Power counts each memory macro at the kit's figure plus a 1.8 mW estimate.
+Release 1.4's figures, the ports, clocks and views are in the integration notes, the run records in `runs/`.
 
 ## Releases
 
@@ -57,16 +60,17 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make test` | the checks that CI runs |
-| `make signoff` | rebuilds and signs off 1.0 to 1.6 with their own checks and views |
-| `make signoff-1.3` | one release alone (`signoff-1.0` to `signoff-1.6`), `SIGNOFF_1_3_ARGS=--record` to record it |
-| `make eco1`, `make eco1-views` | a release's database and hand-off views (also `eco`, `g1525`, `spare`, `metal1`, `compact`, `sram`) |
+| `make signoff` | rebuilds and signs off 1.0 to 1.7 with their own checks and views |
+| `make signoff-1.3` | one release alone (`signoff-1.0` to `signoff-1.7`), `SIGNOFF_1_3_ARGS=--record` to record it |
+| `make eco1`, `make eco1-views` | a release's database and hand-off views (also `eco`, `g1525`, `spare`, `metal1`, `compact`, `sram`, `sram2`) |
 
 A failing release does not stop the others from being signed off.
 
 ## CI
 
 CI runs `bash .ci/run`, which installs the packages the checks use, checks that the tools are present and calls
-`make test`, which runs the benches and builds every layout but the 1.2 grade's, in four lists side by side.
+`make test`, which runs the benches and builds every layout but the 1.2 grade's and 1.6's route (1.7 is routed from
+1.6's placement), in four lists side by side.
 
 ## Open items
 
@@ -75,11 +79,11 @@ CI runs `bash .ci/run`, which installs the packages the checks use, checks that 
 - Sign-off's frozen check of 1.4 counts one cell added and one removed (run record "Release 1.4 metal ECO").
 - The 1.1 shift hold at FF is +7.26 ps, and worst hold at FF is under the 10 ps margin in 1.2 to 1.5.
 - 1.5 misses the 94% tile mark (119%, as 1.0), and 1.6 the -30 ps placed mark (-43.9 ps, logic paths).
-- Port skew is 13.4 ps in 1.5 and 15.4 ps in 1.6, from gates swapped to LVT after the tree (integration notes).
-- 1.6's clock arrives about 50 ps later than 1.1's, and 1.5's IR drop is below 1.1's; neither is traced.
+- Port skew is 13.4 ps in 1.5 and 15.4 ps in 1.6, from LVT gates swapped in after the tree.
+- 1.7's tree builder moves 20 to 40 ps on small input changes; its insertion has 11 ps to the 295 ps target.
 - Control mutants caught by the second bench only: 92 and 107 (99 in the grade); 1.6's locked bench alone gets 14 of 20.
 - Two 1.6 queue mutants survive every bench; they show only in a two-edge wait, which legal traffic never makes.
-- The locked `resets` run fails under the project's simulator on 1.1 and 1.6 and passes under sign-off's.
+- The locked `resets` run fails under the project's simulator: its `reg_rdata` check, unguarded, races the port reset.
 - Nine of the 45 spares that 1.4 wires sit more than 10 um from a load, and 1.4's workload adapts at mu 7 to 9.
 - The router's timer slows full-adder arcs under case analysis, so the flow leaves `scan_en` open.
 - With the grade's scaled register-file setup checks, 1.1 reads +3.7 ps at SS. It is signed off unscaled.
