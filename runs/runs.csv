@@ -67,3 +67,4 @@ tree_try_1_6,cts,,,,,,,1.6's placement and tree settings rebuilt at the tree sta
 sram2_rounds,cts,,,,,,,make sram2-gate-rounds; rounds add 10 then 1 then 1 LVT gates; tree latency 303.7 312.4 344.2 ps; final tree with 12 gates 286.6-295.0 ps and no RVT gate under 20 ps
 sram2_try1,eco,19.02,0,10.16,0,0,9380.8,signoff feq_sram2 --record; FAIL on frozen alone (base_layers holds every cell, meant for metal-only changes); port skew 5.6 ps; views insertion SS 241.8-283.6 ps; own checks and views pass
 sram2_rec,eco,19.02,0,10.16,0,0,9380.8,signoff feq_sram2 --record SIGNOFF PASS 29; frozen keeps ports pins order outline and M8 M9 against 1.6; port skew 5.6 ps; power 108.7 mW; clock 6.38 mW; IR 1.38/1.17%; SLVT 8.84%; idle 3.04%
+release_1_7,sram2_eco,19.02,0,10.16,0,0,9380.8,make signoff --release from a fresh clone of de47093; SIGNOFF PASS for feq feq_eco1 feq_1525 feq_spare feq_metal1 feq_compact feq_sram and feq_sram2 with release true; fingerprint equal; DEFs of 1.1 to 1.6 equal to the recorded runs and 1.7 to sram2-rec; 1.7 placement hash equal to 1.6's; own checks and views check in both modes pass for each release; 153 min

@@ -55,6 +55,7 @@ sram-rec     1.6, --record       +13.6 (so)  0           +10.08 (so)  0         
 release-1.6  1.0 to 1.6 release  +13.6 (so)  0           +10.08 (so)  0            0      9,314     release_1_6.rst
 sram2-try1   1.7 routed and ECO  +19.0 (so)  0           +10.16 (so)  0            0      9,381     sram2.rst
 sram2-rec    1.7, --record       +19.0 (so)  0           +10.16 (so)  0            0      9,381     sram2.rst
+release-1.7  1.0 to 1.7 release  +19.0 (so)  0           +10.16 (so)  0            0      9,381     release_1_7.rst
 ===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
 
 The flow's own table of every run, deciding or not, is runs.csv.

@@ -48,6 +48,7 @@ Release 1.4's figures, the ports, clocks and views are in the integration notes,
 | 1.4 | a089baf | STATUS[5] saturated and revision 3, by metal and via edits alone (`feq_metal1`) | release-1.4 | SIGNOFF PASS for 1.0 to 1.4, nothing open |
 | 1.5 | 2173095 | the 1.475 GHz block in an outline 9.85% smaller, with 1.1's pins in the same order (`feq_compact`) | release-1.5 | SIGNOFF PASS for 1.0 to 1.5, nothing open |
 | 1.6 | 1a9d427 | 1.1's block with its delay buffer in single-port SRAM, 5.3% larger, same pins (`feq_sram`) | release-1.6 | SIGNOFF PASS for 1.0 to 1.6, nothing open |
+| 1.7 | de47093 | 1.6 with its clock tree built again: 50 ps less insertion, port skew 5.6 ps (`feq_sram2`) | release-1.7 | SIGNOFF PASS for 1.0 to 1.7, nothing open |
 
 A release run is `make signoff SIGNOFF_ARGS=--release` in a clean clone of its commit.
 
