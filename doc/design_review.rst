@@ -41,8 +41,9 @@ each row.
        read data, and the core ran the request again after the reset.
      - High
      - The register port has its own view of ``core_rst_n``, asserted at
-       once. While it is up the port ignores the acknowledge and keeps its
-       request up. The read-data holding register is not reset.
+       once. The port withdraws a request that meets the view and raises it
+       again after the reset (S4). The read-data holding register is not
+       reset.
      - ``+test=resets``, core reset in each cycle of a register transfer.
    * - R3
      - With valid-enabled leaf gates, a synchronous reset never clocked the
@@ -220,8 +221,8 @@ each row.
        meet were untested: a host write or read of a held row with an
        update of that bin in flight or at its masked write.
      - Medium
-     - Tests of each case, with the other row's update displaced and
-       counted as in 1.0.
+     - Tests of each case, with a host write to the other, adapting row's
+       tap memory displacing that row's update, counted as in 1.0.
      - ``+test=hold_host``
    * - E4
      - Repairing only the changed cones misses shift-mode hold on the new

@@ -603,8 +603,13 @@ Streams
 
 The bin and error streams have no backpressure. The chip must deliver each
 error block exactly 192 ``core_clk`` cycles after its input block started,
-and a new slope at least 4 cycles before the first block that is to use it.
-Anything else is dropped and flagged in STATUS, as the interface says.
+and that input block must have completed. An error block at any other time
+is unmatched: its bins are ignored and STATUS.unmatched is set. A new slope
+applies from the first block that starts 4 or more cycles after it. A slope
+that comes later than that for a block is not dropped and sets no STATUS
+bit: the block uses the previous slope, and the new one applies from the
+next block that starts 4 or more cycles after it (interface, Phase slope
+and SLICE).
 
 Resets
 ------

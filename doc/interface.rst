@@ -289,7 +289,8 @@ cycle e, depends on lane l of the ``fft_`` ports in the same cycle e.
 An error block sampled with adapt_en = 0 writes nothing and drops nothing.
 If adapt_en is cleared while an error block is open, the rest of that block
 writes nothing and drops nothing, even if adapt_en is set again before it
-ends.
+ends. Error bins on the ports in the two cycles before the core cycle after
+the register changes are not counted as dropped either.
 
 Row holds
 ^^^^^^^^^
@@ -603,8 +604,8 @@ resource, and the outcome of each.
        always has the read port.
    * - Host tap read and the forward or update read
      - The host read takes whichever read of its word comes first. Its own
-       read waits for a cycle with no forward or update read on that tap
-       memory. The order is otherwise free.
+       read is made in the first cycle after the take with no forward or
+       update read on that tap memory.
    * - Host tap read and an update of the same bin in flight
      - The read returns the tap as it is in the memory at its read edge,
        with a write at that same edge included. The order is free.
@@ -623,9 +624,9 @@ resource, and the outcome of each.
    * - Host tap write and an update of the same tap memory whose row is
        held (release 1.1)
      - The update's write is masked, so nothing is dropped or masked off
-       and nothing is counted. The host write takes the port. An update of
-       the other row, in the other tap memory of the bank, is displaced
-       and counted as above.
+       and nothing is counted. The host write takes the port. A host write
+       to the other row's tap memory displaces that row's updates as the
+       rows above say.
    * - Any tap read at the same edge as a write to the same word
      - The read returns the new value for the bits that the write changes
        (a whole word for an update, one tap for a host write) and the old
@@ -673,9 +674,12 @@ resource, and the outcome of each.
        is set in the cycle whose closing edge writes the tap, cycle 7 of
        the error bin (section Latency). A clear that the core takes in
        that cycle leaves it set, and one taken in cycle 8 clears it.
-   * - A counter step and a read of DROPS or FRAMES
+   * - A counter step or a STATUS bit and a read of DROPS, FRAMES or STATUS
      - The read returns the count in the core cycle in which the core takes
-       the request. The order with steps in nearby cycles is free.
+       the request. A STATUS bit is set, and a counter steps, up to three
+       core cycles after its event (the cut, the error start, the error bin
+       on the ports, or the host tap write), so a read or clear that the
+       core takes in those cycles may or may not see it.
 
 As a result, once ``reg_ack`` has risen for a tap write, the tap holds the
 written value plus the updates whose tap read came at or after the write,
@@ -800,7 +804,7 @@ Minimum core reset length
 
 The core itself needs few cycles. Its flops have synchronous resets and
 are reset at the first ``core_clk`` edge after the fall, or at the second
-when a clock gate takes its reset term in the low phase. The length is set
+when the fall comes too close to the first. The length is set
 by the register port, which must keep its view of the core reset up until
 any acknowledge that the core raised just before the reset has passed its
 synchronizer.

@@ -448,10 +448,10 @@ The only data crossing is the register port:
   flops follow it, and only their output feeds the handshake, so the
   request and acknowledge flops always decide on the same value. The extra
   two flops on the acknowledge keep it aligned with this view.
-* While the view is asserted the port ignores the acknowledge and keeps its
-  request up. The core side abandons a pending request when its
-  synchronized request falls, and raises its acknowledge only while the
-  request is up.
+* When the port sees the view asserted it withdraws its request, and raises
+  it again once the view has released and the acknowledge is low. The core
+  side abandons a pending request when its synchronized request falls, and
+  raises its acknowledge only while the request is up.
 
 Crossing paths are bounded by the specification's maximum delay of 678 ps,
 with hold not checked on them.
@@ -992,9 +992,10 @@ RTL author, and computes its expected results itself.
        across each reset.
    * - ``+test=hold_host``
      - Release 1.1. Host tap writes to a held row with an update of the bin
-       in flight and at the edge of the masked write, the other row's
-       update displaced and counted, and host tap reads of a held row
-       served by an update read and at the edge of a masked write.
+       in flight and at the edge of the masked write, host tap writes to
+       the other, adapting row's tap memory displacing that row's update
+       and counted, and host tap reads of a held row served by an update
+       read and at the edge of a masked write.
 
 Release 1.1's bench is the 1.0 bench with the two hold runs, and with two
 1.0 expectations changed: ID, and the CONTROL read-back of the registers
