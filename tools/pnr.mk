@@ -322,15 +322,24 @@ $(VIEWS)/feq.lef: $(VIEW_ODB) flow/views_abstract.tcl
 	bash -o pipefail -c '$(FLOW_ENV) && export VIEW_DIR=$(VIEWS) VIEW_DB=$(VIEW_ODB) \
 	  && $(LAYPNR) -exit $(abspath flow/views_abstract.tcl) | tee $(VIEWS)/feq_abstract.log'
 
-# The sign-off constraints of both modes go as they are, since they choose their register file
-# derates by corner and count the budgets from the layout's own clock arrival.
-$(VIEWS)/feq_func.sdc $(VIEWS)/feq_shift.sdc: $(VIEWS)/%: constraints/%
+# The sign-off constraints of both modes go as they are, since they choose their memory derates by
+# corner and count the budgets from the layout's own clock arrival: the release's own mode files,
+# and the memories' setup checks, which are read after either.
+$(VIEWS)/feq_func.sdc: $(FUNC_SDC)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/feq_shift.sdc: $(SHIFT_SDC)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/feq_memory_checks.sdc: constraints/feq_memory_checks.sdc
 	mkdir -p $(VIEWS)
 	cp $< $@
 
 VIEW_MODELS = $(foreach corner,slow typical fast,$(VIEWS)/feq_$(corner).lib $(VIEWS)/feq_shift_$(corner).lib)
 
-views: $(VIEWS)/feq.lef $(VIEW_MODELS) $(VIEWS)/feq_func.sdc $(VIEWS)/feq_shift.sdc
+views: $(VIEWS)/feq.lef $(VIEW_MODELS) $(VIEWS)/feq_func.sdc $(VIEWS)/feq_shift.sdc $(VIEWS)/feq_memory_checks.sdc
 	cp $(VIEW_GDS) $(VIEWS)/feq.gds
 	cp $(VIEW_CHAINS) $(VIEWS)/feq_scan_chains.txt
 	rm -f $(VIEWS)/feq.sdc
