@@ -80,7 +80,7 @@ own-checks: eco
 # SIGN-OFF OF EACH RELEASE
 # Each release is signed off with its own checks, hand-off views and their read-back, from the
 # build, which a clean checkout makes first. Every part runs, and any failing fails the target.
-# SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS to SIGNOFF_1_7_ARGS
+# SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS to SIGNOFF_1_8_ARGS
 # (--record) to one alone, so that recording one release leaves the others' rows as they are.
 SIGNOFF_ARGS ?=
 SIGNOFF_1_0_ARGS ?=
@@ -91,10 +91,11 @@ SIGNOFF_1_4_ARGS ?=
 SIGNOFF_1_5_ARGS ?=
 SIGNOFF_1_6_ARGS ?=
 SIGNOFF_1_7_ARGS ?=
+SIGNOFF_1_8_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_MARKS := $(BUILD)/signoff/marks
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 signoff-1.8
 
 signoff-1.0: eco
 	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.0-*
@@ -170,24 +171,35 @@ signoff-1.7: sram sram2
 	$(MAKE) sram2-views-check || touch $(SIGNOFF_MARKS)/1.7-views
 	@$(call report_parts,1.7)
 
-# The releases run as five chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4, 1.5, 1.6 then 1.7). The
-# databases are built first, each build a make of its own, since the layout's own make may not run
-# in parallel with itself; the 1.1 synthesis, which the 1.1 ECO and the 1.5 layout both read, is
-# made before them. Then the chains sign off, the 1.2, 1.5 and 1.6 chains reading the 1.1 database and
-# the 1.3 chain the 1.2 database for their frozen boundaries. Each sign-off run takes
-# SIGNOFF_CHAIN_JOBS jobs and each layout its fixed thread count, so results do not depend on the
-# schedule. A failing release never stops another from being signed off.
+# Release 1.8: 1.7's block with the core reset kept off the memory write enables, synthesized and
+# laid out again. Its ports, pins, outline and top grid layers are held to the 1.7 database.
+signoff-1.8: sram2 sram3
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.8-*
+	signoff run $(SRAM3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_8_ARGS) --out $(BUILD)/signoff/feq_sram3 \
+	  || touch $(SIGNOFF_MARKS)/1.8-signoff
+	$(MAKE) sram3-own-checks || touch $(SIGNOFF_MARKS)/1.8-own-checks
+	$(MAKE) sram3-views-check || touch $(SIGNOFF_MARKS)/1.8-views
+	@$(call report_parts,1.8)
+
+# The releases run as five chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4, 1.5 then 1.8,
+# 1.6 then 1.7). The databases are built first, each build a make of its own, since the layout's own
+# make may not run in parallel with itself; the 1.1 synthesis, which the 1.1 ECO and the 1.5 layout
+# both read, is made before them. Then the chains sign off, the 1.2, 1.5 and 1.6 chains reading the
+# 1.1 database, the 1.3 chain the 1.2 database and 1.8 the 1.7 database for their frozen boundaries.
+# Each sign-off run takes SIGNOFF_CHAIN_JOBS jobs and each layout its fixed thread count, so results
+# do not depend on the schedule. A failing release never stops another from being signed off.
 SIGNOFF_CHAIN_JOBS ?= 4
-SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8
 SIGNOFF_CHAIN = $(MAKE) -j1 SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS)
 
 signoff:
 	rm -rf $(SIGNOFF_MARKS)
 	$(MAKE) -j1 eco1-synth
 	$(MAKE) -j1 eco1 & $(MAKE) -j1 g1525 & $(MAKE) -j1 metal1 & $(MAKE) -j1 compact & \
-	  { $(MAKE) -j1 sram && $(MAKE) -j1 sram2; } & wait
+	  { $(MAKE) -j1 sram && $(MAKE) -j1 sram2; } & $(MAKE) -j1 sram3 & wait
 	{ $(SIGNOFF_CHAIN) signoff-1.0; $(SIGNOFF_CHAIN) signoff-1.1; } & $(SIGNOFF_CHAIN) signoff-1.2 & \
-	  { $(SIGNOFF_CHAIN) signoff-1.3; $(SIGNOFF_CHAIN) signoff-1.4; } & $(SIGNOFF_CHAIN) signoff-1.5 & \
+	  { $(SIGNOFF_CHAIN) signoff-1.3; $(SIGNOFF_CHAIN) signoff-1.4; } & \
+	  { $(SIGNOFF_CHAIN) signoff-1.5; $(SIGNOFF_CHAIN) signoff-1.8; } & \
 	  { $(SIGNOFF_CHAIN) signoff-1.6; $(SIGNOFF_CHAIN) signoff-1.7; } & wait
 	@failed=""; for release in $(SIGNOFF_RELEASES); do \
 	  if [ -e $(SIGNOFF_MARKS)/$$release-passed ]; then echo "make signoff: release $$release passed"; \
@@ -936,11 +948,140 @@ sram2-views-check: sram2
 sram2-picture: sram2
 	$(SRAM2_MAKE) final-picture
 
+# RELEASE 1.8: THE SINGLE-PORT SRAM DERIVATIVE WITH THE CORE RESET KEPT OFF THE MEMORY WRITES
+# The 1.6 sources with the patches of sram3/ on top, in a copy of their own: the write enables of
+# the tap and delay-buffer memories come from flops alone. The copy is synthesized and laid out
+# again, with 1.7's clock tree settings and the memories' setup checks scaled.
+SRAM3 := $(BUILD)/sram3
+SRAM3_SRC := $(SRAM3)/src
+SRAM3_PATCHES := $(sort $(wildcard sram3/*.patch))
+SRAM3_CONFIG := signoff/feq_sram3.toml
+SRAM3_SRC_RTL = $$(ls $(abspath $(SRAM3_SRC))/rtl/*.sv | tr '\n' ' ')
+
+.PHONY: sram3-src
+
+$(SRAM3_SRC)/patched: $(ECO1_PATCHES) $(SRAM_PATCHES) $(SRAM3_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
+	rm -rf $(SRAM3)/patching
+	mkdir -p $(SRAM3)/patching $(SRAM3_SRC)
+	cp -r rtl tb model tests $(SRAM3)/patching/
+	for patch in $(ECO1_PATCHES) $(SRAM_PATCHES) $(SRAM3_PATCHES); do \
+	  patch -d $(SRAM3)/patching -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(SRAM3)/patching && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "$(abspath $(SRAM3_SRC))/$$file" || { mkdir -p "$(abspath $(SRAM3_SRC))/$${file%/*}"; \
+	    cp "$$file" "$(abspath $(SRAM3_SRC))/$$file"; }; done
+	rm -rf $(SRAM3)/patching
+	touch $@
+
+sram3-src: $(SRAM3_SRC)/patched
+
+SRAM3_MAKE = $(SRAM_MAKE) BUILD=$(SRAM3) CONFIG=$(SRAM3_CONFIG) FLOW_CONFIG=$(abspath flow/sram3.mk) \
+  FLOW_BASE_VARIANT=sram3 FLOW_ECO_VARIANT=sram3_eco ECO_SIGNOFF_PARASITICS=$(abspath $(SRAM3))/signoff/routed/parasitics \
+  FLOW_SDC=$(abspath constraints/feq_sram3_flow.sdc) SYNTH_RTL="$(SRAM3_SRC_RTL)" SIM_RTL="$(SRAM3_SRC_RTL)" \
+  POWER_DESIGN=sram3/design.json FLOORPLAN_CHECK_CONFIG=flow/sram3.mk FLOW_CTS_HOOKS="$(SRAM3_CTS_HOOKS)" \
+  GATE_ROUNDS_HEADER='\# Clock gates that take LVT before the tree is built, written by make sram3-gate-rounds.'
+SRAM3_CTS_HOOKS := flow/sram2_cts.tcl flow/sram2_post_cts.tcl flow/sram3_lvt_gates.txt
+
+# Synthesis reads the functional constraints, as 1.6's did; the memories' scaled setup checks are
+# added from placement on, where the paths into the macros are repaired.
+SRAM3_RTL := $(patsubst rtl/%,$(SRAM3_SRC)/rtl/%,$(wildcard rtl/*.sv))
+$(SRAM3_RTL): $(SRAM3_SRC)/patched ;
+
+$(SRAM3)/synth/feq.v: $(SRAM3_RTL) constraints/feq_sram_func.sdc tools/synth.tcl
+	$(SRAM3_MAKE) synth
+
+.PHONY: sram3-synth sram3-place sram3-global-route sram3-route sram3 sram3-stage-report sram3-early \
+        sram3-check-floorplan sram3-gate-rounds sram3-gate-check-fails sram3-check-route sram3-equiv \
+        sram3-own-checks sram3-views sram3-views-check sram3-picture sram3-port-skew-report sram3-tree-report
+
+sram3-synth: $(SRAM3)/synth/feq.v
+
+sram3-place: sram3-synth
+	$(SRAM3_MAKE) place
+
+sram3-global-route: sram3-synth
+	$(SRAM3_MAKE) global-route
+
+sram3-route: sram3-synth
+	$(SRAM3_MAKE) route
+
+sram3: sram3-synth
+	$(SRAM3_MAKE) eco
+
+sram3-stage-report:
+	$(SRAM3_MAKE) stage-report
+
+sram3-early: sram3-synth
+	$(SRAM3_MAKE) early
+
+sram3-check-floorplan: sram3-synth
+	$(SRAM3_MAKE) check-floorplan check-floorplan-unchained
+
+# The LVT gate choice again, from the placed database, which must give the committed list.
+sram3-gate-rounds: sram3-place
+	$(SRAM3_MAKE) gate-rounds GATE_ROUNDS_DIR=$(abspath $(SRAM3))/gate_rounds
+	diff flow/sram3_lvt_gates.txt $(SRAM3)/gate_rounds/lvt_gates.txt
+
+# The same step must fail on the tree built with no gate in LVT.
+sram3-gate-check-fails: sram3-place
+	$(SRAM3_MAKE) gate-check-fails GATE_ROUNDS_DIR=$(abspath $(SRAM3))/gate_check
+
+sram3-check-route: sram3
+	$(SRAM3_MAKE) check-route
+
+sram3-equiv: sram3
+	$(SRAM3_MAKE) equiv-final
+
+sram3-own-checks: sram3
+	$(SRAM3_MAKE) own-checks
+	$(MAKE) sram3-check-floorplan
+
+sram3-views: sram3
+	$(SRAM3_MAKE) views
+
+sram3-views-check: sram3
+	$(SRAM3_MAKE) views-check
+
+sram3-picture: sram3
+	$(SRAM3_MAKE) final-picture
+
 # Standard-cell power of a whole sign-off run by kind of cell and threshold voltage.
 POWER_INSTANCES ?= $(BUILD)/signoff/feq_1525/power/instances.tsv
 
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_INSTANCES)
+
+# MEMORY-INPUT SLACK
+# A 678 ps release's routed database timed by sign-off's slack check with the constraints as they
+# stand, the memories' setup checks scaled, in a folder of its own; then the worst setup and hold
+# ends at the memory macros' inputs, read from sign-off's timing tables of every mode and corner.
+MEMORY_SLACK := $(BUILD)/memory_slack
+MEMORY_SLACK_JOBS ?= 4
+MEMORY_SLACK_DB_feq := eco
+MEMORY_SLACK_DB_feq_eco1 := eco1
+MEMORY_SLACK_DB_feq_compact := compact
+MEMORY_SLACK_DB_feq_sram := sram
+MEMORY_SLACK_DB_feq_sram2 := sram2
+MEMORY_SLACK_DB_feq_sram3 := sram3
+MEMORY_SLACK_LEVELS := feq feq_eco1 feq_compact feq_sram feq_sram2 feq_sram3
+
+.PHONY: memory-slack memory-slack-test $(addprefix memory-slack-,$(MEMORY_SLACK_LEVELS))
+
+$(addprefix memory-slack-,$(MEMORY_SLACK_LEVELS)): memory-slack-%:
+	$(MAKE) $(MEMORY_SLACK_DB_$*)
+	mkdir -p $(MEMORY_SLACK)
+	signoff run signoff/$*.toml --only slack -j $(MEMORY_SLACK_JOBS) --out $(MEMORY_SLACK)/$* > $(MEMORY_SLACK)/$*.log 2>&1 \
+	  || grep -q '^SIGNOFF FAIL' $(MEMORY_SLACK)/$*.log
+	tail -n 2 $(MEMORY_SLACK)/$*.log
+	$(PYTHON) scripts/memory_slack.py $(MEMORY_SLACK)/$*/timing/*/*/sta.tsv > $(MEMORY_SLACK)/$*.txt
+	grep -v ' FF setup\| TT ' $(MEMORY_SLACK)/$*.txt
+
+memory-slack:
+	for level in $(MEMORY_SLACK_LEVELS); do $(MAKE) memory-slack-$$level || exit 1; done
+
+# The reader must stop on a timing table that has no macro pin.
+memory-slack-test:
+	! $(PYTHON) scripts/memory_slack.py tests/cases/memory_slack_no_macro.tsv
+	echo "memory_slack.py stops on a table with no macro pin, as it must"
 
 # REGISTER FILE CHECKS OF RELEASE 1.1
 # Timed as sign-off times it, in OpenROAD on the DEF with sign-off's own SPEF, one mode and corner
@@ -1110,7 +1251,7 @@ CI_LAYOUT_SRAM := sram-ci-signoff sram-bench-faults sram-place sram-early sram-c
 .PHONY: test-function test-layout test-layout-spare test-layout-sram
 
 test:
-	$(MAKE) eco1-src g1525-src spare-src metal1-src sram-src
+	$(MAKE) eco1-src g1525-src spare-src metal1-src sram-src sram3-src
 	$(MAKE) -j4 test-function test-layout test-layout-spare test-layout-sram
 
 test-function:

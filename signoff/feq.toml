@@ -40,11 +40,11 @@ model = ["sim/fakeregfile_128x64.sv"]
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/feq_func.sdc"]
+sdc = ["constraints/feq_func.sdc", "constraints/feq_memory_checks.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/feq_shift.sdc"]
+sdc = ["constraints/feq_shift.sdc", "constraints/feq_memory_checks.sdc"]
 
 # SCAN
 [[inserted]]

@@ -68,11 +68,11 @@ model = ["sim/fakeram7_128x64.sv"]
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/feq_sram_func.sdc"]
+sdc = ["constraints/feq_sram_func.sdc", "constraints/feq_memory_checks.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/feq_sram_shift.sdc"]
+sdc = ["constraints/feq_sram_shift.sdc", "constraints/feq_memory_checks.sdc"]
 
 # SCAN
 [[inserted]]
