@@ -974,6 +974,49 @@ $(SRAM3_SRC)/patched: $(ECO1_PATCHES) $(SRAM_PATCHES) $(SRAM3_PATCHES) $(wildcar
 
 sram3-src: $(SRAM3_SRC)/patched
 
+# RELEASE 1.8 BENCH
+# The derivative's bench with the checks of release 1.8: the memory write enables and their clock
+# gates change only at core_clk edges, and a macro may be written at the first edge of a core
+# reset. The phases run drops the core reset at random points of the core_clk cycle. Each broken
+# copy of the 1.8 sources (tests/cases/sram3_*.patch) must fail, and the phases run must fail on
+# the 1.6 and 1.7 sources, whose write enables still take the core reset.
+SRAM3_BENCH := $(SRAM3)/bench
+SRAM3_BENCH_RUNS := $(SRAM_BENCH_RUNS) phases,6
+SRAM3_BENCH_DEFINES := +define+FEQ_EDGE_ENABLES
+SRAM3_BENCH_PATCHES := $(sort $(wildcard tests/cases/sram3_*.patch))
+SRAM3_BENCH_RUN = $(MAKE) --no-print-directory bench-run CHECKS_DIR=$(abspath $(SRAM3_BENCH))/checks \
+  BENCH_DIR=tb BENCH_TOP=feq_sram_tb
+
+.PHONY: sram3-bench sram3-bench-faults sram3-bench-before sram3-ci-signoff
+
+sram3-bench: $(SRAM3_SRC)/patched
+	mkdir -p $(SRAM3_BENCH)/runs
+	for run in $(SRAM3_BENCH_RUNS); do \
+	  log=$(SRAM3_BENCH)/runs/$${run%,*}.log; \
+	  $(SRAM_BENCH_ENV) $(SRAM3_BENCH_RUN) SIM_RTL="$(SRAM3_SRC_RTL)" \
+	    BENCH_ARGS="$(SRAM3_BENCH_DEFINES) +test=$${run%,*} +seed=$${run#*,} +period_ns=0.678" > $$log 2>&1; \
+	  grep -h '^FIGURE\|^BENCH' $$log; \
+	  grep -qx 'BENCH PASS' $$log || { echo "sram3-bench: run $$run fails, see $$log"; exit 1; }; done
+
+sram3-bench-faults: $(SRAM3_SRC)/patched
+	$(SRAM_BENCH_ENV) SRAM_BENCH_RUN="$(SRAM3_BENCH_RUN)" SRAM_BENCH_RUNS="$(SRAM3_BENCH_RUNS)" \
+	  SRAM_BENCH_EXTRA_ARGS="$(SRAM3_BENCH_DEFINES)" \
+	  scripts/sram_faults.sh $(SRAM3_SRC) $(SRAM3_BENCH)/faults $(SRAM3_BENCH_PATCHES)
+
+sram3-bench-before: $(SRAM_SRC)/patched
+	mkdir -p $(SRAM3_BENCH)/before
+	log=$(SRAM3_BENCH)/before/phases.log; \
+	$(SRAM_BENCH_ENV) $(SRAM3_BENCH_RUN) SIM_RTL="$(SRAM_SRC_RTL)" \
+	  BENCH_ARGS="$(SRAM3_BENCH_DEFINES) +test=phases +seed=6 +period_ns=0.678" > $$log 2>&1; \
+	grep -h '^FIGURE\|^BENCH' $$log; \
+	if grep -qx 'BENCH PASS' $$log; then echo "sram3-bench-before: the phases run passes on the 1.6 sources, see $$log"; exit 1; fi; \
+	edges=$$(grep -c '^ERROR.*enable changed between core_clk edges' $$log); \
+	if [ "$$edges" -eq 0 ]; then echo "sram3-bench-before: the phases run fails on the 1.6 sources, but not on the edge checks, see $$log"; exit 1; fi; \
+	echo "sram3-bench-before: the phases run fails on the 1.6 sources as it must, $$edges write enables changed between core_clk edges"
+
+sram3-ci-signoff: $(SRAM3_SRC)/patched $(ECO1_SRC)/patched
+	signoff run $(SRAM3_CONFIG) -j $(SRAM_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(SRAM3_BENCH)/ci
+
 SRAM3_MAKE = $(SRAM_MAKE) BUILD=$(SRAM3) CONFIG=$(SRAM3_CONFIG) FLOW_CONFIG=$(abspath flow/sram3.mk) \
   FLOW_BASE_VARIANT=sram3 FLOW_ECO_VARIANT=sram3_eco ECO_SIGNOFF_PARASITICS=$(abspath $(SRAM3))/signoff/routed/parasitics \
   FLOW_SDC=$(abspath constraints/feq_sram3_flow.sdc) SYNTH_RTL="$(SRAM3_SRC_RTL)" SIM_RTL="$(SRAM3_SRC_RTL)" \
@@ -1231,13 +1274,14 @@ sram2-tree-report:
 	  TREE_REPORT_RECORD=$(PORT_SKEW_RECORD_1.7) TREE_REPORT_OUT=$(abspath $(BUILD))/clock_tree/clock_tree_1.7.txt
 
 # CI ENTRY
-# The functional checks and three lists of layout checks run side by side, each list in its order,
+# The functional checks and four lists of layout checks run side by side, each list in its order,
 # once the patched sources of every release are made; they share no build product and no sign-off
 # folder. The 1.0 list builds 1.1 and then 1.5, which both read the 1.1 synthesis. The base of 1.3
 # stands in for the grade's layout, which only make signoff builds: it is the grade's flow with the
 # spare step, and 1.4 is made on it. The 1.6 list runs the derivative's benches, coverage, mutants
 # and broken copies, places 1.6 from its own synthesis and routes 1.7 from that placement; 1.6's
-# own route is left to make signoff, as the grade's is.
+# own route is left to make signoff, as the grade's is. The 1.8 list runs its bench, the run that
+# must fail on 1.7's sources and its broken copies, and builds and checks 1.8 from its synthesis.
 CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff spare-model spare-ci-signoff metal1-model metal1-ci-signoff \
                metal1-plan-test compact-ci-signoff
 CI_LAYOUT := eco check-floorplan check-floorplan-unchained check-route ci-layout vt-share early equiv-final \
@@ -1247,12 +1291,15 @@ CI_LAYOUT_SPARE := spare spare-early spare-check-floorplan spare-check-route spa
              metal1 metal1-check-route metal1-equiv metal1-equiv-own metal1-eco-faults
 CI_LAYOUT_SRAM := sram-ci-signoff sram-bench-faults sram-place sram-early sram-check-floorplan \
              sram2-place-check sram2-gate-rounds sram2-gate-check-fails sram2 sram2-check-route sram2-equiv
+CI_LAYOUT_SRAM3 := sram3-bench sram3-bench-before sram3-bench-faults memory-slack-test sram3-ci-signoff \
+             sram3-place sram3-early sram3-check-floorplan sram3-gate-rounds sram3-gate-check-fails sram3 \
+             sram3-check-route sram3-equiv
 
-.PHONY: test-function test-layout test-layout-spare test-layout-sram
+.PHONY: test-function test-layout test-layout-spare test-layout-sram test-layout-sram3
 
 test:
 	$(MAKE) eco1-src g1525-src spare-src metal1-src sram-src sram3-src
-	$(MAKE) -j4 test-function test-layout test-layout-spare test-layout-sram
+	$(MAKE) -j5 test-function test-layout test-layout-spare test-layout-sram test-layout-sram3
 
 test-function:
 	$(MAKE) -j1 $(CI_FUNCTION)
@@ -1265,6 +1312,9 @@ test-layout-spare:
 
 test-layout-sram:
 	$(MAKE) -j1 $(CI_LAYOUT_SRAM)
+
+test-layout-sram3:
+	$(MAKE) -j1 $(CI_LAYOUT_SRAM3)
 
 clean:
 	rm -rf $(BUILD)/*

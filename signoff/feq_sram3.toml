@@ -30,29 +30,31 @@ reason = "release 1.8 changes the memory write enables and the memories' setup c
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
-# DELAY-BUFFER CHECKS
+# DELAY-BUFFER AND WRITE-ENABLE CHECKS
 # Checkers bound into the design's top, the macros and the clock gates hold the rules of the
-# single-port delay buffer: no queue overflow or stall, no write out of order or after its cut, no
-# read of a word whose write waits, and every matched read equal to what a two-port memory would
-# give. They follow the ports and the macro pins alone, which are still there when the design is
-# read flat. They also hold the reset rules (a reset reaches every gated flop, and no macro is
-# written during a core reset or before a bin can reach it) on the four delay-buffer macros and
-# the four tap macros. The bench itself may not reach inside the design, so the checkers run as
-# benches of their own: the derivative's traffic, and the locked bench's runs that drive resets
+# single-port delay buffer, as in 1.7, and the reset rules on the four delay-buffer macros and the
+# four tap macros: a reset reaches every gated flop, and no macro is written after the edge at
+# which the core enters reset or before a bin can reach it. With FEQ_EDGE_ENABLES they also hold
+# every macro write enable, and the enable of every macro write clock gate, to the time step of a
+# core_clk rising edge; the phases run drops the core reset at random points of the cycle while the
+# macros are written. The checkers follow the ports and the macro and cell pins alone, so they run
+# as benches of their own: the derivative's traffic, and the locked bench's runs that drive resets
 # and framing, on which the reset rules alone are held.
 [[extra_bench]]
 top = "feq_sram_tb"
 files = ["tb/feq_sram_checks.sv", "tb/feq_sram_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
+defines = ["FEQ_EDGE_ENABLES"]
 plusargs = ["+test=gaps +seed=1", "+test=cuts +seed=2", "+test=errors +seed=3", "+test=resets +seed=4",
-            "+test=mixed +seed=5"]
+            "+test=mixed +seed=5", "+test=phases +seed=6"]
 
 [[extra_bench]]
 top = "feq_tb"
 files = ["tb/feq_sram_checks.sv", "build/eco1/src/tb/feq_tb.sv"]
 inc = ["build/eco1/src/tb"]
 timescale = "1ns/1ps"
+defines = ["FEQ_EDGE_ENABLES"]
 plusargs = ["+test=resets +seed=7 +sram_checks", "+test=framing +seed=6 +sram_checks",
             "+test=workload +seed=1 +sram_checks"]
 

@@ -30,6 +30,18 @@ package feq_sram_check;
   bit data_known = 1'b0;
   bit adapt_on = 1'b0;
 
+`ifdef FEQ_EDGE_ENABLES
+  // WRITE ENABLE EDGES
+  bit      edge_armed = 1'b0;            // from the first core_clk edge of the first reset, once the enables are known
+  bit      scan_active = 1'b0;
+  realtime core_edge_time = -1.0;        // time of the last core_clk rising edge
+  int      core_reset_edges = 0;         // core_clk edges so far at which the core was in reset
+  int      edge_enables = 0;
+  int      tap_writes_high = 0;          // tap macros whose write enable is high now
+  int      delay_writes_high = 0;        // delay-buffer macros written at the coming edge
+  int      first_edge_writes = 0;        // macro writes at the first edge of a core reset
+`endif
+
   bit        access [2][2];                // lane, half: the macro was enabled at the last edge
   bit        access_write [2][2];
   bit [6:0]  access_address [2][2];
@@ -46,6 +58,16 @@ package feq_sram_check;
       if (path.substr(i, i + part.len() - 1) == part) return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // A write at the first core_clk edge of a core reset is legal when the write enables come from
+  // flops alone, because it is then made whole at that edge.
+  function automatic bit first_reset_edge();
+`ifdef FEQ_EDGE_ENABLES
+    return core_reset_edges == 0;
+`else
+    return 1'b0;
+`endif
   endfunction
 
   function automatic string bound_path(string path);
@@ -506,8 +528,13 @@ module feq_sram_write_check #(
   always @(posedge clock) begin
     if (enable && core_armed && !reported) begin
       if (core_stage[1]) begin
-        fail($sformatf("macro %s written during the core reset", target));
-        reported = 1'b1;
+        if (!first_reset_edge()) begin
+          fail($sformatf("macro %s written during the core reset", target));
+          reported = 1'b1;
+        end
+`ifdef FEQ_EDGE_ENABLES
+        else first_edge_writes++;
+`endif
       end else if (core_released < EDGES) begin
         fail($sformatf("macro %s written %0d core_clk edges after the core reset, before any bin can reach it",
                        target, core_released + 1));
@@ -562,8 +589,13 @@ module feq_sram_reset_model (
   always @(posedge core_clk) begin
     if (core_armed && !core_stage[1] && !announced) begin
       announced <= 1'b1;
+`ifdef FEQ_EDGE_ENABLES
+      $display("reset checks on %0d core and %0d register port clock gates, %0d memory gates exempt, %0d macros, %0d write enables held to core_clk edges",
+               core_gates, cfg_gates, exempt_gates, macros, edge_enables);
+`else
       $display("reset checks on %0d core and %0d register port clock gates, %0d memory gates exempt, %0d macros",
                core_gates, cfg_gates, exempt_gates, macros);
+`endif
       $display("queue checks on %0d delay-buffer macros", probes);
     end
   end
@@ -575,3 +607,74 @@ bind feq feq_sram_reset_model u_sram_reset_model (
   .cfg_clk    (cfg_clk),
   .cfg_rst_n  (cfg_rst_n)
 );
+
+`ifdef FEQ_EDGE_ENABLES
+// WRITE ENABLE EDGES
+// The write enables of the tap and delay-buffer macros, and the enables of the clock gates that
+// clock their writes, may change only in the time step of a core_clk rising edge. A change later
+// in the cycle can cut the macro's write clock short or let it through late, and a tap word is
+// then written in part. The core_clk edges, the core reset and scan_en are taken at the design's
+// ports.
+module feq_sram_edge_model (
+  input wire core_clk,
+  input wire scan_en
+);
+  import feq_sram_check::*;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+    if (core_armed && core_stage[1]) edge_armed = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_stage[1]) core_reset_edges <= core_reset_edges + 1;
+    else core_reset_edges <= 0;
+  end
+
+  always @(scan_en) scan_active = scan_en === 1'b1;
+endmodule
+
+bind feq feq_sram_edge_model u_sram_edge_model (
+  .core_clk (core_clk),
+  .scan_en  (scan_en)
+);
+
+module feq_sram_edge_check #(
+  parameter int KIND = 0                 // 0 clock gate, 1 tap macro, 2 delay-buffer macro
+) (
+  input wire enable,
+  input wire test_enable
+);
+  import feq_sram_check::*;
+
+  string target;
+  string subject;
+  bit checked;
+  bit high = 1'b0;
+  bit reported = 1'b0;
+
+  initial begin
+    target = bound_path($sformatf("%m"));
+    checked = KIND != 0 || path_has(target, "u_write_gate.") || path_has(target, "u_macro_gate.");
+    subject = KIND == 0 ? $sformatf("clock gate %s enable", target) : $sformatf("macro %s write enable", target);
+    if (checked) edge_enables++;
+  end
+
+  always @(enable) begin
+    if (checked) begin
+      if (KIND == 1) tap_writes_high += int'(enable === 1'b1) - int'(high);
+      if (KIND == 2) delay_writes_high += int'(enable === 1'b1) - int'(high);
+      high = enable === 1'b1;
+      if (edge_armed && !scan_active && test_enable !== 1'b1 && $realtime != core_edge_time && !reported) begin
+        fail($sformatf("%s changed between core_clk edges, at %.3f ns, %.3f ns after the last edge",
+                       subject, $realtime, $realtime - core_edge_time));
+        reported = 1'b1;
+      end
+    end
+  end
+endmodule
+
+bind ICGx1_ASAP7_75t_R feq_sram_edge_check #(.KIND(0)) u_sram_edge_check (.enable(ENA), .test_enable(SE));
+bind fakeregfile_64x64 feq_sram_edge_check #(.KIND(1)) u_sram_edge_check (.enable(wen_in), .test_enable(1'b0));
+bind fakeram7_128x64 feq_sram_edge_check #(.KIND(2)) u_sram_edge_check (.enable(ce_in & we_in), .test_enable(1'b0));
+`endif

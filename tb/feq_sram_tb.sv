@@ -419,17 +419,151 @@ module feq_sram_tb;
     wait_cycle(c + ERROR_DISTANCE + 80);
   endtask
 
+`ifdef FEQ_EDGE_ENABLES
+  // Core resets that fall and rise at random points of the core_clk cycle, while every tap unit
+  // writes its macro and the delay buffer takes bins, with host tap writes among the updates.
+  // Blocks restart at the fourth edge after each release and run back to back through the
+  // register writes that set adapt_en again. Their error blocks are matched from the first one
+  // that starts after those writes. An update whose error bin meets a forward bin of another
+  // index is dropped, so the blocks must not slip against their error blocks.
+  localparam int PHASE_RESETS = 36;
+  localparam int PHASE_FLOOR = 30;       // resets that must fall while tap and delay writes are enabled
+  localparam int RESTART_BLOCKS = 8;     // enough to cover the register writes after a reset
+  localparam bit [11:0] A_TAP = 12'h200;
+  localparam real PHASES_WATCHDOG_NS = 150000.0;
+
+  int phase_resets = 0;
+  int write_resets = 0;
+  int low_phase_resets = 0;              // falls in the low half of the cycle, with the gate latches open
+  bit host_stop = 1'b0;
+  bit host_running = 1'b0;
+
+  // Near unity on the diagonal taps (0 Hxx, 3 Hyy), small elsewhere.
+  function automatic bit [31:0] tap_value(int t);
+    bit [15:0] real_part = 16'(pick(-2048, 2048));
+    bit [15:0] imag_part = 16'(pick(-2048, 2048));
+    if (t == 0 || t == 3) real_part = 16'(16'h4000 + real_part);
+    return {real_part, imag_part};
+  endfunction
+
+  task automatic load_taps();
+    for (int bin = 0; bin < 128; bin++)
+      for (int t = 0; t < 4; t++) reg_write(A_TAP + 12'(4 * bin + t), tap_value(t));
+  endtask
+
+  task automatic host_tap_writes();
+    while (!host_stop) begin
+      for (int wait_cycles = pick(10, 80); wait_cycles > 0 && !host_stop; wait_cycles--) @(negedge core_clk);
+      if (!host_stop) begin
+        int tap = pick(0, 511);
+        reg_write(A_TAP + 12'(tap), tap_value(tap % 4));
+      end
+    end
+    host_running = 1'b0;
+  endtask
+
+  // A point of the core_clk cycle at least 5 ps from either edge.
+  function automatic real cycle_phase_ns();
+    int period_ps = int'(period_ns * 1000.0);
+    int phase_ps = pick(5, period_ps - 15);
+    if (phase_ps > period_ps / 2 - 5) phase_ps += 10;
+    return phase_ps / 1000.0;
+  endfunction
+
+  // Falls and rises off the edges and spans at least nine core_clk edges, so it is longer than
+  // the minimum of eight cycles. A tap write cut by the fall completes after the release.
+  task automatic core_reset_off_edge();
+    real phase;
+    @(posedge core_clk);
+    phase = cycle_phase_ns();
+    #(phase);
+    if (tap_writes_high > 0 && delay_writes_high > 0) write_resets++;
+    if (phase > period_ns / 2.0) low_phase_resets++;
+    phase_resets++;
+    core_rst_n = 1'b0;
+    adapt_on = 1'b0;
+    host_stop = 1'b1;
+    clear_plan();
+    repeat (pick(9, 12)) @(posedge core_clk);
+    #(cycle_phase_ns());
+    core_rst_n = 1'b1;
+  endtask
+
+  function automatic longint put_blocks(longint c0, int count, ref longint starts [$]);
+    longint c = c0;
+    for (int b = 0; b < count; b++) begin
+      put_bins(c, BLOCK_CYCLES, 1'b1);
+      starts.push_back(c);
+      c += BLOCK_CYCLES;
+    end
+    return c;
+  endfunction
+
+  task automatic test_phases();
+    longint c;
+    longint starts [$];
+    counting = 1'b0;
+    load_taps();
+    for (int round = 0; round <= PHASE_RESETS; round++) begin
+      longint first_error = -1;
+      starts.delete();
+
+      // RESTART
+      c = put_blocks(cycle + 3, RESTART_BLOCKS, starts);
+      if (round > 0) begin
+        wait (!host_running);
+        configure();
+        if (c < cycle + 3) c = cycle + 3;
+      end
+      c = put_blocks(c, pick(4, 6), starts);
+      foreach (starts[i]) begin
+        if (starts[i] + ERROR_DISTANCE >= cycle + 2) begin
+          put_errors(starts[i] + ERROR_DISTANCE, BLOCK_CYCLES, 1'b1);
+          if (first_error < 0) first_error = starts[i] + ERROR_DISTANCE;
+        end
+      end
+      host_stop = 1'b0;
+      host_running = 1'b1;
+      fork
+        host_tap_writes();
+      join_none
+
+      // RESET
+      if (round < PHASE_RESETS) begin
+        wait_cycle(first_error + pick(12, int'(c - first_error) - 8));
+        core_reset_off_edge();
+      end else begin
+        wait_cycle(c + ERROR_DISTANCE + 80);
+        host_stop = 1'b1;
+        wait (!host_running);
+      end
+    end
+    $display("FIGURE sram_phase_resets %0d", phase_resets);
+    $display("FIGURE sram_write_resets %0d", write_resets);
+    $display("FIGURE sram_low_phase_resets %0d", low_phase_resets);
+    if (write_resets < PHASE_FLOOR)
+      fail($sformatf("%0d of %0d core resets fell while tap and delay-buffer writes were enabled, at least %0d must",
+                     write_resets, phase_resets, PHASE_FLOOR));
+  endtask
+`endif
+
   // VERDICT
   task automatic finish_run();
     if (counting && outputs != accepted)
       fail($sformatf("%0d output cycles, %0d bins taken", outputs, accepted));
     if (probes != 4) fail($sformatf("queue checks bound into %0d delay-buffer macros, expected 4", probes));
     if (macros != 8) fail($sformatf("write checks bound into %0d macros, expected 8", macros));
+`ifdef FEQ_EDGE_ENABLES
+    if (edge_enables != 16) fail($sformatf("edge checks on %0d write enables, expected 16", edge_enables));
+`endif
     $display("%0d core cycles, %0d bins taken, %0d cuts, %0d matched reads a lane", cycle, accepted, cuts, reads);
     $display("FIGURE sram_queue_depth %0d", deepest);
     $display("FIGURE sram_waiting_resets %0d", waiting_resets);
     $display("FIGURE sram_waiting_cfg_resets %0d", waiting_cfg_resets);
     $display("FIGURE sram_squashed_writes %0d", squashed);
+`ifdef FEQ_EDGE_ENABLES
+    $display("FIGURE sram_first_edge_writes %0d", first_edge_writes);
+`endif
     if (errors == 0 && failures == 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL %0d bench errors, %0d checker errors", errors, failures);
@@ -439,8 +573,12 @@ module feq_sram_tb;
   endtask
 
   initial begin
-    #(WATCHDOG_NS);
-    fail($sformatf("watchdog: run %s did not finish within %.0f ns", test_name, WATCHDOG_NS));
+    real watchdog_ns = WATCHDOG_NS;
+`ifdef FEQ_EDGE_ENABLES
+    if ($test$plusargs("test=phases")) watchdog_ns = PHASES_WATCHDOG_NS;
+`endif
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s did not finish within %.0f ns", test_name, watchdog_ns));
     finish_run();
   end
 
@@ -456,6 +594,9 @@ module feq_sram_tb;
       "errors": test_errors();
       "resets": test_resets();
       "mixed": test_mixed();
+`ifdef FEQ_EDGE_ENABLES
+      "phases": test_phases();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge core_clk);
