@@ -92,13 +92,15 @@ vt-share:
 
 # BENCH RUN
 # One run of the testbench on the RTL, outside the sign-off configurations, for runs that they
-# do not hold (BENCH_ARGS gives the plusargs).
+# do not hold (BENCH_ARGS gives the plusargs, BENCH_DEFINES the names defined for the bench).
 BENCH_DIR      ?= tb
 BENCH_TOP      ?= feq_tb
 BENCH_FILES    ?= $(BENCH_DIR)/feq_tb.sv
 BENCH_ARGS     ?= +test=workload +seed=1
+BENCH_DEFINES  ?=
 
 .PHONY: bench-run
 
 bench-run: sim-cells
-	$(POPPY) --top $(BENCH_TOP) -I $(BENCH_DIR) $(SIM_RTL) $(SIM_MACROS) $(SIM_RTL_CELLS) $(BENCH_FILES) $(BENCH_ARGS)
+	$(POPPY) --top $(BENCH_TOP) -I $(BENCH_DIR) $(addprefix +define+,$(BENCH_DEFINES)) $(SIM_RTL) $(SIM_MACROS) \
+	  $(SIM_RTL_CELLS) $(BENCH_FILES) $(BENCH_ARGS)
