@@ -982,10 +982,9 @@ sram3-src: $(SRAM3_SRC)/patched
 # the 1.6 and 1.7 sources, whose write enables still take the core reset.
 SRAM3_BENCH := $(SRAM3)/bench
 SRAM3_BENCH_RUNS := $(SRAM_BENCH_RUNS) phases,6
-SRAM3_BENCH_DEFINES := +define+FEQ_EDGE_ENABLES
 SRAM3_BENCH_PATCHES := $(sort $(wildcard tests/cases/sram3_*.patch))
 SRAM3_BENCH_RUN = $(MAKE) --no-print-directory bench-run CHECKS_DIR=$(abspath $(SRAM3_BENCH))/checks \
-  BENCH_DIR=tb BENCH_TOP=feq_sram_tb
+  BENCH_DIR=tb BENCH_TOP=feq_sram_tb BENCH_DEFINES=FEQ_EDGE_ENABLES
 
 .PHONY: sram3-bench sram3-bench-faults sram3-bench-before sram3-ci-signoff
 
@@ -994,20 +993,19 @@ sram3-bench: $(SRAM3_SRC)/patched
 	for run in $(SRAM3_BENCH_RUNS); do \
 	  log=$(SRAM3_BENCH)/runs/$${run%,*}.log; \
 	  $(SRAM_BENCH_ENV) $(SRAM3_BENCH_RUN) SIM_RTL="$(SRAM3_SRC_RTL)" \
-	    BENCH_ARGS="$(SRAM3_BENCH_DEFINES) +test=$${run%,*} +seed=$${run#*,} +period_ns=0.678" > $$log 2>&1; \
+	    BENCH_ARGS="+test=$${run%,*} +seed=$${run#*,} +period_ns=0.678" > $$log 2>&1; \
 	  grep -h '^FIGURE\|^BENCH' $$log; \
 	  grep -qx 'BENCH PASS' $$log || { echo "sram3-bench: run $$run fails, see $$log"; exit 1; }; done
 
 sram3-bench-faults: $(SRAM3_SRC)/patched
 	$(SRAM_BENCH_ENV) SRAM_BENCH_RUN="$(SRAM3_BENCH_RUN)" SRAM_BENCH_RUNS="$(SRAM3_BENCH_RUNS)" \
-	  SRAM_BENCH_EXTRA_ARGS="$(SRAM3_BENCH_DEFINES)" \
 	  scripts/sram_faults.sh $(SRAM3_SRC) $(SRAM3_BENCH)/faults $(SRAM3_BENCH_PATCHES)
 
 sram3-bench-before: $(SRAM_SRC)/patched
 	mkdir -p $(SRAM3_BENCH)/before
 	log=$(SRAM3_BENCH)/before/phases.log; \
 	$(SRAM_BENCH_ENV) $(SRAM3_BENCH_RUN) SIM_RTL="$(SRAM_SRC_RTL)" \
-	  BENCH_ARGS="$(SRAM3_BENCH_DEFINES) +test=phases +seed=6 +period_ns=0.678" > $$log 2>&1; \
+	  BENCH_ARGS="+test=phases +seed=6 +period_ns=0.678" > $$log 2>&1; \
 	grep -h '^FIGURE\|^BENCH' $$log; \
 	if grep -qx 'BENCH PASS' $$log; then echo "sram3-bench-before: the phases run passes on the 1.6 sources, see $$log"; exit 1; fi; \
 	edges=$$(grep -c '^ERROR.*enable changed between core_clk edges' $$log); \
@@ -1084,8 +1082,10 @@ sram3-views: sram3
 sram3-views-check: sram3
 	$(SRAM3_MAKE) views-check
 
+# The README's picture of 1.8, committed.
 sram3-picture: sram3
 	$(SRAM3_MAKE) final-picture
+	cp $(SRAM3)/flow/reports/asap7/feq/sram3_eco/overview.png doc/images/feq_sram3_overview.png
 
 # Standard-cell power of a whole sign-off run by kind of cell and threshold voltage.
 POWER_INSTANCES ?= $(BUILD)/signoff/feq_1525/power/instances.tsv
@@ -1235,6 +1235,15 @@ sram2-port-skew-report:
 	  PORT_SKEW_SPEF_slow=$(PORT_SKEW_RECORD_1.7)/parasitics/SS.spef PORT_SKEW_SPEF_fast=$(PORT_SKEW_RECORD_1.7)/parasitics/FF.spef \
 	  PORT_SKEW_OUT=$(abspath $(BUILD))/port_skew/1.7 PORT_SKEW_SDC_func=constraints/feq_sram_func.sdc
 
+# Release 1.8 the same way, on its own database and sign-off record.
+PORT_SKEW_DB_1.8 := $(abspath $(SRAM3))/flow/results/asap7/feq/sram3_eco/6_final.def
+PORT_SKEW_RECORD_1.8 := $(abspath $(BUILD))/signoff/feq_sram3
+
+sram3-port-skew-report:
+	$(SRAM3_MAKE) port-skew-report PORT_SKEW_RELEASE=1.8 PORT_SKEW_DB=$(PORT_SKEW_DB_1.8) \
+	  PORT_SKEW_SPEF_slow=$(PORT_SKEW_RECORD_1.8)/parasitics/SS.spef PORT_SKEW_SPEF_fast=$(PORT_SKEW_RECORD_1.8)/parasitics/FF.spef \
+	  PORT_SKEW_OUT=$(abspath $(BUILD))/port_skew/1.8 PORT_SKEW_SDC_func=constraints/feq_sram_func.sdc
+
 # CLOCK TREE REPORT
 # The core_clk tree of a routed database with sign-off's own SPEF at SS, one corner a session:
 # cells, fanout and arrival at each level, the trunk to the first branch, registers and port
@@ -1248,11 +1257,12 @@ TREE_REPORT_SDC_1.2 := constraints/feq_1525_func.sdc
 TREE_REPORT_SDC_1.5 := constraints/feq_func.sdc
 TREE_REPORT_SDC_1.6 := constraints/feq_sram_func.sdc
 TREE_REPORT_SDC_1.7 := constraints/feq_sram_func.sdc
+TREE_REPORT_SDC_1.8 := constraints/feq_sram_func.sdc
 TREE_REPORT_DB ?= $(or $(TREE_REPORT_DB_$(TREE_REPORT_RELEASE)),$(PORT_SKEW_DB_$(TREE_REPORT_RELEASE)))
 TREE_REPORT_RECORD ?= $(or $(TREE_REPORT_RECORD_$(TREE_REPORT_RELEASE)),$(PORT_SKEW_RECORD_$(TREE_REPORT_RELEASE)))
 TREE_REPORT_OUT ?= $(abspath $(BUILD))/clock_tree/clock_tree_$(TREE_REPORT_RELEASE).txt
 
-.PHONY: clock-tree-report sram-tree-report sram2-tree-report
+.PHONY: clock-tree-report sram-tree-report sram2-tree-report sram3-tree-report
 
 clock-tree-report: $(FLOW_OBJECTS)/vars.sh
 	mkdir -p $(dir $(TREE_REPORT_OUT))
@@ -1272,6 +1282,10 @@ sram-tree-report:
 sram2-tree-report:
 	$(SRAM2_MAKE) clock-tree-report TREE_REPORT_RELEASE=1.7 TREE_REPORT_DB=$(PORT_SKEW_DB_1.7) \
 	  TREE_REPORT_RECORD=$(PORT_SKEW_RECORD_1.7) TREE_REPORT_OUT=$(abspath $(BUILD))/clock_tree/clock_tree_1.7.txt
+
+sram3-tree-report:
+	$(SRAM3_MAKE) clock-tree-report TREE_REPORT_RELEASE=1.8 TREE_REPORT_DB=$(PORT_SKEW_DB_1.8) \
+	  TREE_REPORT_RECORD=$(PORT_SKEW_RECORD_1.8) TREE_REPORT_OUT=$(abspath $(BUILD))/clock_tree/clock_tree_1.8.txt
 
 # CI ENTRY
 # The functional checks and four lists of layout checks run side by side, each list in its order,

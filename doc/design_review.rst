@@ -620,3 +620,48 @@ integration notes and tree scripts. Its rows are numbered T1 to T4.
        swap is the first step of the tree stage.
      - ``make sram2-place-check`` (equal hashes of ``3_place.odb``) in the
        release record
+
+Release 1.8
+-----------
+
+The RTL and constraints of releases 1.0 to 1.7 were read against the interface's core reset rules
+and design review row G8. Its rows are numbered M1 and M2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Taps loaded, adaptation on, every error block matched, and
+       ``core_rst_n`` falling a few tens of picoseconds before the edge
+       that ends cycle 7 of an error bin. The core's reset rises at once
+       and, through ``write_enable = (host_write_here | update_write) &
+       ~rst``, moves the tap macro's write enable and its write gate's
+       enable inside their set-up windows: a late or runt write clock and
+       a tap word with some bits of the update, unflagged. The delay
+       buffer's new and waiting writes have the same term.
+     - High
+     - Release 1.8 drops the term. The write sources are flops that the
+       reset clears at its first edge, so the enables change only just
+       after ``core_clk`` edges and a write whose enable is up at that
+       edge is made whole. The entry edge does not move.
+     - ``+test=phases`` with the edge checks (``make sram3-bench``), which
+       fails on the 1.7 sources (``make sram3-bench-before``), and the
+       broken copies of ``make sram3-bench-faults``
+   * - M2
+     - The 678 ps releases scale the memories' read delay by corner but
+       time their flat 50 ps setup check as typical, the fault of row G8.
+       With it scaled, 1.1's worst memory-input end falls from +25.2 to
+       +3.7 ps, and 1.7's misses by 1.6 ps.
+     - Medium
+     - The sign-off modes of 1.0, 1.1, 1.5, 1.6, 1.7 and 1.8 read
+       ``constraints/feq_memory_checks.sdc``, which scales the setup check
+       by the late read-delay ratio. 1.8 is laid out to it, and the earlier
+       layouts are timed with it as they stand.
+     - Sign-off slack of each release (run record "Memory setup checks
+       scaled, releases 1.0 to 1.7") and of sram3-rec

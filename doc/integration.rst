@@ -192,7 +192,7 @@ IR drop VDD / VSS                1.34 / 1.50%            1.38 / 1.17%
    Release 1.1 (left) and release 1.6 (right), placement density.
 
 The derivative with its clock tree built again
----------------------------------------------
+----------------------------------------------
 
 Release 1.7, ``feq_sram2``, is 1.6's block with the same synthesis, outline,
 pins, grid and placement, and a new clock tree. The pins, their shapes and
@@ -218,6 +218,49 @@ Power, TT workload                     108.4 mW             108.8 mW            
   is under "Port register skew".
 - ``make sram2-views`` writes the views into ``build/sram2/views``. They were
   read back in both modes (``make sram2-views-check``), within 0.57 ps of
+  the flat block.
+
+Memory writes at a core reset, release 1.8
+------------------------------------------
+
+Release 1.8, ``feq_sram3``, is 1.7's block with the core reset taken off the
+write enables of the tap and delay-buffer memories. It is synthesized and laid
+out again with 1.7's floorplan, grid and clock tree settings, and timed with
+the memories' setup checks scaled. Its pins, their shapes and order, the
+outline and the M8 and M9 grid are held to the 1.7 database by sign-off's
+frozen check, so a chip placed for 1.6 or 1.7 takes 1.8 in the same place.
+Function, register map, ID and constraints are 1.7's.
+
+- In releases 1.0 to 1.7 a core reset alone whose fall comes just before the
+  ``core_clk`` edge of a tap write can give the tap memory a runt or late
+  write clock and leave the word at its address partly written. Nothing
+  flags it, and the tap stays wrong until the host writes it again. The
+  chip can avoid it on those releases by clearing CONTROL.adapt_en and
+  making no host tap write before it asserts ``core_rst_n`` alone, or by
+  loading the preset again after such a reset.
+- In 1.8 the write enables come from flops alone and change only just after
+  ``core_clk`` edges. A tap write whose enable is up at the edge at which the
+  core enters reset is made whole, and no memory is written later in the
+  reset. The core still enters reset at the first edge after the fall, or at
+  the second when the fall comes too close to the first.
+
+=====================================  ======================  ===================
+Item (run)                             1.7 (sram2-rec)         1.8 (sram3-rec)
+=====================================  ======================  ===================
+``core_clk`` insertion, SS (views)     241.8 to 283.6 ps       241.0 to 283.9 ps
+Port skew, SS                          5.6 ps                  7.2 ps
+Setup slack, func SS, checks scaled    -1.6 ps (mslack-1.7)    +11.2 ps
+Setup slack at the memory inputs       -1.6 ps                 +42.1 ps
+Hold slack, func and shift FF          +10.16 ps               +10.04 ps
+Clock network power, TT workload       6.38 mW                 6.04 mW
+Power, TT workload                     108.7 mW                108.4 mW
+=====================================  ======================  ===================
+
+- The ``ifft_`` registers arrive up to 7.2 ps before the mean at SS and
+  8.7 ps at FF, and every other group within 5.2 ps (``make
+  sram3-port-skew-report`` on sram3-rec, which matches sign-off).
+- ``make sram3-views`` writes the views into ``build/sram3/views``. They were
+  read back in both modes (``make sram3-views-check``), within 0.47 ps of
   the flat block.
 
 The spare-cell base and its metal changes
@@ -632,7 +675,10 @@ synchronized inside the block. Either can be applied alone.
      - ``cfg_clk`` and ``core_clk`` running
 
 Neither reset clears the taps. After power-up the host must load a preset
-over the register port before it enables adaptation or uses the output.
+over the register port before it enables adaptation or uses the output. In
+releases 1.0 to 1.7 a core reset alone can leave a tap word partly written
+(section Memory writes at a core reset, release 1.8); release 1.8 writes a
+word whole or not at all.
 
 Register port
 -------------
@@ -913,9 +959,11 @@ analysis, which gave the SS model a minimum period above 678 ps.
    * - Netlist and SPEF
      - Final netlist, and extracted parasitics at each corner
    * - SDC
-     - The sign-off constraints of ``func`` and ``shift`` as they stand. They
-       source the sign-off command's port-budget procedures and take the corner
-       from ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``).
+     - The sign-off constraints of ``func`` and ``shift`` as they stand, and
+       ``feq_memory_checks.sdc``, which scales the memories' setup checks and
+       is read after either. They source the sign-off command's port-budget
+       procedures and take the corner from ``SIGNOFF_ROLE`` (``slow``,
+       ``typical`` or ``fast``).
    * - Insertion delay
      - At each corner, the register that the port budgets count from, with its
        early and late clock arrival and the mean over all registers, from the

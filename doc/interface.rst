@@ -722,7 +722,10 @@ Core reset alone
   close to the first. Its bins come out 8 cycles later.
 * Error blocks of input blocks from before the reset are unmatched.
 * An update in flight when the reset falls may or may not write its taps.
-  No other tap changes.
+  A tap word that it writes is written whole. No other tap changes.
+  Releases 1.0 to 1.7 can leave that word partly written when the fall
+  comes just before the edge of its write (integration notes, Memory writes
+  at a core reset, release 1.8).
 * The register port sees the core reset through a separate view of
   ``core_rst_n``. A transfer whose ``reg_ack`` has not risen waits with no
   ``reg_ack`` and is carried out after the reset. A transfer whose

@@ -346,8 +346,9 @@ cycle 7 for the same bin. Function, registers, latencies and clock are release
   rewritten by the next block, so no squashed write is ever read. The bins of
   a cut block still go out to the IFFT.
 * A core reset clears the marks and the queue, and every write enable is low
-  during the reset, as in release 1.1. The writes dropped belong to blocks
-  whose error blocks are unmatched after the reset.
+  during the reset, as in release 1.1 (in release 1.8 from the edge at which
+  the core enters reset, section Memory writes at a core reset). The writes
+  dropped belong to blocks whose error blocks are unmatched after the reset.
 * Each macro has one clock gate, enabled by its read or write, with the test
   enable on ``scan_en``. Data bits 63:40 are written as zeros and not read.
 
@@ -754,6 +755,41 @@ level 7 or 8, with two levels below each register gate as in 1.1. The run
 record "Clock tree of release 1.6 beside 1.1, 1.2 and 1.5" gives the trace
 and the tries, and "Release 1.7 closure" the routed figures.
 
+Memory writes at a core reset, release 1.8
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.8 (``feq_sram3``) is release 1.7's block with one change to the
+RTL: the write enables of the tap and delay-buffer memories, which are also
+the enables of their write clock gates, come from flops alone.
+
+- In releases 1.0 to 1.7 the core reset (``u_core_reset_sync``'s output,
+  which rises as soon as ``core_rst_n`` falls) is a term of each tap unit's
+  write enable and of the delay buffer's new and waiting writes. A fall just
+  before the edge that ends a write cycle moves the enable inside the set-up
+  window of the write gate's latch and of the macro's write enable. The
+  macro can get a late or runt write clock and the word at the write address
+  can take only some bits of the update. Nothing flags it, and a tap word so
+  written stays until the host writes it again.
+- In 1.8 that term is gone. The write sources (``valid_u6`` and
+  ``host_write`` in the tap units, ``live_f3`` and the queue entry in the
+  delay buffer) are cleared by the synchronous reset at the edge at which
+  the core enters reset, so the enables change only just after ``core_clk``
+  edges. A write whose enable is up at that edge is made whole there, and no
+  memory is written at a later edge of the reset. The edge at which the core
+  enters reset does not move.
+- A delay-buffer word written at that edge belongs to a block whose error
+  block is unmatched after the reset, as every word written before it.
+- The read-data holding register and the register clock gates keep their
+  reset terms.
+
+The memories' setup checks are scaled by the late corner ratio of their read
+delay (71.5 ps at SS) in the sign-off constraints of every 678 ps release,
+by ``constraints/feq_memory_checks.sdc`` read after each mode's file, and
+1.8 is laid out to them. The earlier layouts are not laid out again. Its floorplan, grid and clock tree settings are
+1.7's. The tree is built on 1.8's own placement, so its LVT gates are chosen
+again by ``make sram3-gate-rounds`` (``flow/sram3_lvt_gates.txt``). The run
+record "Release 1.8 closure" gives the routed figures.
+
 Budgets
 -------
 
@@ -1053,6 +1089,24 @@ rules and the order of writes are judged.
 Each run prints the deepest queue occupancy reached (``FIGURE
 sram_queue_depth``). A broken copy of the RTL for each check
 (``tests/cases/sram_*.patch``) must fail with the check's own message.
+
+Release 1.8 runs the same two benches with ``FEQ_EDGE_ENABLES`` defined.
+The define adds a check on each memory macro's write enable and on the
+enable of its write clock gate, 16 in all: either may change only in the time
+step of a ``core_clk`` rising edge. It also lets a macro be written at the
+edge at which the core enters reset, and at no later edge of the reset. The
+``+test=phases`` run loads the taps, runs blocks back to back with every
+error block matched and host tap writes among the updates, and drops the core
+reset 36 times at random points of the cycle, each at least 5 ps from an
+edge, rising again the same way after 9 to 12 edges. It fails unless at least
+30 of the resets fall while a tap macro and a delay-buffer macro are being
+written (``FIGURE sram_write_resets``). On the 1.6 and 1.7 sources it fails
+on all 16 enables (``make sram3-bench-before``). Broken copies of the 1.8
+sources (``tests/cases/sram3_*.patch``) put the reset term back in each write
+enable or let a write through at the second edge of a reset, and each must
+fail. The run keeps its blocks aligned with their error blocks, so no write
+waits in the queue when its reset falls: the waiting-write cases are caught
+by ``+test=resets``, whose resets fall at the falling edge of the clock.
 
 Release 1.1 ECO
 ---------------

@@ -68,3 +68,12 @@ sram2_rounds,cts,,,,,,,make sram2-gate-rounds; rounds add 10 then 1 then 1 LVT g
 sram2_try1,eco,19.02,0,10.16,0,0,9380.8,signoff feq_sram2 --record; FAIL on frozen alone (base_layers holds every cell, meant for metal-only changes); port skew 5.6 ps; views insertion SS 241.8-283.6 ps; own checks and views pass
 sram2_rec,eco,19.02,0,10.16,0,0,9380.8,signoff feq_sram2 --record SIGNOFF PASS 29; frozen keeps ports pins order outline and M8 M9 against 1.6; port skew 5.6 ps; power 108.7 mW; clock 6.38 mW; IR 1.38/1.17%; SLVT 8.84%; idle 3.04%
 release_1_7,sram2_eco,19.02,0,10.16,0,0,9380.8,make signoff --release from a fresh clone of de47093; SIGNOFF PASS for feq feq_eco1 feq_1525 feq_spare feq_metal1 feq_compact feq_sram and feq_sram2 with release true; fingerprint equal; DEFs of 1.1 to 1.6 equal to the recorded runs and 1.7 to sram2-rec; 1.7 placement hash equal to 1.6's; own checks and views check in both modes pass for each release; 153 min
+mslack_1_0,eco,4.17,,7.34,,,,signoff feq --only slack,sdc with the memory setup checks scaled; memory inputs +4.17 ps at u_tap_b1_x wdata_in[34]; record renewed with --only slack --record
+mslack_1_1,eco1,3.72,,7.26,,,,signoff feq_eco1 --only slack,sdc with the memory setup checks scaled; memory inputs +3.72 ps at u_tap_b1_x wdata_in[34]; record renewed
+mslack_1_5,compact_eco,9.70,,9.84,,,,signoff feq_compact --only slack,sdc with the memory setup checks scaled; memory inputs +9.70 ps at u_tap_b0_y wmask_in[23]; record renewed
+mslack_1_6,sram_eco,13.60,,10.08,,,,signoff feq_sram --only slack,sdc with the memory setup checks scaled; memory inputs +16.21 ps; worst end not at a memory; figure unchanged
+mslack_1_7,sram2_eco,-1.62,,10.16,,,,signoff feq_sram2 --only slack,sdc with the memory setup checks scaled: FAIL slack; memory inputs -1.62 ps at u_delay_l1.u_half0 wd_in[4] from u_err_in.lane_u0[1]; record renewed
+sram3_place,place,-29.88,-593.27,,,,,1.8 synthesis of the mended RTL (38850 cells) placed with 1.6's floorplan settings and the scaled memory checks; ideal clocks
+sram3_rounds,cts,,,,,,,make sram3-gate-rounds; round 1 adds 11 LVT gates (latency 290.7-302.6 ps) and round 2 none (282.9-296.8 ps)
+sram3_try1,eco,11.20,0,10.04,0,0,9345.7,signoff feq_sram3 --only slack,clocks,electrical PASS; memory inputs +42.08 ps; ECO round 25 hold buffers; flow +7.37/+10.06 ps
+sram3_rec,eco,11.20,0,10.04,0,0,9345.7,signoff feq_sram3 --record SIGNOFF PASS 29; frozen against 1.7 0 changes; port skew 7.2 ps; power 108.4 mW; clock 6.04 mW; IR 1.38/1.17%; SLVT 8.28%; idle 3.45%; views max diff 0.47 ps

@@ -16,7 +16,7 @@ feq,hold_slack_ns,0.00734
 feq,max_delays_ns,0.678
 feq,period_ns,0.678
 feq,power_mw,108.412
-feq,setup_slack_ns,0.01324
+feq,setup_slack_ns,0.004166
 feq,synth_cells,39053
 feq,timed_endpoints,25842
 feq,wire_length_um,238459
@@ -58,7 +58,7 @@ feq_compact,hold_slack_ns,0.009839
 feq_compact,max_delays_ns,0.678
 feq_compact,period_ns,0.678
 feq_compact,power_mw,108.303
-feq_compact,setup_slack_ns,0.018086
+feq_compact,setup_slack_ns,0.009702
 feq_compact,synth_cells,38976
 feq_compact,timed_endpoints,25882
 feq_compact,wire_length_um,223248
@@ -79,7 +79,7 @@ feq_eco1,hold_slack_ns,0.007261
 feq_eco1,max_delays_ns,0.678
 feq_eco1,period_ns,0.678
 feq_eco1,power_mw,108.426
-feq_eco1,setup_slack_ns,0.013236
+feq_eco1,setup_slack_ns,0.003722
 feq_eco1,synth_cells,38976
 feq_eco1,timed_endpoints,25882
 feq_eco1,wire_length_um,239121
@@ -163,7 +163,28 @@ feq_sram2,hold_slack_ns,0.010159
 feq_sram2,max_delays_ns,0.678
 feq_sram2,period_ns,0.678
 feq_sram2,power_mw,108.659
-feq_sram2,setup_slack_ns,0.019021
+feq_sram2,setup_slack_ns,-0.001618
 feq_sram2,synth_cells,39946
 feq_sram2,timed_endpoints,26262
 feq_sram2,wire_length_um,247383
+feq_sram3,bench_bin_latency_cycles,8
+feq_sram3,bench_bins_per_cycle,2
+feq_sram3,bench_idle_end_ns,34672.9
+feq_sram3,bench_idle_start_ns,32638.9
+feq_sram3,bench_traffic_end_ns,33161.7
+feq_sram3,bench_traffic_start_ns,30940.5
+feq_sram3,bench_update_latency_cycles,8
+feq_sram3,cell_area_um2,6964.78
+feq_sram3,core_area_um2,12945.1
+feq_sram3,die_area_um2,13533.2
+feq_sram3,die_aspect,1.4011
+feq_sram3,excepted_endpoints,310
+feq_sram3,exceptions,9
+feq_sram3,hold_slack_ns,0.010043
+feq_sram3,max_delays_ns,0.678
+feq_sram3,period_ns,0.678
+feq_sram3,power_mw,108.419
+feq_sram3,setup_slack_ns,0.011203
+feq_sram3,synth_cells,38850
+feq_sram3,timed_endpoints,26262
+feq_sram3,wire_length_um,246629

@@ -10,7 +10,6 @@ work_dir=$2
 shift 2
 : "${SRAM_BENCH_RUN:?make command of one bench run}"
 : "${SRAM_BENCH_RUNS:?runs as test,seed pairs}"
-extra_args=${SRAM_BENCH_EXTRA_ARGS:-}  # simulator arguments for every run, such as a define
 
 if [ ! -d "$source_dir/rtl" ]; then
     echo "sram_faults: no $source_dir/rtl" >&2
@@ -28,7 +27,7 @@ run_copy() {
     for run in $SRAM_BENCH_RUNS; do
         test=${run%,*}
         seed=${run#*,}
-        "${run_command[@]}" "SIM_RTL=$rtl" "BENCH_ARGS=${extra_args:+$extra_args }+test=$test +seed=$seed +period_ns=0.678" \
+        "${run_command[@]}" "SIM_RTL=$rtl" "BENCH_ARGS=+test=$test +seed=$seed +period_ns=0.678" \
             >"$copy/run_$test.log" 2>&1
         status=$?
         cat "$copy/run_$test.log" >>"$copy/bench.log"
