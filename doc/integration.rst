@@ -229,7 +229,10 @@ out again with 1.7's floorplan, grid and clock tree settings, and timed with
 the memories' setup checks scaled. Its pins, their shapes and order, the
 outline and the M8 and M9 grid are held to the 1.7 database by sign-off's
 frozen check, so a chip placed for 1.6 or 1.7 takes 1.8 in the same place.
-Function, register map, ID and constraints are 1.7's.
+Function, register map, ID and constraints are 1.7's. Release 1.8 is commit
+a05737a; its release run (release-1.8) passed the whole sign-off of 1.0 to
+1.6 and 1.8 with nothing open, and failed 1.7's on setup by 1.6 ps with the
+memories' setup checks scaled.
 
 - In releases 1.0 to 1.7 a core reset alone whose fall comes just before the
   ``core_clk`` edge of a tap write can give the tap memory a runt or late
@@ -961,7 +964,8 @@ analysis, which gave the SS model a minimum period above 678 ps.
    * - SDC
      - The sign-off constraints of ``func`` and ``shift`` as they stand, and
        ``feq_memory_checks.sdc``, which scales the memories' setup checks and
-       is read after either. They source the sign-off command's port-budget
+       is read after either (the 1.525 GHz grade's mode files hold the same
+       line, so there it changes nothing). They source the sign-off command's port-budget
        procedures and take the corner from ``SIGNOFF_ROLE`` (``slow``,
        ``typical`` or ``fast``).
    * - Insertion delay

@@ -77,3 +77,4 @@ sram3_place,place,-29.88,-593.27,,,,,1.8 synthesis of the mended RTL (38850 cell
 sram3_rounds,cts,,,,,,,make sram3-gate-rounds; round 1 adds 11 LVT gates (latency 290.7-302.6 ps) and round 2 none (282.9-296.8 ps)
 sram3_try1,eco,11.20,0,10.04,0,0,9345.7,signoff feq_sram3 --only slack,clocks,electrical PASS; memory inputs +42.08 ps; ECO round 25 hold buffers; flow +7.37/+10.06 ps
 sram3_rec,eco,11.20,0,10.04,0,0,9345.7,signoff feq_sram3 --record SIGNOFF PASS 29; frozen against 1.7 0 changes; port skew 7.2 ps; power 108.4 mW; clock 6.04 mW; IR 1.38/1.17%; SLVT 8.28%; idle 3.45%; views max diff 0.47 ps
+release_1_8,sram3_eco,11.20,0,10.04,0,0,9345.7,make signoff --release from a fresh clone of a05737a; SIGNOFF PASS for feq feq_eco1 feq_1525 feq_spare feq_metal1 feq_compact feq_sram and feq_sram3 and FAIL for feq_sram2 (slack -1.62 ps with the memory checks scaled); release true and lock and record pass in all nine; fingerprint equal; DEFs of 1.1 to 1.7 equal to the recorded runs and 1.8 to sram3-rec; 86 min

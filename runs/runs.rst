@@ -59,6 +59,7 @@ release-1.7  1.0 to 1.7 release  +19.0 (so)  0           +10.16 (so)  0         
 mslack-1.7   1.7, checks scaled  -1.6 (so)   ..          +10.16 (so)  0            0      9,381     memory_checks.rst
 sram3-try1   1.8 routed and ECO  +11.2 (so)  0           +10.04 (so)  0            0      9,346     sram3.rst
 sram3-rec    1.8, --record       +11.2 (so)  0           +10.04 (so)  0            0      9,346     sram3.rst
+release-1.8  1.0 to 1.8 release  +11.2 (so)  0           +10.04 (so)  0            0      9,346     release_1_8.rst
 ===========  ==================  ==========  ==========  ===========  ===========  =====  ========  =====================
 
 The flow's own table of every run, deciding or not, is runs.csv.

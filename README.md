@@ -55,11 +55,12 @@ Release 1.4's figures, the ports, clocks and views are in the integration notes,
 | 1.5 | 2173095 | the 1.475 GHz block in an outline 9.85% smaller, with 1.1's pins in the same order (`feq_compact`) | release-1.5 | SIGNOFF PASS for 1.0 to 1.5, nothing open |
 | 1.6 | 1a9d427 | 1.1's block with its delay buffer in single-port SRAM, 5.3% larger, same pins (`feq_sram`) | release-1.6 | SIGNOFF PASS for 1.0 to 1.6, nothing open |
 | 1.7 | de47093 | 1.6 with its clock tree built again: 50 ps less insertion, port skew 5.6 ps (`feq_sram2`) | release-1.7 | SIGNOFF PASS for 1.0 to 1.7, nothing open |
-| 1.8 | not yet | 1.7's block with the memory write enables off the core reset, laid out again to the scaled memory checks (`feq_sram3`) | sram3-rec | SIGNOFF PASS for 1.8 alone; no release run |
+| 1.8 | a05737a | 1.7's block with the memory write enables off the core reset, laid out again to the scaled memory checks (`feq_sram3`) | release-1.8 | SIGNOFF PASS for 1.0 to 1.6 and 1.8, nothing open; 1.7 fails slack by 1.6 ps (a miss) |
 
 A release run is `make signoff SIGNOFF_ARGS=--release` in a clean clone of its commit. The verdicts above are those
 of each release's run, with the memories' setup checks typical up to 1.7. With them scaled, as the constraints now
-read, 1.7 fails sign-off's slack check by 1.6 ps and 1.0 to 1.6 still pass it (runs mslack-1.0 to mslack-1.7).
+read, 1.7 fails sign-off's slack check by 1.6 ps and 1.0 to 1.6 still pass it (runs mslack-1.0 to mslack-1.7 and
+release-1.8).
 
 Releases 1.0 to 1.7 take the core reset into the tap and delay-buffer memories' write enables, so a core reset alone
 whose fall comes just before a tap write edge can leave a tap word partly written. Release 1.8 carries the fix; the
@@ -86,7 +87,7 @@ A failing release does not stop the others from being signed off.
 CI runs `bash .ci/run`, which installs the packages the checks use, checks that the tools are present and calls
 `make test`, which runs the benches and builds every layout but the 1.2 grade's and 1.6's route (1.7 is routed from
 1.6's placement), in five lists side by side. The 1.8 list runs its bench, the run that must fail on 1.7's sources
-and its broken copies, and builds 1.8 from its synthesis.
+and its broken copies, and builds 1.8 from its synthesis. On a quiet clean clone of a05737a it took 22 min 24 s.
 
 ## Open items
 
@@ -108,5 +109,6 @@ and its broken copies, and builds 1.8 from its synthesis.
 - 1.8's `phases` run never has a write waiting in the delay buffer when a reset falls; `resets` covers that case.
 - 1.8's edge checks hold in zero-delay RTL simulation only; they are not run on netlists.
 - 1.8's port skew is 7.2 ps at SS (`ifft_` early), against 1.7's 5.6 ps.
+- 1.8's mutant figures are 28 of 30 and 15 of 20 in its release run against 29 and 19 in sram3-rec; not traced.
 - Scan chain 5 has 386 flops since 1.1, so a shift takes 5 cycles more than in 1.0.
 - The grade's bench runs at 654 ps, since at 656 ps a `core_clk` edge meets a `cfg_clk` edge.
