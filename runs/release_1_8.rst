@@ -78,9 +78,9 @@ Excerpts of feq_sram3's report.json
     PASS  clocks      tree/func: 6217 clock pins; port_skew/func/SS/core_clk: 0.0072064 ns (at most 0.0339), u_bin_out.ifft_x_q[19]$_DFF_P_/CLK at 0.287, mean 0.2942; 0 of 383 port registers over; port_skew/func/ ...
 
 The release run's mutant figures for 1.8 are 28 of 30 and 15 of 20 control mutants, as 1.7's in
-this run and in release-1.7. Run sram3-rec, without ``--release``, caught 29 of 30 and 19 of 20;
-the difference was not traced in this run (run record "Release 1.6 closure" reads the smaller
-figures as the locked bench's alone).
+this run and in release-1.7. Sign-off counts an extra bench for mutants except at a release
+(``signoff help function``), so these are the locked bench's alone; run sram3-rec, with the second
+bench, caught 29 of 30 and 19 of 20.
 
 CI
 --
