@@ -46,7 +46,7 @@ Release 1.4's figures, the ports, clocks and views are in the integration notes,
 ## Releases
 
 | Release | Commit | Adds | Run | Verdict |
-|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | f01e4fb | the block at 1.475 GHz (`feq`) | release-1 | SIGNOFF PASS, nothing open |
 | 1.1 | b9935de | row holds (CONTROL.hold_x, hold_y) as an ECO on the 1.0 layout (`feq_eco1`) | release-1.1 | SIGNOFF PASS for 1.0 and 1.1, nothing open |
 | 1.2 | d2db381 | the 1.525 GHz grade (`feq_1525`), built again from synthesis | release-1.2 | SIGNOFF PASS for 1.0, 1.1 and 1.2, nothing open |
@@ -73,7 +73,7 @@ checker), the OpenROAD flow scripts, OpenROAD, OpenSTA, Verilator, ImageMagick, 
 the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off. `build/` is never committed.
 
 | Command | What it does |
-|---|---|---|
+|---|---|
 | `make test` | the checks that CI runs |
 | `make signoff` | rebuilds and signs off 1.0 to 1.8 with their own checks and views |
 | `make signoff-1.3` | one release alone (`signoff-1.0` to `signoff-1.8`), `SIGNOFF_1_3_ARGS=--record` to record it |
