@@ -500,3 +500,32 @@ $(METAL1_FINAL_ODB): $(METAL1_RESULTS)/6_1_fill.odb
 	$(FLOW_MAKE) FLOW_VARIANT=$(METAL1_VARIANT) do-6_report do-gds
 
 metal1-eco: eco $(METAL1_FINAL_ODB)
+
+# RESET ECO
+# The stage reads the finished database of a variant of the layout (RESET_ECO_BASE), takes the core
+# reset out of the memory write enables by ties alone, a tie cell of its own beside each gate or,
+# with RESET_ECO_MODE=metal, the spare clusters' ties, and writes the fill stage of its own variant
+# (RESET_ECO_VARIANT). The flow's final report and GDS merge then run on it.
+RESET_ECO_BASE ?=
+RESET_ECO_VARIANT ?=
+RESET_ECO_MODE ?= cells
+RESET_ECO_BASE_RESULTS = $(FLOW_WORK)/results/asap7/feq/$(RESET_ECO_BASE)
+RESET_ECO_RESULTS = $(FLOW_WORK)/results/asap7/feq/$(RESET_ECO_VARIANT)
+RESET_ECO_REPORTS = $(FLOW_WORK)/reports/asap7/feq/$(RESET_ECO_VARIANT)
+RESET_ECO_LOGS = $(FLOW_WORK)/logs/asap7/feq/$(RESET_ECO_VARIANT)
+
+.PHONY: reset-eco
+
+$(RESET_ECO_RESULTS)/6_1_fill.odb: $(RESET_ECO_BASE_RESULTS)/6_final.odb flow/reset_eco.tcl flow/metal_eco_changes.tcl \
+  $(ECO_SHIFT_SDC) $(FLOW_OBJECTS)/vars.sh
+	@test -n "$(RESET_ECO_BASE)" -a -n "$(RESET_ECO_VARIANT)" || { echo "reset-eco: no base or variant named"; exit 1; }
+	mkdir -p $(RESET_ECO_RESULTS) $(RESET_ECO_REPORTS) $(RESET_ECO_LOGS)
+	bash -o pipefail -c '$(FLOW_ENV) && export RESULTS_DIR=$(RESET_ECO_BASE_RESULTS) RESET_ECO_RESULTS_DIR=$(RESET_ECO_RESULTS) \
+	  RESET_ECO_MODE=$(RESET_ECO_MODE) ECO_SHIFT_CONSTRAINTS=$(ECO_SHIFT_SDC) \
+	  && $(LAYPNR) -threads $(FLOW_THREADS) -exit $(abspath flow/reset_eco.tcl) | tee $(RESET_ECO_LOGS)/reset_eco.log'
+
+$(RESET_ECO_RESULTS)/6_final.odb: $(RESET_ECO_RESULTS)/6_1_fill.odb
+	cp $(RESET_ECO_RESULTS)/6_1_fill.sdc $(RESET_ECO_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(RESET_ECO_VARIANT) do-6_report do-gds
+
+reset-eco: $(RESET_ECO_RESULTS)/6_final.odb
