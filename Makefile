@@ -80,7 +80,7 @@ own-checks: eco
 # SIGN-OFF OF EACH RELEASE
 # Each release is signed off with its own checks, hand-off views and their read-back, from the
 # build, which a clean checkout makes first. Every part runs, and any failing fails the target.
-# SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS to SIGNOFF_1_8_ARGS
+# SIGNOFF_ARGS (--release) goes to every release, and SIGNOFF_1_0_ARGS to SIGNOFF_1_11_ARGS
 # (--record) to one alone, so that recording one release leaves the others' rows as they are.
 SIGNOFF_ARGS ?=
 SIGNOFF_1_0_ARGS ?=
@@ -92,10 +92,14 @@ SIGNOFF_1_5_ARGS ?=
 SIGNOFF_1_6_ARGS ?=
 SIGNOFF_1_7_ARGS ?=
 SIGNOFF_1_8_ARGS ?=
+SIGNOFF_1_9_ARGS ?=
+SIGNOFF_1_10_ARGS ?=
+SIGNOFF_1_11_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_MARKS := $(BUILD)/signoff/marks
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 signoff-1.8
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 signoff-1.8 \
+        signoff-1.9 signoff-1.10 signoff-1.11
 
 signoff-1.0: eco
 	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.0-*
@@ -181,24 +185,52 @@ signoff-1.8: sram2 sram3
 	$(MAKE) sram3-views-check || touch $(SIGNOFF_MARKS)/1.8-views
 	@$(call report_parts,1.8)
 
-# The releases run as five chains side by side (1.0 then 1.1, 1.2, 1.3 then 1.4, 1.5 then 1.8,
-# 1.6 then 1.7). The databases are built first, each build a make of its own, since the layout's own
-# make may not run in parallel with itself; the 1.1 synthesis, which the 1.1 ECO and the 1.5 layout
-# both read, is made before them. Then the chains sign off, the 1.2, 1.5 and 1.6 chains reading the
-# 1.1 database, the 1.3 chain the 1.2 database and 1.8 the 1.7 database for their frozen boundaries.
-# Each sign-off run takes SIGNOFF_CHAIN_JOBS jobs and each layout its fixed thread count, so results
-# do not depend on the schedule. A failing release never stops another from being signed off.
+# Releases 1.9, 1.10 and 1.11: 1.1, 1.5 and 1.4 with the core reset kept off the memory write
+# enables, each an ECO on its line's routed database, which holds its frozen start.
+signoff-1.9: eco1 eco2
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.9-*
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_9_ARGS) --out $(BUILD)/signoff/feq_eco2 \
+	  || touch $(SIGNOFF_MARKS)/1.9-signoff
+	$(MAKE) eco2-own-checks || touch $(SIGNOFF_MARKS)/1.9-own-checks
+	$(MAKE) eco2-views-check || touch $(SIGNOFF_MARKS)/1.9-views
+	@$(call report_parts,1.9)
+
+signoff-1.10: compact compact2
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.10-*
+	signoff run $(COMPACT2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_10_ARGS) --out $(BUILD)/signoff/feq_compact2 \
+	  || touch $(SIGNOFF_MARKS)/1.10-signoff
+	$(MAKE) compact2-own-checks || touch $(SIGNOFF_MARKS)/1.10-own-checks
+	$(MAKE) compact2-views-check || touch $(SIGNOFF_MARKS)/1.10-views
+	@$(call report_parts,1.10)
+
+signoff-1.11: metal1 metal2
+	mkdir -p $(SIGNOFF_MARKS) && rm -f $(SIGNOFF_MARKS)/1.11-*
+	signoff run $(METAL2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_1_11_ARGS) --out $(BUILD)/signoff/feq_metal2 \
+	  || touch $(SIGNOFF_MARKS)/1.11-signoff
+	$(MAKE) metal2-own-checks || touch $(SIGNOFF_MARKS)/1.11-own-checks
+	$(MAKE) metal2-views-check || touch $(SIGNOFF_MARKS)/1.11-views
+	@$(call report_parts,1.11)
+
+# The releases run as five chains side by side (1.0, 1.1 then 1.9; 1.2 then 1.10; 1.3, 1.4 then 1.11;
+# 1.5 then 1.8; 1.6 then 1.7). The databases are built first, each line a make of its own, since
+# the layout's own make may not run in parallel with itself; the 1.1 and 1.9 syntheses, which 1.1
+# and 1.5, and 1.9 and 1.10, both read, are made before them. Then the chains sign off, the 1.2,
+# 1.5 and 1.6 chains reading the 1.1 database, the 1.3 chain the 1.2 database, 1.8 the 1.7 database
+# and 1.9, 1.10 and 1.11 their bases for their frozen starts. Each sign-off run takes
+# SIGNOFF_CHAIN_JOBS jobs and each layout its fixed thread count, so results do not depend on the
+# schedule. A failing release never stops another from being signed off.
 SIGNOFF_CHAIN_JOBS ?= 4
-SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8 1.9 1.10 1.11
 SIGNOFF_CHAIN = $(MAKE) -j1 SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS)
 
 signoff:
 	rm -rf $(SIGNOFF_MARKS)
-	$(MAKE) -j1 eco1-synth
-	$(MAKE) -j1 eco1 & $(MAKE) -j1 g1525 & $(MAKE) -j1 metal1 & $(MAKE) -j1 compact & \
-	  { $(MAKE) -j1 sram && $(MAKE) -j1 sram2; } & $(MAKE) -j1 sram3 & wait
-	{ $(SIGNOFF_CHAIN) signoff-1.0; $(SIGNOFF_CHAIN) signoff-1.1; } & $(SIGNOFF_CHAIN) signoff-1.2 & \
-	  { $(SIGNOFF_CHAIN) signoff-1.3; $(SIGNOFF_CHAIN) signoff-1.4; } & \
+	$(MAKE) -j1 eco1-synth eco2-synth
+	{ $(MAKE) -j1 eco1 && $(MAKE) -j1 eco2; } & $(MAKE) -j1 g1525 & { $(MAKE) -j1 metal1 && $(MAKE) -j1 metal2; } & \
+	  { $(MAKE) -j1 compact && $(MAKE) -j1 compact2; } & { $(MAKE) -j1 sram && $(MAKE) -j1 sram2; } & $(MAKE) -j1 sram3 & wait
+	{ $(SIGNOFF_CHAIN) signoff-1.0; $(SIGNOFF_CHAIN) signoff-1.1; $(SIGNOFF_CHAIN) signoff-1.9; } & \
+	  { $(SIGNOFF_CHAIN) signoff-1.2; $(SIGNOFF_CHAIN) signoff-1.10; } & \
+	  { $(SIGNOFF_CHAIN) signoff-1.3; $(SIGNOFF_CHAIN) signoff-1.4; $(SIGNOFF_CHAIN) signoff-1.11; } & \
 	  { $(SIGNOFF_CHAIN) signoff-1.5; $(SIGNOFF_CHAIN) signoff-1.8; } & \
 	  { $(SIGNOFF_CHAIN) signoff-1.6; $(SIGNOFF_CHAIN) signoff-1.7; } & wait
 	@failed=""; for release in $(SIGNOFF_RELEASES); do \
@@ -1086,6 +1118,202 @@ sram3-views-check: sram3
 sram3-picture: sram3
 	$(SRAM3_MAKE) final-picture
 	cp $(SRAM3)/flow/reports/asap7/feq/sram3_eco/overview.png doc/images/feq_sram3_overview.png
+
+# RELEASES 1.9 TO 1.11: THE CORE RESET KEPT OFF THE MEMORY WRITES OF THE TWO-PORT LINES
+# The write enables of the tap and delay-buffer memories come from flops alone, as in release 1.8,
+# in the latest release of each line with two-port delay memories: 1.1 (own outline) and 1.5
+# (compact outline), whose RTL is the 1.1 RTL with the patches of eco2/ on top, and the 1.525 GHz
+# grade's 1.4, whose RTL is the 1.4 RTL with the patches of metal2/ on top. Each copy is patched in
+# a folder of its own. The mend is an ECO on each line's routed database.
+ECO2 := $(BUILD)/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(sort $(wildcard eco2/*.patch))
+ECO2_SRC_RTL = $$(ls $(abspath $(ECO2_SRC))/rtl/*.sv | tr '\n' ' ')
+ECO2_SYNTH_DIR := $(ECO2)/synth
+ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/feq.v
+METAL2 := $(BUILD)/metal2
+METAL2_SRC := $(METAL2)/src
+METAL2_PATCHES := $(sort $(wildcard metal2/*.patch))
+METAL2_SRC_RTL = $$(ls $(abspath $(METAL2_SRC))/rtl/*.sv | tr '\n' ' ')
+METAL2_SYNTH_DIR := $(METAL2)/synth
+METAL2_SYNTH_NETLIST := $(METAL2_SYNTH_DIR)/feq.v
+
+.PHONY: eco2-src metal2-src eco2-synth metal2-synth
+
+$(ECO2_SRC)/patched: $(ECO1_PATCHES) $(ECO2_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
+	rm -rf $(ECO2)/patching
+	mkdir -p $(ECO2)/patching $(ECO2_SRC)
+	cp -r rtl tb model tests $(ECO2)/patching/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do \
+	  patch -d $(ECO2)/patching -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO2)/patching && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "$(abspath $(ECO2_SRC))/$$file" || { mkdir -p "$(abspath $(ECO2_SRC))/$${file%/*}"; \
+	    cp "$$file" "$(abspath $(ECO2_SRC))/$$file"; }; done
+	rm -rf $(ECO2)/patching
+	touch $@
+
+$(METAL2_SRC)/patched: $(ECO1_PATCHES) $(G1525_PATCHES) $(SPARE_PATCHES) $(METAL1_PATCHES) $(METAL2_PATCHES) \
+  $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
+	rm -rf $(METAL2)/patching
+	mkdir -p $(METAL2)/patching $(METAL2_SRC)
+	cp -r rtl tb model tests $(METAL2)/patching/
+	for patch in $(ECO1_PATCHES) $(G1525_PATCHES) $(SPARE_PATCHES) $(METAL1_PATCHES) $(METAL2_PATCHES); do \
+	  patch -d $(METAL2)/patching -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(METAL2)/patching && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "$(abspath $(METAL2_SRC))/$$file" || { mkdir -p "$(abspath $(METAL2_SRC))/$${file%/*}"; \
+	    cp "$$file" "$(abspath $(METAL2_SRC))/$$file"; }; done
+	rm -rf $(METAL2)/patching
+	touch $@
+
+eco2-src: $(ECO2_SRC)/patched
+
+metal2-src: $(METAL2_SRC)/patched
+
+ECO2_RTL := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(wildcard rtl/*.sv))
+$(ECO2_RTL): $(ECO2_SRC)/patched ;
+METAL2_RTL := $(patsubst rtl/%,$(METAL2_SRC)/rtl/%,$(wildcard rtl/*.sv)) $(METAL2_SRC)/rtl/feq_revision.sv
+$(METAL2_RTL): $(METAL2_SRC)/patched ;
+
+# The mended syntheses are the references of equivalence, made by the scripts of their lines: the
+# 1.0 script for 1.9 and 1.10, and for 1.11 the base's script mapped to the spare cells' gate types,
+# as for 1.4. They are never placed.
+$(ECO2_SYNTH_DIR)/done: $(ECO2_RTL) $(SYNTH_SDC) tools/synth.tcl
+	$(MAKE) synth-netlist SYNTH_RTL="$(ECO2_SRC_RTL)" SYNTH_DIR=$(ECO2_SYNTH_DIR) SYNTH_NETLIST=$(ECO2_SYNTH_NETLIST)
+	touch $@
+
+$(METAL2_SYNTH_DIR)/done: $(METAL2_RTL) constraints/feq_1525_func.sdc tools/synth.tcl
+	$(MAKE) synth-netlist SYNTH_RTL="$(METAL2_SRC_RTL)" SYNTH_DIR=$(METAL2_SYNTH_DIR) SYNTH_NETLIST=$(METAL2_SYNTH_NETLIST) \
+	  SYNTH_SDC=constraints/feq_1525_func.sdc SYNTH_GATES="$(SPARE_GATES)"
+	touch $@
+
+eco2-synth: $(ECO2_SYNTH_DIR)/done
+
+metal2-synth: $(METAL2_SYNTH_DIR)/done
+
+# RELEASES 1.9 TO 1.11 LAYOUTS
+# Each is its line's latest routed database with the reset ECO stage on it, as a variant of that
+# line's build: eco2 on 1.1's eco1, compact2 on 1.5's compact_eco, and metal2 on 1.4's metal1,
+# the last by metal and via edits alone on the spare-cell base.
+ECO2_CONFIG := signoff/feq_eco2.toml
+COMPACT2_CONFIG := signoff/feq_compact2.toml
+METAL2_CONFIG := signoff/feq_metal2.toml
+ECO2_ECO_ARGS := RESET_ECO_BASE=eco1 RESET_ECO_VARIANT=eco2
+COMPACT2_ECO_ARGS := RESET_ECO_BASE=compact_eco RESET_ECO_VARIANT=compact2
+METAL2_ECO_ARGS := RESET_ECO_BASE=metal1 RESET_ECO_VARIANT=metal2 RESET_ECO_MODE=metal
+
+.PHONY: eco2 compact2 metal2
+
+eco2: eco1 eco2-synth
+	$(MAKE) --no-print-directory reset-eco $(ECO2_ECO_ARGS)
+
+compact2: compact eco2-synth
+	$(COMPACT2_MAKE) reset-eco $(COMPACT2_ECO_ARGS)
+
+metal2: metal1 metal2-synth
+	$(METAL2_MAKE) reset-eco $(METAL2_ECO_ARGS)
+
+# Own checks, hand-off views and their read-back on each mended database. The scan chains are the
+# base's, since the ties are no flops.
+ECO2_RESULTS = $(FLOW_WORK)/results/asap7/feq/eco2
+COMPACT2_RESULTS = $(abspath $(COMPACT))/flow/results/asap7/feq/compact2
+METAL2_RESULTS = $(abspath $(SPARE))/flow/results/asap7/feq/metal2
+reset_check_args = FINAL_NETLIST=$(1)/6_final.v FINAL_DEF=$(1)/6_final.def FINAL_SPEF=$(1)/6_final.spef \
+  CHECKS_DIR=$(abspath $(2))/checks ROUTE_REPORT_STAGE=6_final ROUTE_REPORT_RESULTS=$(1) \
+  ROUTE_REPORT_DRC=$(1)/reset_eco_drc.rpt ROUTE_REPORT_DIR=$(abspath $(2))/route_report
+reset_view_args = VIEW_ODB=$(1)/6_final.odb VIEW_GDS=$(1)/6_final.gds VIEWS=$(abspath $(2))/views \
+  VIEWS_CHECK=$(abspath $(2))/views_check
+ECO2_CHECK_ARGS = SIM_RTL="$(ECO2_SRC_RTL)" POWER_BENCH=$(ECO2_SRC)/tb/feq_tb.sv SCAN_CHAINS=$(ECO1_SCAN_CHAINS) \
+  $(call reset_check_args,$(ECO2_RESULTS),$(ECO2))
+COMPACT2 := $(BUILD)/compact2
+COMPACT2_MAKE = $(COMPACT_MAKE) SIM_RTL="$(ECO2_SRC_RTL)" POWER_BENCH=$(ECO2_SRC)/tb/feq_tb.sv \
+  POWER_DESIGN=compact2/design.json
+METAL2_MAKE = $(METAL1_MAKE) SIM_RTL="$(METAL2_SRC_RTL)" POWER_BENCH=$(METAL2_SRC)/tb/feq_tb.sv \
+  POWER_DESIGN=metal2/design.json
+
+.PHONY: eco2-check-route eco2-equiv eco2-own-checks eco2-views eco2-views-check eco2-picture eco2-ci-signoff \
+        compact2-check-route compact2-equiv compact2-own-checks compact2-views compact2-views-check compact2-picture \
+        metal2-check-route metal2-equiv metal2-equiv-own metal2-own-checks metal2-views metal2-views-check metal2-picture \
+        metal2-ci-signoff
+
+# Router DRC of the stage, setup and hold at the final report, and opens.
+eco2-check-route: eco2
+	$(PYTHON) scripts/check_route.py --route-metrics $(FLOW_LOGS)/5_2_route.json \
+	  --final-metrics $(FLOW_WORK)/logs/asap7/feq/eco2/6_report.json --def $(ECO2_RESULTS)/6_final.def \
+	  --drc-report $(ECO2_RESULTS)/reset_eco_drc.rpt
+
+compact2-check-route: compact2
+	$(PYTHON) scripts/check_route.py --route-metrics $(COMPACT)/flow/logs/asap7/feq/compact/5_2_route.json \
+	  --final-metrics $(COMPACT)/flow/logs/asap7/feq/compact2/6_report.json --def $(COMPACT2_RESULTS)/6_final.def \
+	  --drc-report $(COMPACT2_RESULTS)/reset_eco_drc.rpt
+
+metal2-check-route: metal2
+	$(PYTHON) scripts/check_route.py --route-metrics $(SPARE)/flow/logs/asap7/feq/spare/5_2_route.json \
+	  --final-metrics $(SPARE)/flow/logs/asap7/feq/metal2/6_report.json --def $(METAL2_RESULTS)/6_final.def \
+	  --drc-report $(METAL2_RESULTS)/reset_eco_drc.rpt
+
+# The routed netlist, scan chains stitched, against the mended RTL. 1.11's bound spare flops keep
+# the names that 1.4's ECO gave them.
+eco2-equiv: eco2
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO2_RESULTS)/6_final.v EQUIV_SCAN=1 EQUIV_DIR=$(ECO2)/equiv \
+	  SYNTH_RTL="$(ECO2_SRC_RTL)" SYNTH_DIR=$(ECO2_SYNTH_DIR) SYNTH_STAGES=$(ECO2_SYNTH_DIR)/stages
+
+compact2-equiv: compact2
+	$(MAKE) equiv EQUIV_NETLIST=$(COMPACT2_RESULTS)/6_final.v EQUIV_SCAN=1 EQUIV_DIR=$(COMPACT2)/equiv \
+	  SYNTH_RTL="$(ECO2_SRC_RTL)" SYNTH_DIR=$(ECO2_SYNTH_DIR) SYNTH_STAGES=$(ECO2_SYNTH_DIR)/stages
+
+metal2-equiv: metal2
+	signoff run $(METAL2_CONFIG) --only equiv --out $(BUILD)/signoff/ci-metal2-equiv
+
+metal2-equiv-own: metal2
+	$(MAKE) equiv EQUIV_NETLIST=$(METAL2_RESULTS)/6_final.v EQUIV_SCAN=1 EQUIV_DIR=$(METAL2)/equiv \
+	  SYNTH_RTL="$(METAL2_SRC_RTL)" SYNTH_DIR=$(METAL2_SYNTH_DIR) SYNTH_STAGES=$(METAL2_SYNTH_DIR)/stages \
+	  EQUIV_BINDINGS=$(METAL1_FLOW_RESULTS)/metal_eco_bindings.txt
+
+eco2-own-checks: eco2
+	$(MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report $(ECO2_CHECK_ARGS)
+
+compact2-own-checks: compact2
+	$(COMPACT2_MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report \
+	  $(call reset_check_args,$(COMPACT2_RESULTS),$(COMPACT2))
+
+metal2-own-checks: metal2
+	$(METAL2_MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report \
+	  $(call reset_check_args,$(METAL2_RESULTS),$(METAL2))
+
+eco2-views: eco2
+	$(MAKE) views $(call reset_view_args,$(ECO2_RESULTS),$(ECO2)) VIEW_CHAINS=$(ECO1_SCAN_CHAINS)
+
+eco2-views-check: eco2
+	$(MAKE) views-check $(call reset_view_args,$(ECO2_RESULTS),$(ECO2)) VIEW_CHAINS=$(ECO1_SCAN_CHAINS)
+
+compact2-views: compact2
+	$(COMPACT2_MAKE) views $(call reset_view_args,$(COMPACT2_RESULTS),$(COMPACT2))
+
+compact2-views-check: compact2
+	$(COMPACT2_MAKE) views-check $(call reset_view_args,$(COMPACT2_RESULTS),$(COMPACT2))
+
+metal2-views: metal2
+	$(METAL2_MAKE) views $(call reset_view_args,$(METAL2_RESULTS),$(METAL2))
+
+metal2-views-check: metal2
+	$(METAL2_MAKE) views-check $(call reset_view_args,$(METAL2_RESULTS),$(METAL2))
+
+eco2-picture: eco2
+	$(MAKE) final-picture FINAL_DEF=$(ECO2_RESULTS)/6_final.def FINAL_PICTURE=$(abspath $(ECO2))/overview.png
+
+compact2-picture: compact2
+	$(COMPACT2_MAKE) final-picture FINAL_DEF=$(COMPACT2_RESULTS)/6_final.def FINAL_PICTURE=$(abspath $(COMPACT2))/overview.png
+
+metal2-picture: metal2
+	$(METAL2_MAKE) final-picture FINAL_DEF=$(METAL2_RESULTS)/6_final.def FINAL_PICTURE=$(abspath $(METAL2))/overview.png \
+	  PICTURE_SPARES=1
+
+# The CI bars of the mended sources: the locked bench with coverage and mutants, and the lock.
+eco2-ci-signoff: $(ECO2_SRC)/patched
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco2
+
+metal2-ci-signoff: $(METAL2_SRC)/patched
+	signoff run $(METAL2_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-metal2
 
 # Standard-cell power of a whole sign-off run by kind of cell and threshold voltage.
 POWER_INSTANCES ?= $(BUILD)/signoff/feq_1525/power/instances.tsv

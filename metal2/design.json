@@ -1,0 +1,98 @@
+{
+  "top": "feq",
+  "files": [
+    "build/metal2/src/rtl/feq_clock_gate.sv",
+    "build/metal2/src/rtl/feq_sync.sv",
+    "build/metal2/src/rtl/feq_reset_sync.sv",
+    "build/metal2/src/rtl/feq_revision.sv",
+    "build/metal2/src/rtl/feq_sram_tap.sv",
+    "build/metal2/src/rtl/feq_sram_delay.sv",
+    "build/metal2/src/rtl/feq_phase.sv",
+    "build/metal2/src/rtl/feq_sincos.sv",
+    "build/metal2/src/rtl/feq_rotator.sv",
+    "build/metal2/src/rtl/feq_butterfly.sv",
+    "build/metal2/src/rtl/feq_gradient.sv",
+    "build/metal2/src/rtl/feq_delay_buf.sv",
+    "build/metal2/src/rtl/feq_tap_unit.sv",
+    "build/metal2/src/rtl/feq_bin_in.sv",
+    "build/metal2/src/rtl/feq_err_in.sv",
+    "build/metal2/src/rtl/feq_bin_out.sv",
+    "build/metal2/src/rtl/feq_regs.sv",
+    "build/metal2/src/rtl/feq_reg_port.sv",
+    "build/metal2/src/rtl/feq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.656,
+      "target_ns": 0.656
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "feq_tb",
+    "files": [
+      "build/metal2/src/tb/feq_tb.sv"
+    ],
+    "inc": [
+      "build/metal2/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1 +period_ns=0.654",
+      "+test=idle +seed=2 +period_ns=0.654",
+      "+test=update_latency +seed=3 +period_ns=0.654",
+      "+test=registers +seed=4 +period_ns=0.654",
+      "+test=host_update +seed=5 +period_ns=0.654",
+      "+test=framing +seed=6 +period_ns=0.654",
+      "+test=resets +seed=7 +period_ns=0.654",
+      "+test=modes +seed=8 +period_ns=0.654",
+      "+test=extremes +seed=9 +period_ns=0.654",
+      "+test=vectors +seed=10 +period_ns=0.654",
+      "+test=holds +seed=11 +period_ns=0.654",
+      "+test=hold_host +seed=12 +period_ns=0.654"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/metal2/src/model/feq_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/spare.mk",
+    "sdc": [
+      "constraints/feq_1525_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bins_per_cycle",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
