@@ -1190,6 +1190,83 @@ eco2-synth: $(ECO2_SYNTH_DIR)/done
 
 metal2-synth: $(METAL2_SYNTH_DIR)/done
 
+# RELEASES 1.9 TO 1.11 BENCH
+# The two-port lines' own bench with the write checks of tb/feq_write_checks.sv: with
+# FEQ_EDGE_ENABLES every memory write enable and write clock gate enable changes only at core_clk
+# edges, and a macro may be written at the edge at which the core enters reset and at no later edge
+# of it. The phases run drops the core reset at random points of the cycle while all eight macros
+# are written, and the host run drops it inside the cycle of a host tap write. Both runs must pass
+# on the mended sources of both lines and fail on the edge checks on the 1.1 and 1.4 sources. Each
+# broken copy of the mended 1.1 sources (tests/cases/write2_*.patch) must fail.
+WRITE2_BENCH := $(BUILD)/write_bench
+WRITE2_BENCH_RUNS := phases,6 host,2
+WRITE2_LOCKED_RUNS := resets,7 framing,6 workload,1
+WRITE2_BENCH_PATCHES := $(sort $(wildcard tests/cases/write2_*.patch))
+WRITE2_SIM_MACROS := sim/fakeregfile_64x64.sv sim/fakeregfile_128x64.sv
+WRITE2_CHECKS_DIR := $(abspath $(WRITE2_BENCH))/checks
+WRITE2_BENCH_ENV = SIM_MACROS="$(WRITE2_SIM_MACROS)" BENCH_FILES="tb/feq_write_checks.sv tb/feq_write_tb.sv"
+WRITE2_BENCH_RUN = $(MAKE) --no-print-directory bench-run CHECKS_DIR=$(WRITE2_CHECKS_DIR) \
+  BENCH_DIR=tb BENCH_TOP=feq_write_tb BENCH_DEFINES=FEQ_EDGE_ENABLES
+
+# The 1.525 GHz line builds its clock gates and tie cells from the LVT models, and runs at 654 ps
+# (signoff/feq_metal1.toml gives the reason).
+WRITE2_LVT_CELLS := $(WRITE2_CHECKS_DIR)/cells/L/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(WRITE2_CHECKS_DIR)/cells/L/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+WRITE2_KIT_CELLS := $(KIT_SEQ_MODEL)
+
+# tree, period and cells of each source copy
+WRITE2_AFTER = eco2:$(ECO2_SRC):0.678:KIT metal2:$(METAL2_SRC):0.654:LVT
+WRITE2_BEFORE = eco1:$(ECO1_SRC):0.678:KIT metal1:$(METAL1_SRC):0.654:LVT
+
+.PHONY: write2-bench write2-bench-before write2-bench-faults
+
+# The locked bench's runs with the write checks bound are judged on the checks' own lines: the
+# bench's verdict is sign-off's, and under this simulator its resets run fails on the register-port
+# race of runs/resets_race.rst.
+write2-bench: $(ECO2_SRC)/patched $(METAL2_SRC)/patched
+	for copy in $(WRITE2_AFTER); do \
+	  IFS=: read -r tree src period cells <<<"$$copy"; \
+	  if [ $$cells = LVT ]; then cells="$(WRITE2_LVT_CELLS)"; else cells="$(WRITE2_KIT_CELLS)"; fi; \
+	  rtl=$$(ls $$(realpath $$src)/rtl/*.sv | tr '\n' ' '); \
+	  mkdir -p $(WRITE2_BENCH)/runs/$$tree; \
+	  for run in $(WRITE2_BENCH_RUNS); do \
+	    log=$(WRITE2_BENCH)/runs/$$tree/$${run%,*}.log; \
+	    $(WRITE2_BENCH_ENV) $(WRITE2_BENCH_RUN) SIM_RTL="$$rtl" SIM_RTL_CELLS="$$cells" \
+	      BENCH_ARGS="+test=$${run%,*} +seed=$${run#*,} +period_ns=$$period" > $$log 2>&1; \
+	    echo "$$tree $${run%,*}:"; grep -h '^FIGURE\|^BENCH' $$log; \
+	    grep -qx 'BENCH PASS' $$log || { echo "write2-bench: run $$run fails on $$tree, see $$log"; exit 1; }; done; \
+	  for run in $(WRITE2_LOCKED_RUNS); do \
+	    log=$(WRITE2_BENCH)/runs/$$tree/locked_$${run%,*}.log; \
+	    SIM_MACROS="$(WRITE2_SIM_MACROS)" BENCH_FILES="tb/feq_write_checks.sv $$src/tb/feq_tb.sv" \
+	      $(MAKE) --no-print-directory bench-run CHECKS_DIR=$(WRITE2_CHECKS_DIR) BENCH_DIR=$$src/tb BENCH_TOP=feq_tb \
+	      BENCH_DEFINES=FEQ_EDGE_ENABLES SIM_RTL="$$rtl" SIM_RTL_CELLS="$$cells" \
+	      BENCH_ARGS="+test=$${run%,*} +seed=$${run#*,} +write_checks +period_ns=$$period" > $$log 2>&1; \
+	    echo "$$tree locked $${run%,*}: $$(grep '^write checks after' $$log | tail -n 1)"; \
+	    grep -q '^write checks after' $$log || { echo "write2-bench: the write checks did not report in the locked $$run run on $$tree, see $$log"; exit 1; }; \
+	    if grep -q '^ERROR: tb/feq_write_checks.sv' $$log; then echo "write2-bench: the write checks fail in the locked $$run run on $$tree, see $$log"; exit 1; fi; \
+	  done; done
+
+write2-bench-before: $(ECO1_SRC)/patched $(METAL1_SRC)/patched
+	for copy in $(WRITE2_BEFORE); do \
+	  IFS=: read -r tree src period cells <<<"$$copy"; \
+	  if [ $$cells = LVT ]; then cells="$(WRITE2_LVT_CELLS)"; else cells="$(WRITE2_KIT_CELLS)"; fi; \
+	  rtl=$$(ls $$(realpath $$src)/rtl/*.sv | tr '\n' ' '); \
+	  mkdir -p $(WRITE2_BENCH)/before/$$tree; \
+	  for run in $(WRITE2_BENCH_RUNS); do \
+	    log=$(WRITE2_BENCH)/before/$$tree/$${run%,*}.log; \
+	    $(WRITE2_BENCH_ENV) $(WRITE2_BENCH_RUN) SIM_RTL="$$rtl" SIM_RTL_CELLS="$$cells" \
+	      BENCH_ARGS="+test=$${run%,*} +seed=$${run#*,} +period_ns=$$period" > $$log 2>&1; \
+	    grep -h '^FIGURE\|^BENCH' $$log; \
+	    if grep -qx 'BENCH PASS' $$log; then echo "write2-bench-before: the $$run run passes on the $$tree sources, see $$log"; exit 1; fi; \
+	    edges=$$(grep -c '^ERROR.*enable changed between core_clk edges' $$log); \
+	    if [ "$$edges" -eq 0 ]; then echo "write2-bench-before: the $$run run fails on the $$tree sources, but not on the edge checks, see $$log"; exit 1; fi; \
+	    echo "write2-bench-before: the $$run run fails on the $$tree sources as it must, $$edges write enables changed between core_clk edges"; \
+	  done; done
+
+write2-bench-faults: $(ECO2_SRC)/patched
+	$(WRITE2_BENCH_ENV) SRAM_BENCH_RUN="$(WRITE2_BENCH_RUN)" SRAM_BENCH_RUNS="$(WRITE2_BENCH_RUNS)" \
+	  scripts/sram_faults.sh $(ECO2_SRC) $(WRITE2_BENCH)/faults $(WRITE2_BENCH_PATCHES)
+
 # RELEASES 1.9 TO 1.11 LAYOUTS
 # Each is its line's latest routed database with the reset ECO stage on it, as a variant of that
 # line's build: eco2 on 1.1's eco1, compact2 on 1.5's compact_eco, and metal2 on 1.4's metal1,
@@ -1307,6 +1384,17 @@ compact2-picture: compact2
 metal2-picture: metal2
 	$(METAL2_MAKE) final-picture FINAL_DEF=$(METAL2_RESULTS)/6_final.def FINAL_PICTURE=$(abspath $(METAL2))/overview.png \
 	  PICTURE_SPARES=1
+
+# The stage must stop on a database that has the mend already, since no target cone then has an
+# input on the core reset.
+.PHONY: eco2-reset-eco-again
+
+eco2-reset-eco-again: eco2
+	mkdir -p $(ECO2)
+	! $(MAKE) --no-print-directory reset-eco RESET_ECO_BASE=eco2 RESET_ECO_VARIANT=eco2_again > $(ECO2)/reset_eco_again.log 2>&1
+	grep 'FLW-0910' $(ECO2)/reset_eco_again.log
+	rm -rf $(FLOW_WORK)/results/asap7/feq/eco2_again
+	echo "the reset ECO stage stops on the mended 1.9 database, as it must"
 
 # The CI bars of the mended sources: the locked bench with coverage and mutants, and the lock.
 eco2-ci-signoff: $(ECO2_SRC)/patched
@@ -1516,32 +1604,40 @@ sram3-tree-report:
 	  TREE_REPORT_RECORD=$(PORT_SKEW_RECORD_1.8) TREE_REPORT_OUT=$(abspath $(BUILD))/clock_tree/clock_tree_1.8.txt
 
 # CI ENTRY
-# The functional checks and four lists of layout checks run side by side, each list in its order,
-# once the patched sources of every release are made; they share no build product and no sign-off
-# folder. The 1.0 list builds 1.1 and then 1.5, which both read the 1.1 synthesis. The base of 1.3
+# The functional checks, four lists of layout checks and the two-port lines' bench list run side by
+# side, each list in its order, once the patched sources of every release are made; they share no
+# build product and no sign-off folder. The 1.0 list builds 1.1, 1.9 on it, then 1.5 and 1.10 on
+# it: 1.1 and 1.5 read the 1.1 synthesis, 1.9 and 1.10 the 1.9 synthesis. The base of 1.3
 # stands in for the grade's layout, which only make signoff builds: it is the grade's flow with the
 # spare step, and 1.4 is made on it. The 1.6 list runs the derivative's benches, coverage, mutants
 # and broken copies, places 1.6 from its own synthesis and routes 1.7 from that placement; 1.6's
 # own route is left to make signoff, as the grade's is. The 1.8 list runs its bench, the run that
 # must fail on 1.7's sources and its broken copies, and builds and checks 1.8 from its synthesis.
+# The spare list makes 1.11 on 1.4. The last list runs the bench of 1.9 to 1.11, the runs that must
+# fail on the 1.1 and 1.4 sources, its broken copies, and the locked bench with coverage and
+# mutants on the mended sources.
 CI_FUNCTION := model ci-signoff eco1-model eco1-ci-signoff spare-model spare-ci-signoff metal1-model metal1-ci-signoff \
                metal1-plan-test compact-ci-signoff
 CI_LAYOUT := eco check-floorplan check-floorplan-unchained check-route ci-layout vt-share early equiv-final \
-             eco1 eco1-check-route eco1-equiv \
-             compact compact-check-floorplan compact-check-floorplan-outline compact-check-route compact-equiv compact-early
+             eco1 eco1-check-route eco1-equiv eco2 eco2-check-route eco2-equiv eco2-reset-eco-again \
+             compact compact-check-floorplan compact-check-floorplan-outline compact-check-route compact-equiv compact-early \
+             compact2 compact2-check-route compact2-equiv
 CI_LAYOUT_SPARE := spare spare-early spare-check-floorplan spare-check-route spare-equiv spare-report spare-report-missing \
-             metal1 metal1-check-route metal1-equiv metal1-equiv-own metal1-eco-faults
+             metal1 metal1-check-route metal1-equiv metal1-equiv-own metal1-eco-faults \
+             metal2 metal2-check-route metal2-equiv metal2-equiv-own
 CI_LAYOUT_SRAM := sram-ci-signoff sram-bench-faults sram-place sram-early sram-check-floorplan \
              sram2-place-check sram2-gate-rounds sram2-gate-check-fails sram2 sram2-check-route sram2-equiv
 CI_LAYOUT_SRAM3 := sram3-bench sram3-bench-before sram3-bench-faults memory-slack-test sram3-ci-signoff \
              sram3-place sram3-early sram3-check-floorplan sram3-gate-rounds sram3-gate-check-fails sram3 \
              sram3-check-route sram3-equiv
 
-.PHONY: test-function test-layout test-layout-spare test-layout-sram test-layout-sram3
+CI_RESET := write2-bench write2-bench-before write2-bench-faults eco2-ci-signoff metal2-ci-signoff
+
+.PHONY: test-function test-layout test-layout-spare test-layout-sram test-layout-sram3 test-reset
 
 test:
-	$(MAKE) eco1-src g1525-src spare-src metal1-src sram-src sram3-src
-	$(MAKE) -j5 test-function test-layout test-layout-spare test-layout-sram test-layout-sram3
+	$(MAKE) eco1-src g1525-src spare-src metal1-src sram-src sram3-src eco2-src metal2-src
+	$(MAKE) -j6 test-function test-layout test-layout-spare test-layout-sram test-layout-sram3 test-reset
 
 test-function:
 	$(MAKE) -j1 $(CI_FUNCTION)
@@ -1557,6 +1653,9 @@ test-layout-sram:
 
 test-layout-sram3:
 	$(MAKE) -j1 $(CI_LAYOUT_SRAM3)
+
+test-reset:
+	$(MAKE) -j1 $(CI_RESET)
 
 clean:
 	rm -rf $(BUILD)/*
