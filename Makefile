@@ -1356,6 +1356,14 @@ compact2-own-checks: compact2
 metal2-own-checks: metal2
 	$(METAL2_MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report \
 	  $(call reset_check_args,$(METAL2_RESULTS),$(METAL2))
+	$(MAKE) metal2-spare-report
+
+# Spares in use after the change, and the base's spares left.
+.PHONY: metal2-spare-report
+
+metal2-spare-report: metal2
+	mkdir -p $(METAL2)
+	set -o pipefail; $(PYTHON) scripts/spare_report.py --def $(METAL2_RESULTS)/6_final.def | tee $(METAL2)/spare_report.txt
 
 eco2-views: eco2
 	$(MAKE) views $(call reset_view_args,$(ECO2_RESULTS),$(ECO2)) VIEW_CHAINS=$(ECO1_SCAN_CHAINS)
