@@ -1354,6 +1354,7 @@ compact2-own-checks: compact2
 	  $(call reset_check_args,$(COMPACT2_RESULTS),$(COMPACT2))
 
 metal2-own-checks: metal2
+	$(MAKE) --no-print-directory sim-cells
 	$(METAL2_MAKE) -k xcheck xcheck-netlist scan-shift scan-shift-faults idle-ratio vt-share route-report \
 	  $(call reset_check_args,$(METAL2_RESULTS),$(METAL2))
 	$(MAKE) metal2-spare-report

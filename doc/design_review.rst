@@ -665,3 +665,58 @@ and design review row G8. Its rows are numbered M1 and M2.
        layouts are timed with it as they stand.
      - Sign-off slack of each release (run record "Memory setup checks
        scaled, releases 1.0 to 1.7") and of sram3-rec
+
+Releases 1.9 to 1.11
+--------------------
+
+The RTL, layouts, benches and sign-off lists of the lines with two-port delay memories were read
+against row M1 and the pending list. Their rows are numbered M3 to M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M3
+     - The case of row M1 on the 1.475 GHz block with two-port delay
+       memories (1.1, and 1.5 in the compact outline) and on the 1.525 GHz
+       grade (1.2 to 1.4): their tap units' and delay buffer's write
+       enables take ``& ~rst`` as 1.7's did.
+     - High
+     - Releases 1.9, 1.10 and 1.11 drop the term, each by an ECO on its
+       line's latest routed database (specification, section Reset ECO,
+       releases 1.9 to 1.11); 1.11 by metal and via edits on the spare base.
+     - ``+test=phases`` and ``+test=host`` with the edge checks (``make
+       write2-bench``), which fail on the 1.1 and 1.4 sources (``make
+       write2-bench-before``), and ``make write2-bench-faults``
+   * - M4
+     - Tying the reset input of each tap unit's enable gate in place also
+       takes the reset off the tap bypass register (``bypass_half``), which
+       synthesis had fed from the same gate.
+     - High
+     - A gate whose output reaches other logic keeps its reset input, and
+       a copy with the input tied drives the loads on the way to the
+       targets.
+     - Sign-off's equiv and rtl checks, which failed on the eight
+       ``bypass_half`` registers without the copy, and ``make eco2-equiv``,
+       ``compact2-equiv`` and ``metal2-equiv-own``
+   * - M5
+     - 1.7's setup miss with the memories' setup checks scaled stood in the
+       README only, so ``make signoff`` reported 1.7 as failed, not open.
+     - Low
+     - A pending row with the figure and cause.
+     - Sign-off's verdict for ``feq_sram2`` (open on slack alone)
+   * - M6
+     - The locked reset checks bind the clock gate rule to the RVT gate cell
+       only, and the spare base's clock gates are LVT, so on 1.3 and 1.4
+       that rule is held on no gate. Nothing reports the count.
+     - Low
+     - The two-port checkers bind the RVT, LVT and SLVT gates and, with
+       ``+write_checks``, fail unless they find the eight macros, their 16
+       enables and at least 16 memory gates.
+     - ``+write_checks`` under the locked bench on 1.11; 1.3 and 1.4 are
+       not run again with it

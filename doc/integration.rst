@@ -220,8 +220,34 @@ Power, TT workload                     108.4 mW             108.8 mW            
   read back in both modes (``make sram2-views-check``), within 0.57 ps of
   the flat block.
 
-Memory writes at a core reset, release 1.8
-------------------------------------------
+Memory writes at a core reset
+-----------------------------
+
+In releases 1.0 to 1.7 a core reset alone whose fall comes just before the
+``core_clk`` edge of a tap write can give the tap memory a runt or late write
+clock and leave the word at its address partly written. Nothing flags it, and
+the tap stays wrong until the host writes it again. The chip can avoid it on
+those releases by clearing CONTROL.adapt_en and making no host tap write
+before it asserts ``core_rst_n`` alone, or by loading the preset again after
+such a reset. Each line has a release with the fix:
+
+=====================================================  ===================  ==========================
+Line                                                   With the fault       With the fix
+=====================================================  ===================  ==========================
+1.475 GHz, two-port delay memories, own outline        1.0, 1.1             1.9 (``feq_eco2``)
+1.475 GHz, two-port delay memories, compact outline    1.5                  1.10 (``feq_compact2``)
+1.525 GHz grade                                        1.2, 1.3, 1.4        1.11 (``feq_metal2``)
+1.475 GHz, single-port delay memory                    1.6, 1.7             1.8 (``feq_sram3``)
+=====================================================  ===================  ==========================
+
+In the releases with the fix the write enables come from flops alone and
+change only just after ``core_clk`` edges. A tap write whose enable is up at
+the edge at which the core enters reset is made whole, and no memory is
+written later in the reset. The core still enters reset at the first edge
+after the fall, or at the second when the fall comes too close to the first.
+
+Release 1.8
+~~~~~~~~~~~
 
 Release 1.8, ``feq_sram3``, is 1.7's block with the core reset taken off the
 write enables of the tap and delay-buffer memories. It is synthesized and laid
@@ -233,19 +259,6 @@ Function, register map, ID and constraints are 1.7's. Release 1.8 is commit
 a05737a; its release run (release-1.8) passed the whole sign-off of 1.0 to
 1.6 and 1.8 with nothing open, and failed 1.7's on setup by 1.6 ps with the
 memories' setup checks scaled.
-
-- In releases 1.0 to 1.7 a core reset alone whose fall comes just before the
-  ``core_clk`` edge of a tap write can give the tap memory a runt or late
-  write clock and leave the word at its address partly written. Nothing
-  flags it, and the tap stays wrong until the host writes it again. The
-  chip can avoid it on those releases by clearing CONTROL.adapt_en and
-  making no host tap write before it asserts ``core_rst_n`` alone, or by
-  loading the preset again after such a reset.
-- In 1.8 the write enables come from flops alone and change only just after
-  ``core_clk`` edges. A tap write whose enable is up at the edge at which the
-  core enters reset is made whole, and no memory is written later in the
-  reset. The core still enters reset at the first edge after the fall, or at
-  the second when the fall comes too close to the first.
 
 =====================================  ======================  ===================
 Item (run)                             1.7 (sram2-rec)         1.8 (sram3-rec)
@@ -265,6 +278,48 @@ Power, TT workload                     108.7 mW                108.4 mW
 - ``make sram3-views`` writes the views into ``build/sram3/views``. They were
   read back in both modes (``make sram3-views-check``), within 0.47 ps of
   the flat block.
+
+Releases 1.9 to 1.11
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.9, 1.10 and 1.11 are 1.1, 1.5 and 1.4 with the same fix, each
+made as an ECO on that release's routed database (specification, section
+Reset ECO, releases 1.9 to 1.11). For the chip:
+
+- Pins, their shapes and order, the outline, the M8 and M9 grid, the
+  placement of every cell and the clock tree are the base's, held by
+  sign-off's frozen check. A chip placed and timed for 1.1, 1.5 or 1.4
+  takes 1.9, 1.10 or 1.11 in the same place.
+- Function, register map, ID, constraints, scan chains and latencies are
+  the base's: 1.9 and 1.10 read ID 0x4645_0202, 1.11 reads 0x4645_0302.
+- 1.9 and 1.10 add 12 cells each (eight tie cells and four copies of the
+  tap units' enable gates), and 1.11 adds none: it wires four spare AO21
+  cells and six spare ties of the 1.3 base, so it changes the masks of M1
+  to M7 and their vias only, as 1.4 did.
+- The views of each come from its own database (``make eco2-views``,
+  ``compact2-views``, ``metal2-views``).
+
+==================================  ===============  ===============  ===============  ===============  ===============  ===============
+Item (run)                          1.1 (eco1-rec)   1.9 (eco2-rec)   1.5 (compact-    1.10 (compact2-  1.4 (metal1-     1.11 (metal2-
+                                                                      rec)             rec)             rec)             rec)
+==================================  ===============  ===============  ===============  ===============  ===============  ===============
+Setup slack, func SS, checks        +3.7 ps          +3.8 ps          +9.7 ps          +9.7 ps          +9.31 ps         +9.33 ps
+scaled                              (mslack-1.1)                      (mslack-1.5)
+Hold slack, func FF and shift FF    +9.8 and +7.3    +9.79 and +7.26  +9.84 and +9.84  +9.84 and +9.84  +9.51 and +9.51  +9.51 and +9.51
+                                    ps               ps               ps               ps               ps               ps
+``core_clk`` insertion, SS late     284.7 ps         284.8 ps         270.4 ps         269.7 ps         ..               266.1 ps
+(views)
+Cells added to the base             ..               12               ..               12               ..               0
+Power, TT workload                  108.4 mW         108.4 mW         108.3 mW         108.3 mW         112.2 mW         112.2 mW
+IR drop VDD / VSS                   1.34 / 1.50%     1.34 / 1.50%     1.24 / 1.28%     1.24 / 1.28%     1.63 / 1.65%     1.63 / 1.65%
+==================================  ===============  ===============  ===============  ===============  ===============  ===============
+
+- 1.11's worst setup end is 1.4's (``u_tap_b0_x.tap_u6[17]``); 1.9's and
+  1.10's are a tap macro's write data or mask from ``u_regs.host_unit``, as
+  in their bases with the checks scaled.
+- The views of 1.9, 1.10 and 1.11 were read back in both modes (``make
+  eco2-views-check``, ``compact2-views-check``, ``metal2-views-check``),
+  within 0.71, 0.59 and 1.14 ps of the flat block.
 
 The spare-cell base and its metal changes
 -----------------------------------------
@@ -371,6 +426,20 @@ new read value, and revision bit 0 moved from its TIELO to the TIEHI beside
 it. 104 nets were routed again on M2 to M7. No cell was added, moved,
 removed or resized, and M8, M9 and their vias are unchanged. The run record
 "Release 1.4 metal ECO" has the binding table.
+
+What release 1.11 changed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.11 is a second metal change, made on 1.4's database by the reset
+ECO stage rather than the plan above, since it adds no register. The core
+reset input of each delay-buffer write-enable gate moved to a spare cluster's
+TIEHI, and each tap unit's enable gate gained a copy in a spare AO21x1 that
+drives the write gate and the macro's write enable, while the gate itself
+keeps driving the bypass register. Four AO21x1 and six TIEHI spares were
+wired and 28 nets routed again; no cell was added, moved, removed or resized,
+and M8, M9 and their vias are unchanged. ``make metal2-spare-report`` lists
+the spares in use. The run record "Reset ECO, releases 1.9 to 1.11" has the
+figures.
 
 Outline and layers
 ------------------
@@ -680,8 +749,8 @@ synchronized inside the block. Either can be applied alone.
 Neither reset clears the taps. After power-up the host must load a preset
 over the register port before it enables adaptation or uses the output. In
 releases 1.0 to 1.7 a core reset alone can leave a tap word partly written
-(section Memory writes at a core reset, release 1.8); release 1.8 writes a
-word whole or not at all.
+(section Memory writes at a core reset); releases 1.8 to 1.11 write a word
+whole or not at all.
 
 Register port
 -------------

@@ -10,10 +10,10 @@ side, clocked by ``cfg_clk``, carries the taps and the control registers.
 
 This note describes release 1.4. Release 1.1 added a hold of each output
 row's tap updates (CONTROL.hold_x and CONTROL.hold_y), and release 1.4 adds
-the sticky flag STATUS.saturated. Releases 1.2, 1.3, 1.5 and 1.6 behave as
-1.1 at the ports and registers, ID included. Release 1.6 holds its delay
-buffer in single-port SRAM, which is not seen at the ports: its bins, error
-blocks, latencies and registers are 1.1's. Each release also sets the
+the sticky flag STATUS.saturated. Releases 1.2, 1.3 and 1.5 to 1.10 behave
+as 1.1 at the ports and registers, ID included, and release 1.11 as 1.4.
+Release 1.6 holds its delay buffer in single-port SRAM, which is not seen at
+the ports: its bins, error blocks, latencies and registers are 1.1's. Each release also sets the
 function revision in ID. Release 1.0 differs only there, as sections
 Registers and Row holds mark.
 
@@ -438,8 +438,9 @@ by the core reset. The register port reset leaves them unchanged.
      - RO
      - [31:0]
      - 0x4645_0302
-     - Constant. Bits [15:8] give the function revision (3 from release
-       1.4, 2 in releases 1.1 to 1.3, 1 in release 1.0), bits [7:0] LANES.
+     - Constant. Bits [15:8] give the function revision (3 in releases
+       1.4 and 1.11, 2 in releases 1.1 to 1.3 and 1.5 to 1.10, 1 in release
+       1.0), bits [7:0] LANES.
    * - 0x001
      - CONTROL
      - RW
@@ -724,8 +725,8 @@ Core reset alone
 * An update in flight when the reset falls may or may not write its taps.
   A tap word that it writes is written whole. No other tap changes.
   Releases 1.0 to 1.7 can leave that word partly written when the fall
-  comes just before the edge of its write (integration notes, Memory writes
-  at a core reset, release 1.8).
+  comes just before the edge of its write; releases 1.8 to 1.11 write it
+  whole (integration notes, Memory writes at a core reset).
 * The register port sees the core reset through a separate view of
   ``core_rst_n``. A transfer whose ``reg_ack`` has not risen waits with no
   ``reg_ack`` and is carried out after the reset. A transfer whose

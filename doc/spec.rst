@@ -788,7 +788,9 @@ by ``constraints/feq_memory_checks.sdc`` read after each mode's file, and
 1.8 is laid out to them. The earlier layouts are not laid out again. Its floorplan, grid and clock tree settings are
 1.7's. The tree is built on 1.8's own placement, so its LVT gates are chosen
 again by ``make sram3-gate-rounds`` (``flow/sram3_lvt_gates.txt``). The run
-record "Release 1.8 closure" gives the routed figures.
+record "Release 1.8 closure" gives the routed figures. Releases 1.9 to 1.11
+make the same change on the lines with two-port delay memories (section
+Reset ECO, releases 1.9 to 1.11).
 
 Budgets
 -------
@@ -1108,6 +1110,19 @@ fail. The run keeps its blocks aligned with their error blocks, so no write
 waits in the queue when its reset falls: the waiting-write cases are caught
 by ``+test=resets``, whose resets fall at the falling edge of the clock.
 
+Releases 1.9 to 1.11 have a bench of their own for the two-port memories,
+``feq_write_tb`` with the checkers of ``tb/feq_write_checks.sv``, run with
+``FEQ_EDGE_ENABLES``. The checks are 1.8's on the eight two-port macros and
+their write clock gates, 16 enables in all, with the reset rules: a macro may
+be written at the edge at which the core enters reset and at no later edge,
+and not before a bin can reach it after the release. The ``+test=phases``
+run is 1.8's on the two-port memories. ``+test=host`` sends no error block
+and drops the core reset 24 times inside the cycle of a host tap write. Both
+fail on the 1.1 and 1.4 sources on the edge checks (``make
+write2-bench-before``), and broken copies of the 1.9 sources
+(``tests/cases/write2_*.patch``) must each fail. The same checkers run under
+the locked bench's ``resets``, ``framing`` and ``workload`` runs.
+
 Release 1.1 ECO
 ---------------
 
@@ -1258,6 +1273,60 @@ spare cells.
    * - New and changed ends
      - 0 ps setup, 10 ps hold
      - In all four scenes, as the flow's margin.
+
+Reset ECO, releases 1.9 to 1.11
+-------------------------------
+
+Releases 1.9 to 1.11 carry release 1.8's change to the memory write enables
+(section Memory writes at a core reset, release 1.8) into the lines with
+two-port delay memories, each as an ECO on that line's latest routed
+database: 1.9 (``feq_eco2``) on 1.1's, 1.10 (``feq_compact2``) on 1.5's and
+1.11 (``feq_metal2``) on 1.4's. Their RTL is the line's with the reset term
+taken out of ``feq_tap_unit``'s and ``feq_delay_buf``'s write enables
+(``eco2/`` on 1.1's sources, which 1.5 shares, and ``metal2/`` on 1.4's).
+Function, registers, ID, constraints and scan chains are their base's.
+
+The stage finds, in the logic behind each macro's ``wen_in`` and behind the
+enable of the clock gate on its ``wclk``, back to flops, clock gates, macros
+and ports, the gate inputs that the core reset reaches through buffers and
+inverters. There must be exactly one in each of the 16 cones. Each such
+input is tied to the value that it has outside a reset.
+
+* A gate whose output reaches only the targets, through buffers, is tied in
+  place: the delay buffer's four AND3 gates.
+* A gate whose output also reaches other logic keeps its reset input, and a
+  copy of it with the input tied takes the loads on the way to the targets:
+  each tap unit's enable gate, whose output also reaches the bypass
+  register, whose reset synthesis took from the same term.
+* In 1.9 and 1.10 each tie is a tie cell of its own beside the gate, and
+  each copy the same cell beside the original, all legalized with every
+  other cell locked. In 1.11 no cell is added: a copy is a free spare that
+  makes the gate's function with the input tied (AO21 for an OA21 or an
+  AND3, NAND2 for an AOI21), and each tie the nearest spare cluster's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ECO target
+     - Bound
+     - Reason
+   * - Cells added, 1.9 and 1.10
+     - 16 at most
+     - A tie for each of the eight gates, and a copy where one is split.
+   * - Cells added, removed, moved or resized, 1.11
+     - 0
+     - Every base cell, fill included, keeps its master and place.
+   * - Cells removed, moved or resized, 1.9 and 1.10
+     - 0
+     - Placement and clock tree are held to the base.
+   * - Layers changed
+     - M1 to M7 and their vias only
+     - M8 and M9 carry the grid and stay as they are.
+   * - Cones with an input on the core reset, after the edit
+     - 0
+     - Checked by the stage before it writes the database.
+
 
 Estimates
 ---------

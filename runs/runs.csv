@@ -78,3 +78,7 @@ sram3_rounds,cts,,,,,,,make sram3-gate-rounds; round 1 adds 11 LVT gates (latenc
 sram3_try1,eco,11.20,0,10.04,0,0,9345.7,signoff feq_sram3 --only slack,clocks,electrical PASS; memory inputs +42.08 ps; ECO round 25 hold buffers; flow +7.37/+10.06 ps
 sram3_rec,eco,11.20,0,10.04,0,0,9345.7,signoff feq_sram3 --record SIGNOFF PASS 29; frozen against 1.7 0 changes; port skew 7.2 ps; power 108.4 mW; clock 6.04 mW; IR 1.38/1.17%; SLVT 8.28%; idle 3.45%; views max diff 0.47 ps
 release_1_8,sram3_eco,11.20,0,10.04,0,0,9345.7,make signoff --release from a fresh clone of a05737a; SIGNOFF PASS for feq feq_eco1 feq_1525 feq_spare feq_metal1 feq_compact feq_sram and feq_sram3 and FAIL for feq_sram2 (slack -1.62 ps with the memory checks scaled); release true and lock and record pass in all nine; fingerprint equal; DEFs of 1.1 to 1.7 equal to the recorded runs and 1.8 to sram3-rec; 86 min
+trial_eco2,eco2,3.76,0,7.26,0,0,8968,signoff feq_eco2 whole without --record on the 1.9 database with the tap enable gates tied in place: FAIL equiv and rtl (8 bypass_half next states differ); the stage now splits such gates
+eco2_rec,eco2,3.76,0,7.26,0,0,8968,signoff feq_eco2 --record SIGNOFF PASS 29; frozen against 1.1 0 changes; 12 cells added; memory inputs +3.76 ps; power 108.4 mW; IR 1.34/1.50%; SLVT 11.70%; idle 3.18%; views max diff 0.71 ps
+compact2_rec,compact2,9.67,0,9.84,0,0,9001,signoff feq_compact2 --record SIGNOFF PASS 29; frozen against 1.5 0 changes; 12 cells added; power 108.3 mW; IR 1.24/1.28%; SLVT 12.26%; idle 3.76%; views max diff 0.59 ps
+metal2_rec,metal2,9.33,0,9.51,0,0,9177,signoff feq_metal2 --record SIGNOFF PASS 29; frozen against 1.4 0 changes incl. base layers and V7 to M9; 4 spare AO21 and 6 spare ties wired; memory inputs +13.62 ps; power 112.2 mW; IR 1.63/1.65%; views max diff 1.14 ps

@@ -62,6 +62,27 @@ feq_compact,setup_slack_ns,0.009702
 feq_compact,synth_cells,38976
 feq_compact,timed_endpoints,25882
 feq_compact,wire_length_um,223248
+feq_compact2,bench_bin_latency_cycles,8
+feq_compact2,bench_bins_per_cycle,2
+feq_compact2,bench_idle_end_ns,34672.9
+feq_compact2,bench_idle_start_ns,32638.9
+feq_compact2,bench_traffic_end_ns,33161.7
+feq_compact2,bench_traffic_start_ns,30940.5
+feq_compact2,bench_update_latency_cycles,8
+feq_compact2,cell_area_um2,6883.66
+feq_compact2,core_area_um2,11037.5
+feq_compact2,die_area_um2,11581
+feq_compact2,die_aspect,1.39881
+feq_compact2,excepted_endpoints,310
+feq_compact2,exceptions,9
+feq_compact2,hold_slack_ns,0.009839
+feq_compact2,max_delays_ns,0.678
+feq_compact2,period_ns,0.678
+feq_compact2,power_mw,108.303
+feq_compact2,setup_slack_ns,0.009666
+feq_compact2,synth_cells,39326
+feq_compact2,timed_endpoints,25882
+feq_compact2,wire_length_um,223313
 feq_eco1,bench_bin_latency_cycles,8
 feq_eco1,bench_bins_per_cycle,2
 feq_eco1,bench_idle_end_ns,34672.9
@@ -83,6 +104,27 @@ feq_eco1,setup_slack_ns,0.003722
 feq_eco1,synth_cells,38976
 feq_eco1,timed_endpoints,25882
 feq_eco1,wire_length_um,239121
+feq_eco2,bench_bin_latency_cycles,8
+feq_eco2,bench_bins_per_cycle,2
+feq_eco2,bench_idle_end_ns,34672.9
+feq_eco2,bench_idle_start_ns,32638.9
+feq_eco2,bench_traffic_end_ns,33161.7
+feq_eco2,bench_traffic_start_ns,30940.5
+feq_eco2,bench_update_latency_cycles,8
+feq_eco2,cell_area_um2,6847.93
+feq_eco2,core_area_um2,12273.8
+feq_eco2,die_area_um2,12846.6
+feq_eco2,die_aspect,1.39831
+feq_eco2,excepted_endpoints,310
+feq_eco2,exceptions,9
+feq_eco2,hold_slack_ns,0.007264
+feq_eco2,max_delays_ns,0.678
+feq_eco2,period_ns,0.678
+feq_eco2,power_mw,108.427
+feq_eco2,setup_slack_ns,0.003757
+feq_eco2,synth_cells,39326
+feq_eco2,timed_endpoints,25882
+feq_eco2,wire_length_um,239212
 feq_metal1,bench_bin_latency_cycles,8
 feq_metal1,bench_bins_per_cycle,2
 feq_metal1,bench_idle_end_ns,34590.7
@@ -104,6 +146,27 @@ feq_metal1,setup_slack_ns,0.00931
 feq_metal1,synth_cells,66744
 feq_metal1,timed_endpoints,26136
 feq_metal1,wire_length_um,238409
+feq_metal2,bench_bin_latency_cycles,8
+feq_metal2,bench_bins_per_cycle,2
+feq_metal2,bench_idle_end_ns,34590.7
+feq_metal2,bench_idle_start_ns,32628.7
+feq_metal2,bench_traffic_end_ns,33082.6
+feq_metal2,bench_traffic_start_ns,30940.1
+feq_metal2,bench_update_latency_cycles,8
+feq_metal2,cell_area_um2,7056.37
+feq_metal2,core_area_um2,12273.8
+feq_metal2,die_area_um2,12846.6
+feq_metal2,die_aspect,1.39831
+feq_metal2,excepted_endpoints,312
+feq_metal2,exceptions,9
+feq_metal2,hold_slack_ns,0.009511
+feq_metal2,max_delays_ns,0.656
+feq_metal2,period_ns,0.656
+feq_metal2,power_mw,112.172
+feq_metal2,setup_slack_ns,0.009329
+feq_metal2,synth_cells,67183
+feq_metal2,timed_endpoints,26136
+feq_metal2,wire_length_um,238503
 feq_spare,bench_bin_latency_cycles,8
 feq_spare,bench_bins_per_cycle,2
 feq_spare,bench_idle_end_ns,34590.7

@@ -6,7 +6,8 @@ from SRAM and sends the result to the IFFT. Error bins return three blocks later
 hardened as one flat ASAP7 macro with eight memory macros, in two speed grades with the same pins. The 1.525 GHz
 grade also comes as a spare-cell base with a metal-only change on it, release 1.5 lays the 1.475 GHz block out in a
 smaller outline, release 1.6 holds its delay buffer in single-port SRAM, release 1.7 is 1.6 with its clock tree
-built again, and release 1.8 is 1.7 with the core reset kept off the memory write enables, laid out again.
+built again, and release 1.8 is 1.7 with the core reset kept off the memory write enables, laid out again. Releases
+1.9, 1.10 and 1.11 make the same change on 1.1, 1.5 and 1.4, each as an ECO on that release's routed database.
 
 ![feq_eco1 and feq_sram, routed, at one scale](doc/images/feq_sram_beside_1_1.png)
 
@@ -41,6 +42,25 @@ mslack-1.7 (run record "Memory setup checks scaled, releases 1.0 to 1.7"), which
 | Bin and update latency | at most 10 cycles | 8 and 8 | 8 and 8 | 8 and 8 | 8 and 8 | 8 and 8 | 8 and 8 | 8 and 8 |
 
 Cell area leaves out fill, decap and tap. Power counts each memory macro at the kit's figure plus a 1.8 mW estimate.
+
+Releases 1.9, 1.10 and 1.11 are 1.1, 1.5 and 1.4 with the reset fix made as an ECO, each signed off by its record
+run: eco2-rec, compact2-rec and metal2-rec. Their tree, placement and boundary are their base's (sign-off's frozen
+check); memory setup checks are scaled as in the first table.
+
+| Item | Target | 1.9 (on 1.1) | 1.10 (on 1.5) | 1.11 (on 1.4) |
+|---|---|---|---|---|
+| Clock `core_clk` | | 678 ps | 678 ps | 656 ps |
+| Setup slack, func SS | at least 0 | +3.8 ps | +9.7 ps | +9.3 ps |
+| Setup slack at the memory inputs | at least 0 | +3.8 ps | +9.7 ps | +13.6 ps |
+| Hold slack, func FF and shift FF | at least 0 | +9.79 and +7.26 ps | +9.84 and +9.84 ps | +9.51 and +9.51 ps |
+| `core_clk` insertion at SS, late (views) | | 284.8 ps | 269.7 ps | 266.1 ps |
+| Cells added to the base | | 12 | 12 | 0 (4 spare AO21 and 6 spare ties wired) |
+| Placed cells, cell area | | 46,813, 6,847.9 um2 | 46,882, 6,883.7 um2 | 48,198, 7,056.4 um2 with the spares |
+| Power at TT, sustained workload | | 108.4 mW | 108.3 mW | 112.2 mW (bench at 654 ps) |
+| Static IR drop, VDD and VSS | at most 3% per rail | 1.34% and 1.50% | 1.24% and 1.28% | 1.63% and 1.65% |
+| SLVT share | at most 25% of cells | 11.70% | 12.26% | 12.41% |
+| Idle ratio | at most 15% | 3.18% | 3.76% | 3.97% |
+| Bin and update latency | at most 10 cycles | 8 and 8 | 8 and 8 | 8 and 8 |
 Release 1.4's figures, the ports, clocks and views are in the integration notes, the run records in `runs/`.
 
 ## Releases
@@ -63,8 +83,18 @@ read, 1.7 fails sign-off's slack check by 1.6 ps and 1.0 to 1.6 still pass it (r
 release-1.8).
 
 Releases 1.0 to 1.7 take the core reset into the tap and delay-buffer memories' write enables, so a core reset alone
-whose fall comes just before a tap write edge can leave a tap word partly written. Release 1.8 carries the fix; the
-integration notes (Memory writes at a core reset, release 1.8) say how a chip avoids the fault on the earlier ones.
+whose fall comes just before a tap write edge can leave a tap word partly written. The release of each line that
+carries the fix:
+
+| Line | Releases with the fault | Release with the fix |
+|---|---|---|
+| 1.475 GHz, two-port delay memories, own outline | 1.0, 1.1 | 1.9 (`feq_eco2`) |
+| 1.475 GHz, two-port delay memories, compact outline | 1.5 | 1.10 (`feq_compact2`) |
+| 1.525 GHz grade | 1.2, 1.3, 1.4 | 1.11 (`feq_metal2`), a metal change on the 1.3 base |
+| 1.475 GHz, single-port delay memory | 1.6, 1.7 | 1.8 (`feq_sram3`) |
+
+The integration notes (Memory writes at a core reset) say how a chip avoids the fault on the earlier ones. The ECO
+scripts and patches of 1.1 and 1.4 stay in the tree and in the build: 1.9 and 1.11 are made on their databases.
 
 ## Building and signing off
 
@@ -75,9 +105,9 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make test` | the checks that CI runs |
-| `make signoff` | rebuilds and signs off 1.0 to 1.8 with their own checks and views |
-| `make signoff-1.3` | one release alone (`signoff-1.0` to `signoff-1.8`), `SIGNOFF_1_3_ARGS=--record` to record it |
-| `make eco1`, `make eco1-views` | a release's database and hand-off views (also `eco`, `g1525`, `spare`, `metal1`, `compact`, `sram`, `sram2`, `sram3`) |
+| `make signoff` | rebuilds and signs off 1.0 to 1.11 with their own checks and views |
+| `make signoff-1.3` | one release alone (`signoff-1.0` to `signoff-1.11`), `SIGNOFF_1_3_ARGS=--record` to record it |
+| `make eco1`, `make eco1-views` | a release's database and hand-off views (also `eco`, `g1525`, `spare`, `metal1`, `compact`, `sram`, `sram2`, `sram3`, `eco2`, `compact2`, `metal2`) |
 | `make memory-slack-feq_eco1` | sign-off's slack check on a 678 ps release and its worst memory-input ends (`feq`, `feq_eco1`, `feq_compact`, `feq_sram`, `feq_sram2`, `feq_sram3`) |
 
 A failing release does not stop the others from being signed off.
@@ -86,17 +116,22 @@ A failing release does not stop the others from being signed off.
 
 CI runs `bash .ci/run`, which installs the packages the checks use, checks that the tools are present and calls
 `make test`, which runs the benches and builds every layout but the 1.2 grade's and 1.6's route (1.7 is routed from
-1.6's placement), in five lists side by side. The 1.8 list runs its bench, the run that must fail on 1.7's sources
-and its broken copies, and builds 1.8 from its synthesis. On a quiet clean clone of a05737a it took 22 min 24 s.
+1.6's placement), in six lists side by side. The 1.8 list runs its bench, the run that must fail on 1.7's sources
+and its broken copies, and builds 1.8 from its synthesis. 1.9 and 1.10 are made in the 1.0 list and 1.11 in the
+spare list, and a sixth list runs the bench of 1.9 to 1.11, the runs that must fail on the 1.1 and 1.4 sources, its
+broken copies and the locked bench with coverage and mutants on the fixed sources. On a clean clone of 171d210,
+beside two sign-off runs, it took 33 min 45 s and made the DEFs of 1.9, 1.10 and 1.11 byte for byte those of their
+record runs.
 
 ## Open items
 
 - Memory macros have typical-only views, and their power and IR drop rest on the 1.8 mW estimate.
 - Sign-off leaves up to 12 points of `u_phase.base_product` to random runs; the project's own check proves them.
 - Sign-off's frozen check of 1.4 counts one cell added and one removed (run record "Release 1.4 metal ECO").
-- The 1.1 shift hold at FF is +7.26 ps, and worst hold at FF is under the 10 ps margin in 1.2 to 1.5.
-- 1.5 misses the 94% tile mark (119%, as 1.0), and 1.6 the -30 ps placed mark (-43.9 ps, logic paths).
-- Port skew is 13.4 ps in 1.5 and 15.4 ps in 1.6, from LVT gates swapped in after the tree.
+- The 1.1 and 1.9 shift hold at FF is +7.26 ps, and worst hold at FF is under the 10 ps margin in 1.2 to 1.5, 1.10
+  and 1.11.
+- 1.5 and 1.10 miss the 94% tile mark (119%, as 1.0), and 1.6 the -30 ps placed mark (-43.9 ps, logic paths).
+- Port skew is 13.4 ps in 1.5 (and 1.10, on its tree) and 15.4 ps in 1.6, from LVT gates swapped in after the tree.
 - 1.7's tree builder moves 20 to 40 ps on small input changes; its insertion has 11 ps to the 295 ps target.
 - Control mutants caught by the second bench only: 92 and 107 (99 in the grade); 1.6's locked bench alone gets 14 of 20.
 - Two 1.6 queue mutants survive every bench; they show only in a two-edge wait, which legal traffic never makes.
@@ -105,9 +140,14 @@ and its broken copies, and builds 1.8 from its synthesis. On a quiet clean clone
 - The router's timer slows full-adder arcs under case analysis, so the flow leaves `scan_en` open.
 - With the memories' setup checks scaled, 1.7 misses setup by 1.6 ps (a delay-line SRAM's write data) and 1.1 keeps
   +3.7 ps; 1.0 to 1.7 were signed off with the checks typical and are not laid out again.
-- Releases 1.0 to 1.7 carry the core reset term in the memory write enables (see Releases).
+- Releases 1.0 to 1.7 carry the core reset term in the memory write enables; each line's fixed release is in
+  Releases. 1.7's setup miss is on the pending list, so sign-off reports 1.7 as open.
+- The write-enable checks of 1.8 to 1.11 hold in zero-delay RTL simulation only and are not run on netlists; they
+  check the enables, not the address, data and mask pins, and a word written whole is not checked by its value.
+- The locked reset checks bind their clock gate rule to the RVT gate cell only, so on 1.3 and 1.4, whose gates
+  are LVT, that rule is held on no gate; 1.11's own checkers bind every gate flavor (design review row M6).
+- 1.11's ties come from the nearest spare clusters, up to 22.8 um from the delay buffer's gates.
 - 1.8's `phases` run never has a write waiting in the delay buffer when a reset falls; `resets` covers that case.
-- 1.8's edge checks hold in zero-delay RTL simulation only; they are not run on netlists.
 - 1.8's port skew is 7.2 ps at SS (`ifft_` early), against 1.7's 5.6 ps.
 - At a release only the locked bench counts for mutants: 1.8 catches 28 of 30 and 15 of 20 there, 29 and 19 with its
   second bench (sram3-rec).
