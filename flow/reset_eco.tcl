@@ -2,13 +2,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] metal_eco_changes.tcl]
 load_design 6_final.odb 6_final.sdc
 
-# The core reset comes out of the memory write enables of a routed database. Each input that the
-# core reset reaches in the cone of a macro write enable, or of the enable of the macro's write
-# clock gate, is tied to the value that it holds outside a reset. Gates keep their place, size
-# and output wiring, so that no path changes but those from the reset.
-#   RESET_ECO_MODE=cells  a tie cell of its own beside each gate, legalized
-#   RESET_ECO_MODE=metal  no cell is added or moved: each input takes the tie of the nearest
-#                         spare cluster, and only the touched nets are routed again
+# The core reset comes out of the memory write enables of a routed database. Each gate input that
+# the core reset reaches in the cone of a macro write enable, or of the enable of the macro's write
+# clock gate, is tied to the value that it holds outside a reset. A gate whose output reaches only
+# those targets is tied in place; one whose output also reaches other logic keeps its reset input,
+# and a copy with the input tied drives the targets. No cell of the base moves or changes size.
+#   RESET_ECO_MODE=cells  a tie cell beside each gate, and each copy the same cell beside its
+#                         gate, legalized with every other cell locked
+#   RESET_ECO_MODE=metal  no cell is added: ties from the nearest spare clusters, copies in free
+#                         spares, and only the touched nets are routed again
 
 set db [ord::get_db]
 set block [ord::get_db_block]

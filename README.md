@@ -12,7 +12,10 @@ built again, and release 1.8 is 1.7 with the core reset kept off the memory writ
 ![feq_eco1 and feq_sram, routed, at one scale](doc/images/feq_sram_beside_1_1.png)
 
 Release 1.1 (run eco1-rec) and release 1.6 (run sram-rec) at one scale, placement density. Release 1.8 (run
-sram3-rec) is in `doc/images/feq_sram3_overview.png`.
+sram3-rec) is in `doc/images/feq_sram3_overview.png`. Releases 1.9 to 1.11 keep their bases' placement: the
+pictures of 1.9 and 1.10 (`make eco2-picture`, `compact2-picture`) differ from 1.1's and 1.5's in 785 and 746 of
+their 234,880 pixels (ImageMagick's compare), and 1.11's (`make metal2-picture`) equals the 1.3 base's, `doc/images/feq_spare_overview.png`,
+byte for byte.
 
 ## Targets
 
