@@ -284,7 +284,10 @@ Releases 1.9 to 1.11
 
 Releases 1.9, 1.10 and 1.11 are 1.1, 1.5 and 1.4 with the same fix, each
 made as an ECO on that release's routed database (specification, section
-Reset ECO, releases 1.9 to 1.11). For the chip:
+Reset ECO, releases 1.9 to 1.11). They are commit 608b5b3; their release
+run (release-1.11) passed the whole sign-off of 1.0 to 1.6 and 1.8 to 1.11
+with nothing open, and failed 1.7's on its listed setup miss of 1.6 ps. For
+the chip:
 
 - Pins, their shapes and order, the outline, the M8 and M9 grid, the
   placement of every cell and the clock tree are the base's, held by

@@ -82,3 +82,4 @@ trial_eco2,eco2,3.76,0,7.26,0,0,8968,signoff feq_eco2 whole without --record on 
 eco2_rec,eco2,3.76,0,7.26,0,0,8968,signoff feq_eco2 --record SIGNOFF PASS 29; frozen against 1.1 0 changes; 12 cells added; memory inputs +3.76 ps; power 108.4 mW; IR 1.34/1.50%; SLVT 11.70%; idle 3.18%; views max diff 0.71 ps
 compact2_rec,compact2,9.67,0,9.84,0,0,9001,signoff feq_compact2 --record SIGNOFF PASS 29; frozen against 1.5 0 changes; 12 cells added; power 108.3 mW; IR 1.24/1.28%; SLVT 12.26%; idle 3.76%; views max diff 0.59 ps
 metal2_rec,metal2,9.33,0,9.51,0,0,9177,signoff feq_metal2 --record SIGNOFF PASS 29; frozen against 1.4 0 changes incl. base layers and V7 to M9; 4 spare AO21 and 6 spare ties wired; memory inputs +13.62 ps; power 112.2 mW; IR 1.63/1.65%; views max diff 1.14 ps
+release_1_11,metal2,9.33,0,9.51,0,0,9177,make signoff --release from a fresh clone of 608b5b3; SIGNOFF PASS for feq feq_eco1 feq_1525 feq_spare feq_metal1 feq_compact feq_sram feq_sram3 feq_eco2 feq_compact2 and feq_metal2 and FAIL for feq_sram2 (slack -1.62 ps on the pending list; nothing may be open at a release); release true and lock and record pass in all twelve; fingerprint equal; DEFs of 1.1 to 1.11 equal to the recorded runs; locked-bench mutants 30/30 and 19/20 for 1.9 to 1.11; 157 min

@@ -64,6 +64,7 @@ trial-eco2    1.9, whole sign-off  +3.8 (so)   0         +7.26 (so)   0         
 eco2-rec      1.9, --record        +3.8 (so)   0         +7.26 (so)   0         0     8,968     reset_eco.rst
 compact2-rec  1.10, --record       +9.7 (so)   0         +9.84 (so)   0         0     9,001     reset_eco.rst
 metal2-rec    1.11, --record       +9.3 (so)   0         +9.51 (so)   0         0     9,177     reset_eco.rst
+release-1.11  1.0 to 1.11 release  +9.3 (so)   0         +9.51 (so)   0         0     9,177     release_1_11.rst
 ============  ===================  ==========  ========  ===========  ========  ====  ========  ===================
 
 The flow's own table of every run, deciding or not, is runs.csv.

@@ -79,11 +79,15 @@ Release 1.4's figures, the ports, clocks and views are in the integration notes,
 | 1.6 | 1a9d427 | 1.1's block with its delay buffer in single-port SRAM, 5.3% larger, same pins (`feq_sram`) | release-1.6 | SIGNOFF PASS for 1.0 to 1.6, nothing open |
 | 1.7 | de47093 | 1.6 with its clock tree built again: 50 ps less insertion, port skew 5.6 ps (`feq_sram2`) | release-1.7 | SIGNOFF PASS for 1.0 to 1.7, nothing open |
 | 1.8 | a05737a | 1.7's block with the memory write enables off the core reset, laid out again to the scaled memory checks (`feq_sram3`) | release-1.8 | SIGNOFF PASS for 1.0 to 1.6 and 1.8, nothing open; 1.7 fails slack by 1.6 ps (a miss) |
+| 1.9 | 608b5b3 | 1.1 with the memory write enables off the core reset, by an ECO on 1.1's layout (`feq_eco2`) | release-1.11 | SIGNOFF PASS for 1.0 to 1.6 and 1.8 to 1.11, nothing open; 1.7 fails slack by 1.6 ps (a listed miss) |
+| 1.10 | 608b5b3 | 1.5 with the same fix, by an ECO on 1.5's layout (`feq_compact2`) | release-1.11 | as 1.9 |
+| 1.11 | 608b5b3 | 1.4 with the same fix, by metal and via edits on the 1.3 base's spare cells (`feq_metal2`) | release-1.11 | as 1.9 |
 
 A release run is `make signoff SIGNOFF_ARGS=--release` in a clean clone of its commit. The verdicts above are those
 of each release's run, with the memories' setup checks typical up to 1.7. With them scaled, as the constraints now
-read, 1.7 fails sign-off's slack check by 1.6 ps and 1.0 to 1.6 still pass it (runs mslack-1.0 to mslack-1.7 and
-release-1.8).
+read, 1.7 fails sign-off's slack check by 1.6 ps and 1.0 to 1.6 still pass it (runs mslack-1.0 to mslack-1.7,
+release-1.8 and release-1.11). 1.7's miss is on the pending list, which sign-off reports as open; at a release nothing
+may be open, so 1.7 fails there.
 
 Releases 1.0 to 1.7 take the core reset into the tap and delay-buffer memories' write enables, so a core reset alone
 whose fall comes just before a tap write edge can leave a tap word partly written. The release of each line that
@@ -153,6 +157,6 @@ record runs.
 - 1.8's `phases` run never has a write waiting in the delay buffer when a reset falls; `resets` covers that case.
 - 1.8's port skew is 7.2 ps at SS (`ifft_` early), against 1.7's 5.6 ps.
 - At a release only the locked bench counts for mutants: 1.8 catches 28 of 30 and 15 of 20 there, 29 and 19 with its
-  second bench (sram3-rec).
+  second bench (sram3-rec); 1.9 to 1.11 catch 30 of 30 and 19 of 20 there, 20 of 20 with theirs (release-1.11).
 - Scan chain 5 has 386 flops since 1.1, so a shift takes 5 cycles more than in 1.0.
 - The grade's bench runs at 654 ps, since at 656 ps a `core_clk` edge meets a `cfg_clk` edge.
