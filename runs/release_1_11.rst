@@ -105,3 +105,11 @@ Sign-off counts an extra bench for mutants except at a release, so the figures a
 locked bench's alone: 30 of 30 and 19 of 20 control mutants for 1.9, 1.10 and 1.11, against 30 of 30
 and 20 of 20 with the write-enable bench in runs eco2-rec, compact2-rec and metal2-rec. In this run
 1.0 to 1.5 catch 30 of 30 and 18 of 20, and 1.6 to 1.8 catch 28 of 30 and 15 of 20.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of 608b5b3, with an empty HOME, passed in 1,672 s (27 min 52 s),
+with its six lists side by side, after the release run and with nothing else on the machine. It
+made the DEFs of 1.8, 1.9, 1.10 and 1.11 byte for byte those of runs sram3-rec, eco2-rec,
+compact2-rec and metal2-rec.

@@ -126,9 +126,9 @@ CI runs `bash .ci/run`, which installs the packages the checks use, checks that 
 1.6's placement), in six lists side by side. The 1.8 list runs its bench, the run that must fail on 1.7's sources
 and its broken copies, and builds 1.8 from its synthesis. 1.9 and 1.10 are made in the 1.0 list and 1.11 in the
 spare list, and a sixth list runs the bench of 1.9 to 1.11, the runs that must fail on the 1.1 and 1.4 sources, its
-broken copies and the locked bench with coverage and mutants on the fixed sources. On a clean clone of 171d210,
-beside two sign-off runs, it took 33 min 45 s and made the DEFs of 1.9, 1.10 and 1.11 byte for byte those of their
-record runs.
+broken copies and the locked bench with coverage and mutants on the fixed sources. On a clean clone of 608b5b3,
+with an empty HOME and nothing else on the machine, it took 27 min 52 s and made the DEFs of 1.8 to 1.11 byte for
+byte those of their record runs.
 
 ## Open items
 
